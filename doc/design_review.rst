@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each finding below gives the failing
+case, its severity, the change to the plan and the test or run that covers
+it. A finding is closed when its test or run passes; the state of each is
+kept in the README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An exclusive 8-bit end subscanline cannot reach 256 with 16 rows, so subscanline 255 is never covered and row 15 of a large shape reads 15
+     - serious
+     - Records carry ``y_first`` and ``y_last``, both inclusive
+     - Bench run ``test=review``: a rectangle larger than the tile reads 16 in row 15, and an edge with ``y_first`` = ``y_last``
+   * - R2
+     - An edge with dx/dy = 2 crosses two even and one odd column per row, so row-aligned pairs issue 3 updates in 2 cycles
+     - serious
+     - The walker has one column walker per parity, each free to move across rows and edges, feeding per-lane queues; the figure is defined over many random wide edges; the single-edge rate of 1.5 is stated in the interface description
+     - Bench run ``test=workload`` prints ``FIGURE updates_per_cycle`` against the goal of 1.95; ``test=review`` prints the rate of the 2:1 parity edge
+   * - R3
+     - A tile whose only edge lies left of it closes while left-cover rows are still being added, so those rows move into the next tile; a close after an edge entering from the right sends later rows to the wrong buffer
+     - serious
+     - A tile closes only after every lane update and left-cover change of earlier edges has been handed over and applied; left-cover changes carry their bank
+     - Bench run ``test=review``: close right after a wholly-left edge, close right after an edge entering from the right; close latency measured in ``test=workload``
+   * - R4
+     - A write-stage flop next to a counter macro misses the data-in hold of about 1.0 ns at the slow corner unless the macro clock is about 0.8 ns early
+     - serious
+     - SRAM clock branch about 0.8 ns early at slow and 0.4 ns at fast, checked at both corners; delay cells for the rest, with room in the channels
+     - Hold at slow and fast on every macro input in the sign-off timing run; clock-tree run record with the arrival of the SRAM branch against the registers'
+   * - R5
+     - About 7,500 flip-flops need about 0.69 mm2 of cells, not 0.55 mm2, so the first outline fills the band to about 100%
+     - serious
+     - Cell area from the flop count, core about 1,835 x 1,147 um, band about 400 um, no region over 70% at the start, left-cover banks allowed into the strips; the trial synthesis replaces the estimate
+     - Trial synthesis cell and area count; the floorplan script's density per region at placement
+   * - R6
+     - Clamp-select nets are high in the resolving buffer's datapaths and while a lane idles on a stale broadcast, so a B0 flag built on them sets without a saturation
+     - serious
+     - One saturation net per counter for both directions, low unless its datapath applies a valid update of its own buffer (mask zeroed when not valid); status bit 8 reserved
+     - Assertion in ``cov_rmw`` that every saturation net is low without a valid saturating update, exercised by ``test=saturation``; B0 gate count in its run record
+   * - R7
+     - After BIST of a mask macro and a reset, lane 0 reads BIST patterns as masks; the clear sweep writes while a macro is still in BIST or in the forbidden cycles next to its change; scan shift writes random data into the macros
+     - serious
+     - Mask table undefined after reset, BIST or shift and loaded before use; functional SRAM enables low, and the sweep started, only two cycles after the registered ``bist_en`` falls; enables forced low while ``scan_mode`` is high
+     - Bench runs ``test=bist`` and ``test=reset`` (BIST write, reset, traffic, with ``bist_en`` released with ``rst_n`` and later); the scan shift simulation shows no SRAM write enable high
+   * - R8
+     - Back-to-back tiles leave the east port idle for one or two cycles because the next resolve waits for the previous clear
+     - minor
+     - Reads of the next resolve start after the previous tile's last read; only the walker's first update into the freed buffer waits for the clear
+     - Bench run ``test=workload`` checks one beat every cycle across tile boundaries
+   * - R9
+     - "Takes effect for the first tile closed after it" and "waits for reads in flight" give a mask write two meanings for an earlier edge of the same tile
+     - minor
+     - A mask write applies to exactly the edge records after it, once every earlier update has read the table
+     - Bench runs ``test=review`` and ``test=mask_writes``: edge, mask write to the entry it uses, edge, close
+   * - R10
+     - An 8-bit carry wraps a row sum of -256 to 0, which the nonzero rule reads as uncovered
+     - minor
+     - 9-bit carry; row sums lie in -288 to 255
+     - Bench run ``test=review``: left cover -32 and 28 pixels at -8 on one sample
+   * - R11
+     - A 100 um spare grid leaves cells at the inner edge of a 120 um strip 77 to 86 um from a group
+     - minor
+     - Grid per region, centred, pitch at most 90 um in strips and channels; distance measured from cell centre to group centre in a straight line
+     - The project's spare-cell check on the placed design

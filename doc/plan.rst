@@ -1,0 +1,180 @@
+Plan
+====
+
+``cov_raster`` is the sample-mask coverage rasterizer of the 2D vector GPU.
+It takes the edges of one 32 x ``TILE_ROWS`` pixel tile at a time from the
+edge binner on its west side, accumulates signed per-sample crossing counts
+in SRAM, and returns the coverage of each pixel to the paint and blend stage
+on its east side while the next tile accumulates. It is implemented flat on
+IHP SG13G2 at 133 MHz (7.518 ns). The port, record and ordering rules are
+in the interface description; this document gives the structure, the
+clocking and the floorplan, and derives their sizes and margins.
+
+The method is the scan-line edge-flag algorithm with a winding buffer for
+the nonzero rule and n-rooks supersampling ("A Design of 2D Vector Graphics
+Rasterizer with a Modified Scan-line Edge flag Algorithms for Mobile
+Device", section IV), applied to one tile at a time. A crossing is flagged
+in the first pixel whose sample lies at or right of it, and resolve forms
+each sample's winding number as a prefix sum along the row. The paint side
+that consumes the coverage follows "Design of Open Vector Graphics
+Accelerator for Mobile Vector Graphics", section 3.3.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Contents
+   * - ``cov_raster``
+     - Top: unit instances, macro BIST fan-out, reset synchronizer
+   * - ``cov_ingress``
+     - Input register, 8 x 64 FIFO in flops (fall-through when empty), record decode, fill rule, tile origin and sticky flags, status capture
+   * - ``cov_walker``
+     - Edge queue, two column walkers (even and odd), left-cover row masks, mask-write barrier, tile-close and status ordering
+   * - ``cov_left_cover``
+     - Two banks of ``TILE_ROWS`` x 16 x 6-bit signed counts in flops, one clock gate per row, one shared row adder
+   * - ``cov_lane``
+     - Update queue, mask macro and its read stage, update-mask formation, channel broadcast to four ``cov_rmw``
+   * - ``cov_rmw``
+     - One counter macro and its read-modify-write datapath with bypass, and the resolve read and clear on the same macro
+   * - ``cov_resolve``
+     - Address sequence, one prefix-sum slice per sample half (8 samples x 9-bit carry), fill rule, popcount of each half
+   * - ``cov_sequencer``
+     - Buffer roles, tile close, clear sweep after reset, status insertion
+   * - ``cov_egress``
+     - Sum of the half popcounts, 8-beat skid FIFO with credits toward resolve, output register
+   * - ``cov_bist``
+     - Registered BIST bus to every macro, read capture of both ports, read-data mux
+   * - ``cov_sram_counter``, ``cov_sram_mask``
+     - Wrappers of RM_IHPSG13_2P_256x32_c2_bm_bist and RM_IHPSG13_1P_256x16_c2_bm_bist
+   * - ``cov_clock_gate``, ``cov_reset_sync``, ``cov_spare_group``
+     - Wrappers of the clock gate cell, the two-flop reset synchronizer and the spare cells
+
+Memory map
+~~~~~~~~~~
+
+The counter macro of lane l (pixel parity), sample half h (samples 8h to
+8h + 7) and buffer b holds, at address {r[3:0], k[3:0]}, the eight counters
+of pixel 2k + l of row r: bits 4i + 3 to 4i of the word are sample 8h + i.
+Port A only reads and port B only writes. Both mask macros hold the same
+256 x 16 table.
+
+Unit interfaces
+---------------
+
+All unit signals are active high and registered at their source unless
+stated. ``rst_n`` inside the block is the synchronized reset.
+
+Ingress to walker
+~~~~~~~~~~~~~~~~~
+
+One decoded record per cycle, in stream order, with valid and ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rec_valid``, ``rec_ready``
+     - 1, 1
+     - Handshake; ready comes from the walker
+   * - ``rec_kind``
+     - 2
+     - 0 edge, 1 tile close, 2 mask write, 3 status
+   * - ``rec_data``
+     - 64
+     - Edge: the record as received. Close: bit 16 fill rule, 15:0 origin {y, x}. Mask write: 23:16 address, 15:0 entry. Status: 31:0 status word
+
+Fill-rule and origin records are absorbed by the ingress. Unknown records
+are dropped there. ``accept_en`` from the sequencer is low during reset,
+the clear sweep and BIST; the ingress then holds ``edge_tready`` low.
+
+Walker to lanes
+~~~~~~~~~~~~~~~
+
+One channel per lane l, with valid and ready (ready: the lane's queue has
+room).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``upd_bank``
+     - 1
+     - Buffer to accumulate into
+   * - ``upd_row``
+     - 4
+     - Pixel row r
+   * - ``upd_pair``
+     - 4
+     - k, with the pixel p = 2k + l
+   * - ``upd_cur``, ``upd_prev``
+     - 16, 16
+     - C_p and C_{p-1}: covered subscanlines whose column is p and p - 1 (``upd_prev`` is 0 for p = 0)
+   * - ``upd_index``
+     - 8
+     - Mask-table index of the row
+   * - ``upd_dir``
+     - 1
+     - 0 adds +1, 1 adds -1
+
+The walker sends no update whose ``upd_cur`` and ``upd_prev`` are both
+zero. Each lane reports ``mask_idle`` (no update waits to read or is reading
+the table) and takes a table write (``mask_we``, ``mask_addr``,
+``mask_wdata``) in any cycle in which the walker drives it; the walker drives
+it only while both lanes are idle and it sends no update. Each lane reports
+``lane_busy[b]``: an update of buffer b is queued or in its pipeline, up to
+and including the cycle in which the macro samples its write.
+
+Walker to left cover
+~~~~~~~~~~~~~~~~~~~~
+
+``lc_valid``, ``lc_bank``, ``lc_row`` (4), ``lc_mask`` (16), ``lc_dir``: at
+most one row change per cycle, always accepted. ``lc_busy[b]`` is high while
+a change of bank b is in the adder. Resolve reads a row of bank b as 16
+six-bit counts (``lc_rd_bank``, ``lc_rd_row``, valid the next cycle), and
+``lc_clr`` clears that row one cycle after the read.
+
+Walker to sequencer
+~~~~~~~~~~~~~~~~~~~
+
+``seq_valid``, ``seq_ready``, ``seq_kind`` (0 close, 1 status),
+``seq_data`` (close: fill rule and origin; status: the word). A close is
+offered once every update and left-cover change of the edges before it has
+been handed to the lanes and the left cover. Records are offered in stream
+order. The sequencer gives ``bank_ready[b]``: buffer b is clear and no
+resolve uses it, so the walker may send updates of b. The walker's own
+accumulating bank starts at 0 after reset and toggles at each close it
+offers.
+
+Sequencer, resolve and the counter macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer accepts a close when the resolver can take a new tile, and
+starts it once ``lane_busy[b]`` of both lanes and ``lc_busy[b]`` are low.
+Resolve then reads every word of the four macros of buffer b on port A,
+row by row and k = 0 to 15, one word per cycle, and each ``cov_rmw`` writes
+zero to the word on port B one cycle after its read. The read data of the
+even and odd macro of one half, registered at the macro pins, feeds that
+half's prefix-sum slice. A status record is inserted into the same stream
+after the last read of the tiles closed before it. Reads are issued only
+with an egress credit.
+
+Clocking, reset and modes
+-------------------------
+
+``core_clk`` (7.518 ns) and ``scan_clk`` (40 ns, shift mode only) both enter
+on ``clk``; there are no other clocks. The counter and mask macros' clock
+pins are on a branch of the tree about 0.8 ns ahead of the registers at the
+slow corner, which covers most of the macros' input hold. Clock gates are
+``sg13g2_slgcp_1`` behind ``cov_clock_gate``, with the test enable on
+``scan_en``. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at
+0; in ``shift`` both are 1 and only shift paths are timed.

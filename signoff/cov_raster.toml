@@ -1,0 +1,30 @@
+include = "signoff/cov_raster.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cov_raster.v"
+def = "build/pnr/final/cov_raster.def"
+gds = "build/pnr/final/cov_raster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cov_raster.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cov_raster.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
