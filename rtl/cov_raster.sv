@@ -1,5 +1,5 @@
 module cov_raster #(
-  parameter int TILE_ROWS = 16,
+  parameter int TILE_ROWS = 12,
   parameter int SPARE_GROUPS = 96
 ) (
   input  logic        clk,

@@ -1,5 +1,5 @@
 module cov_resolve #(
-  parameter int TILE_ROWS = 16
+  parameter int TILE_ROWS = 12
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,5 +1,5 @@
 module cov_walker #(
-    parameter int TILE_ROWS = 16
+    parameter int TILE_ROWS = 12
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -278,11 +278,11 @@ module cov_walker #(
             || (fetch_kind == KIND_CLOSE) || (fetch_kind == KIND_STATUS)
             || ((fetch_kind == KIND_MASK) && q_flag[fetch_index]));
 
-        // row stepper: four bases at subscanlines 0, 4, 8 and 12 of the row
+        // row stepper: exact crossing at subscanline 8 of the row, and the slope in whole pixels per row
         logic                     f_valid;
-        logic signed [33:0]       f_base [4];
+        logic signed [33:0]       f_middle;
         logic signed [24:0]       f_dxdy;
-        logic signed [26:0]       f_dxdy3;
+        logic signed [9:0]        f_slope;
         logic [3:0]               f_row;
         logic [3:0]               f_row_last;
         logic [3:0]               f_sub_first;
@@ -319,11 +319,9 @@ module cov_walker #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 f_valid <= 1'b0;
-                for (int q = 0; q < 4; q++) begin
-                    f_base[q] <= '0;
-                end
+                f_middle <= '0;
                 f_dxdy <= '0;
-                f_dxdy3 <= '0;
+                f_slope <= '0;
                 f_row <= '0;
                 f_row_last <= '0;
                 f_sub_first <= '0;
@@ -335,12 +333,9 @@ module cov_walker #(
                 f_slope_index <= '0;
             end else if (fetch_load) begin
                 f_valid <= 1'b1;
-                f_base[0] <= load_start;
-                f_base[1] <= load_start + 34'(load_dxdy) * 34'sd4;
-                f_base[2] <= load_start + 34'(load_dxdy) * 34'sd8;
-                f_base[3] <= load_start + 34'(load_dxdy) * 34'sd8 + 34'(load_dxdy) * 34'sd4;
+                f_middle <= load_start + 34'(load_dxdy) * 34'sd8;
                 f_dxdy <= load_dxdy;
-                f_dxdy3 <= 27'(load_dxdy) + 27'(load_dxdy) * 27'sd2;
+                f_slope <= 10'((26'(load_dxdy) + 26'sd32768) >>> 16);
                 f_row <= q_row_first[fetch_index];
                 f_row_last <= q_row_last[fetch_index];
                 f_sub_first <= q_sub_first[fetch_index];
@@ -354,9 +349,7 @@ module cov_walker #(
                 if (f_last) begin
                     f_valid <= 1'b0;
                 end else begin
-                    for (int q = 0; q < 4; q++) begin
-                        f_base[q] <= f_base[q] + 34'(f_dxdy) * 34'sd16;
-                    end
+                    f_middle <= f_middle + 34'(f_dxdy) * 34'sd16;
                     f_row <= f_row + 4'd1;
                     f_first <= 1'b0;
                 end
@@ -376,19 +369,19 @@ module cov_walker #(
         assign cover_high = f_last ? f_sub_last : 4'd15;
         assign row_cover = (16'hffff << cover_low) & (16'hffff >> (4'd15 - cover_high));
 
+        // representative line of the row, in 1/32 pixel: through floor(16 x) / 16 + 1/32 at
+        // subscanline 8, so that its fractions are exactly those of the row's mask-table entry
+        logic signed [18:0] middle_point;
+
+        assign middle_point = {f_middle[33:16], 1'b1};
+
         for (genvar s = 0; s < 16; s++) begin : g_sub
             logic signed [13:0] column;
+            logic signed [19:0] crossing;
             logic               in_range;
 
-            if (s % 4 == 0) begin : g_step0
-                assign column = 14'(f_base[s / 4] >>> 20);
-            end else if (s % 4 == 1) begin : g_step1
-                assign column = 14'((f_base[s / 4] + 34'(f_dxdy)) >>> 20);
-            end else if (s % 4 == 2) begin : g_step2
-                assign column = 14'((f_base[s / 4] + 34'(f_dxdy) * 34'sd2) >>> 20);
-            end else begin : g_step3
-                assign column = 14'((f_base[s / 4] + 34'(f_dxdy3)) >>> 20);
-            end
+            assign crossing = 20'(middle_point) + 20'(f_slope) * 20'(2 * (s - 8));
+            assign column = 14'(crossing >>> 5);
 
             assign row_negative[s] = column[13];
 
@@ -435,7 +428,7 @@ module cov_walker #(
                 g_bank <= f_bank;
                 g_dir <= f_dir;
                 g_row <= f_row;
-                g_index <= {f_slope_index, f_base[2][19:16]};
+                g_index <= {f_slope_index, f_middle[19:16]};
                 g_valid_mask <= row_valid;
                 g_empty <= (row_valid == '0);
                 g_cur <= row_cur;
