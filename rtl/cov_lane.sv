@@ -70,6 +70,8 @@ module cov_lane #(
   logic [POINTER_BITS-1:0] read_ptr;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   count_next;
+  logic                    mask_busy;
+  assign mask_idle = !mask_busy;
   logic [COUNT_BITS-1:0]   bank1_count;
   logic [COUNT_BITS-1:0]   bank1_count_next;
   logic                    push;
@@ -117,7 +119,7 @@ module cov_lane #(
       count <= '0;
       bank1_count <= '0;
       upd_ready <= 1'b0;
-      mask_idle <= 1'b1;
+      mask_busy <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -128,7 +130,7 @@ module cov_lane #(
       count <= count_next;
       bank1_count <= bank1_count_next;
       upd_ready <= count_next < COUNT_BITS'(QUEUE_DEPTH);
-      mask_idle <= count_next == '0;
+      mask_busy <= count_next != '0;
     end
   end
 

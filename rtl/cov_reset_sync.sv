@@ -19,6 +19,6 @@ module cov_reset_sync (
   end
 
   // the tester drives the reset directly in scan mode
-  assign rst_sync_n = scan_mode ? rst_n : second_q;
+  sg13g2_mux2_1 u_bypass (.A0(second_q), .A1(rst_n), .S(scan_mode), .X(rst_sync_n));
 
 endmodule

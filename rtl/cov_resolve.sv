@@ -45,6 +45,8 @@ module cov_resolve #(
   logic        tile_fill;
   logic [15:0] tile_origin;
   logic [3:0]  credits;
+  logic [3:0]  credits_spent;
+  assign credits = 4'(CREDITS) - credits_spent;
 
   logic        want_tile;
   logic        credit_ok;
@@ -103,7 +105,7 @@ module cov_resolve #(
       tile_bank <= 1'b0;
       tile_fill <= 1'b0;
       tile_origin <= 16'h0000;
-      credits <= 4'(CREDITS);
+      credits_spent <= 4'd0;
     end else begin
       if (tile_start) begin
         tile_bank <= start_bank;
@@ -119,7 +121,7 @@ module cov_resolve #(
         row <= 4'h0;
         pair <= 4'h0;
       end
-      credits <= credits - 4'(tile_go || status_go) + 4'(credit_return);
+      credits_spent <= credits_spent + 4'(tile_go || status_go) - 4'(credit_return);
     end
   end
 
