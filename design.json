@@ -18,14 +18,28 @@
     "rtl/cov_raster.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.518, "target_ns": 7.518}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cov_raster_tb",
-    "files": ["tb/cov_raster_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "files": [
+      "tb/cov_raster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=fill_rules",
@@ -39,16 +53,31 @@
       "+test=reset",
       "+test=bist",
       "+test=review"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/cov_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cov_raster.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A Design of 2D Vector Graphics Rasterizer with a Modified Scan-line Edge flag Algorithms for Mobile Device",
-    "Design of Open Vector Graphics Accelerator for Mobile Vector Graphics"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cov_raster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Design of 2D Vector Graphics Rasterizer with a Modified Scan-line Edge flag Algorithms for Mobile Device",
+      "Design of Open Vector Graphics Accelerator for Mobile Vector Graphics"
+    ]
+  }
 }

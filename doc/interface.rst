@@ -369,8 +369,12 @@ With the lanes holding no earlier update, the previous resolve finished and
 ``cov_tready`` high, the first beat of a tile leaves at most 8 cycles after
 its close record is on the west pins. A tile resolves in 16 x ``TILE_ROWS``
 cycles without back-pressure, and the east port carries one beat per cycle
-across tile boundaries. Two pixel updates per cycle are sustained over
-many edges that cross two or more pixels in each row they cover. A single
+across tile boundaries. A pixel update is the read-modify-write that
+the walker issues for a pixel p of a row in which column p or column p - 1
+holds a crossing. Two pixel updates per cycle are sustained over many edges
+that cross two or more pixels in each row they cover. The mask of an update
+can be empty once the table has placed every crossing of those columns in
+the other pixel, so the count of updates that change a counter is lower. A single
 edge whose rows each hold two even columns and one odd column runs at 1.5
 updates per cycle, because each lane takes one column parity.
 

@@ -1,0 +1,501 @@
+Verification
+============
+
+The top-level testbench ``cov_raster_tb`` (``tb/cov_raster_tb.sv``) drives
+``cov_raster`` through its ports alone. It plays a stream of west records
+into the block, compares every east beat with an expected stream, and checks
+the port rules of the interface description in every clock cycle. The
+expected streams come from the reference model as case files in
+``tests/cases``. A few directed sequences whose result needs no model are
+built by the testbench itself. A run ends with ``BENCH PASS`` as its last
+line. On the first fault it prints one ``BENCH FAIL`` line with the test, the
+phase, the cycle, the time and what was expected and seen, and stops with
+``$error``.
+
+The testbench assumes the default ``TILE_ROWS`` of 12 (192 beats per tile),
+and fails a case whose first tile has another length. It takes the clock
+period from ``+period_ns`` (7.518 ns by default).
+
+Case files
+----------
+
+A case ``NAME`` is a pair of text files of hexadecimal words, one word a
+line. Lines that begin with ``//`` are comments. Word 0 holds in its low 32
+bits the number of words that follow. A case may hold up to 32,768 words in
+each file.
+
+.. list-table:: West stream (``NAME.west.hex``, 80-bit words)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 79:72
+     - Idle cycles before the beat
+   * - 71:65
+     - Reserved, 0
+   * - 64
+     - Send the beat whatever ``edge_tready`` shows (a ready violation)
+   * - 63:0
+     - The record
+
+.. list-table:: Expected east stream (``NAME.east.hex``, 72-bit words)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 71:40
+     - Compare mask for ``cov_tdata``
+   * - 39:34
+     - Reserved, 0
+   * - 33
+     - ``cov_tuser``
+   * - 32
+     - ``cov_tlast``
+   * - 31:0
+     - ``cov_tdata``
+
+A missing file, a count above 32,768, and a word that is missing or has a
+reserved bit set fail the run. ``+cases=DIR`` reads the files from another
+folder.
+
+Stimulus
+--------
+
+The west sender drives beat i no earlier than after ``idle`` cycles with
+``edge_tvalid`` low following beat i - 1. The first beat counts its idle
+cycles from the cycle in which the sender starts. An ordinary beat then
+waits for a cycle t such that ``edge_tready`` was high in cycle t - 1. A
+flagged beat is driven exactly when its idle cycles have passed. In cycles
+without a beat, ``edge_tdata`` carries pseudo-random values.
+
+``cov_tready`` is held high, except in the ``backpressure`` and ``xcheck``
+runs. There a generator seeded by ``+seed`` drives it high in about five
+cycles of eight and adds a stall of 20 to 319 cycles about once every 97
+cycles. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` at 0.
+
+Resets are asserted 0.37 of a period after a rising clock edge and released
+0.61 of a period after one, so neither edge of ``rst_n`` meets the clock.
+Each case starts from a reset whose clear sweep has ended, except where the
+reset run below says otherwise. The mask table survives a reset, so each case
+loads the entries it uses.
+
+Checks in every cycle
+---------------------
+
+Each check looks at the values that the ports held in the cycle that has just
+ended, sampled at the rising clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - East data
+     - Each transferred beat equals the next expected one: ``cov_tdata`` under the mask, ``cov_tlast`` and ``cov_tuser`` exactly. A beat beyond the expected stream fails, and every stream is followed by 64 quiet cycles to catch one.
+   * - East stability
+     - After a cycle with ``cov_tvalid`` high and ``cov_tready`` low, ``cov_tvalid`` stays high and ``cov_tdata``, ``cov_tlast`` and ``cov_tuser`` keep their values.
+   * - Reset
+     - ``edge_tready`` and ``cov_tvalid`` are low 0.05 of a period after ``rst_n`` falls, before any clock edge, and stay low while ``rst_n`` is low.
+   * - Clear sweep
+     - After ``rst_n`` rises, ``edge_tready`` stays low for at least 256 cycles and ``cov_tvalid`` stays low until ``edge_tready`` first rises. While ``bist_en`` is high after the release, the 256 cycles count from its fall.
+   * - BIST
+     - ``edge_tready`` is low from the fourth consecutive cycle with ``bist_en`` high. Three cycles of lag are allowed because the BIST bus is registered.
+   * - BIST read data
+     - The word of a read strobe in cycle t is on ``bist_rdata`` in cycle t + 4, compared under a mask, and ``bist_rdata`` does not change in a cycle in which no read returns.
+   * - Unknown values
+     - From the second clock edge with ``rst_n`` low, ``edge_tready``, ``cov_tvalid``, ``cov_tlast`` and ``cov_tuser`` are never X or Z, and ``cov_tdata`` is not while ``cov_tvalid`` is high. Only a four-state simulator can see this.
+   * - Tile timing
+     - With ``cov_tready`` held high, every tile leaves in exactly 192 consecutive cycles, and no probe's close latency exceeds 8 cycles.
+   * - Watchdog
+     - A run fails when 20,000 cycles pass with no west beat sent and no east beat taken, or after 3,000,000 cycles.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. The sign-off runs all twelve below in
+the two-state simulator with ``+period_ns=7.518`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Run
+     - Cases
+     - Purpose
+   * - ``workload``
+     - ``workload``, then the close probes
+     - Sustained traffic with ``cov_tready`` high throughout, which also gives the activity for power. Prints the three figures below and the number of tile boundaries at which the east port idled.
+   * - ``fill_rules``
+     - ``fill_rules``
+     - Nonzero and even-odd rules
+   * - ``left_cover``
+     - ``left_cover``
+     - Crossings left of the tile
+   * - ``saturation``
+     - ``saturation``
+     - Counter and left-cover saturation
+   * - ``hazard``
+     - ``hazard``
+     - Updates of one pixel 1 to 4 cycles apart, and the read and clear of a word against the next tile
+   * - ``backpressure``
+     - ``backpressure``, ``workload``, ``status_order``
+     - Random ``cov_tready`` (``+seed=3`` at sign-off), so the east port stalls and back-pressure reaches the west port, where the sender keeps the ready rule
+   * - ``status_order``
+     - ``status_order``, then four tiles of its own
+     - Status words against tiles, sticky flags and the unknown-record flag. After a reset, four tiles are closed in consecutive beats, each followed by a status read, and the middle two hold only a wholly-left edge. Each status then passes resolve while the next tile adds left cover, once in each bank.
+   * - ``mask_writes``
+     - ``mask_writes``
+     - Mask-table writes between edges that use the entry
+   * - ``overflow``
+     - ``overflow``, ``overflow_rate``
+     - A burst of violations that the block must drop and flag as the model does, and a full-rate stream that keeps the rule and loses nothing
+   * - ``reset``
+     - ``reset_a``, ``reset_b``
+     - Reset in mid-traffic and after BIST (below)
+   * - ``bist``
+     - ``reset_b``
+     - Every macro through the BIST port, then functional use after a reset (below)
+   * - ``review``
+     - ``review``, after the close probes
+     - The directed cases of the design review, then the timing sequences below. Prints the close latency of every tile and the rate of the 2:1 parity edge as plain lines.
+
+A further run, ``xcheck``, needs no case file. It sends the close probes with
+random ``cov_tready``, resets the block in the middle of a second pass and
+sends them again. It is meant for the four-state simulator.
+
+Close probes
+~~~~~~~~~~~~
+
+The probes are sent after the case, once its output has finished. Their
+expected coverage is 0 or 16 in every pixel, so the testbench writes it
+itself. Each pause is the largest idle count (255 cycles), and is doubled
+with a repeated origin record where the previous tile's 192 beats must have
+left before the close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Probe
+     - Records
+     - Expected tile
+   * - 1
+     - Origin (x 0x3C, y 0x7F), close
+     - Coverage 0
+   * - 2
+     - Edge +1 at x = -1 over every subscanline (left cover only), close after 64 cycles
+     - Coverage 16 in every pixel
+   * - 3
+     - Mask write of entry 0 to 0xFFFF, edges +1 at x = 4 and -1 at x = 20 over the whole height, close after 100 cycles
+     - Coverage 16 in pixels 4 to 19
+   * - 4
+     - Close, origin (x 0x11, y 0x22), close, in consecutive beats
+     - Two tiles of coverage 0, the second beginning in the cycle after the first one's last beat
+
+Entry 0 is the entry of a vertical edge on a pixel boundary (slope 0,
+fraction 0). Its representative crossing lies 1/32 pixel right of the
+boundary, where the first sample of the column lies, so every sample is at
+or right of it and 0xFFFF is its value in any table. Probe 4 fails the run if
+the east port idles between the two tiles.
+
+Review timing
+~~~~~~~~~~~~~
+
+After the ``review`` case, the testbench finds its tile that holds a single
+edge whose every row updates three pixels, two of one parity and one of the
+other, with no crossing outside the tile (the 2:1 parity edge). It sends that
+edge 16 times with alternating direction in one tile, so that the tile reads
+zero, and prints the update rate measured as for ``updates_per_cycle``
+below. It then sends a wholly-left edge (x = -4, every subscanline) closed at
+once and followed by an empty tile, and a pair of opposite edges entering
+from the right (x = 40, dx/dy = -2) closed at once and followed by an empty
+tile, and prints the close latency of both. These closes follow an edge, so
+the limit of 8 cycles does not apply to them.
+
+Reset run
+~~~~~~~~~
+
+#. ``reset_a`` is played, followed by 400 full-height vertical edges with no
+   close, until a quarter of a tile past half of its east beats has been
+   taken. ``rst_n`` is then asserted inside a tile's output, with edges still
+   arriving. A close record is sent in the next cycle while ``rst_n`` is low,
+   and must be ignored.
+#. The sender is armed before the release, so the first beat after the sweep
+   goes in the first cycle that ``edge_tready`` allows. The beats are an
+   origin record, a close and a status read. The run checks that the first
+   beat left in that cycle, that the tile carries the new origin and that the
+   status word reads 0x4 (idle set, overflow clear). An origin record of
+   (0, 0) then restores the reset value.
+#. ``reset_b`` is played in full against its expected output.
+#. With ``bist_en`` high, every word of the eight counter macros is written
+   with a nonzero pattern. ``rst_n`` is asserted, then released together with
+   ``bist_en`` at the same instant, and ``reset_b`` is played again. A sweep
+   that missed a word would show in its coverage.
+#. As step 4, but ``bist_en`` stays high for 40 cycles after ``rst_n`` rises,
+   so ``edge_tready`` must stay low for 256 cycles after ``bist_en`` falls.
+#. After a further reset, a close record is sent during the sweep as a ready
+   violation. No east beat may follow, and a status read after the sweep must
+   return exactly 0x5 (overflow and idle).
+
+BIST run
+~~~~~~~~
+
+With ``bist_en`` high for four cycles before the first strobe, every word of
+all ten macros is written through the BIST port, first on port A and then on
+port B (the mask macros ignore ``bist_port``). After each pass every word is
+read back on both ports, one read per cycle. The pattern holds the macro
+number, the pass and the address, and the second pass inverts it, so that
+each bit is seen at both values and a word written to the wrong macro or
+address shows. The mask macros are compared on bits 15:0. Sixteen reads
+spaced by 0 to 5 cycles show that ``bist_rdata`` holds between returns, and
+reads of selects 10 to 15 must return 0. ``bist_en`` then falls, the block is
+reset and ``reset_b`` is played against its expected output.
+
+Figures
+-------
+
+The ``workload`` run prints three ``FIGURE`` lines. All three are measured
+at the ports with ``cov_tready`` high throughout. A cycle is counted at the
+rising edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Figure
+     - Measurement
+     - Sign-off limit
+   * - ``close_latency_cycles``
+     - Largest, over probes 1 to 4, of the cycle of the tile's first ``cov_tvalid`` minus the cycle of its close record on the west pins
+     - at most 8
+   * - ``resolve_cycles``
+     - Largest, over every tile of the run, of the cycle of the last beat minus that of the first, plus one
+     - at most 256
+   * - ``updates_per_cycle``
+     - U / (T_last - L - T_first), defined below
+     - at least 1.95
+
+U is the number of pixel updates of the ``workload`` case, counted by the
+testbench from its edge records. For each edge and pixel row, the column of
+every covered subscanline is taken from the row's representative line, as in
+the interface description, and pixel p (0 to 31) counts once when column p or
+column p - 1 holds a crossing. These are the updates
+that reach the lanes, because an update is sent whenever C_p or C_{p-1} is
+not empty, whatever the table makes of it. It is also the count under which
+the interface description's 2:1 parity edge runs at 1.5 updates per cycle.
+T_first is the cycle of the first edge record on the west pins, T_last the
+cycle of the first beat of the case's last tile, and L the
+``close_latency_cycles`` figure. The window opens a few cycles before the
+first update and closes no earlier than the last tile closed, so the figure
+errs low.
+
+The ``workload`` case file also carries the reference model's own count,
+which takes only updates whose mask m_p is not empty. The run prints the rate
+under that count as a plain line. It is lower, because about one update in
+nine of the case has an empty mask. The run fails when ``updates_per_cycle``
+is below 1.95, after printing the figures.
+
+Running
+-------
+
+``make sim`` builds the testbench in the two-state simulator and runs the
+twelve runs of the sign-off. A second target in ``tools/sim.mk`` runs the
+same twelve in the four-state simulator, and ``make xcheck`` runs ``xcheck``
+there from unknown register and memory contents. Each writes a log per run
+and a summary under ``build/sim``. A run passes there only when its last line
+of its own is ``BENCH PASS``, its log holds no failure and the simulator
+exits with 0. ``tools/README.rst`` names the simulators.
+
+Results
+-------
+
+The figures below come from run ``test=workload`` of ``make sim`` on the RTL
+and case files of this checkout, with ``TILE_ROWS`` at 12. Both simulators
+gave the same cycle counts in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Figure
+     - Value
+     - Limit
+     - Result
+   * - ``updates_per_cycle``
+     - 1.959 (7,449 updates in 3,802 cycles)
+     - at least 1.95
+     - met
+   * - ``resolve_cycles``
+     - 192
+     - at most 256
+     - met
+   * - ``close_latency_cycles``
+     - 8 (every probe)
+     - at most 8
+     - met
+   * - Updates with a nonzero mask per cycle
+     - 1.745 (6,636 updates)
+     - none
+     - shown only
+
+Run ``test=review`` gave 1.455 updates per cycle for the 2:1 parity edge
+(576 updates in 396 cycles), against the 1.5 of the interface description,
+and close latencies of 25 cycles after the wholly-left edge and 55 after the
+edges from the right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Run
+     - Cycles
+     - Two-state
+     - Four-state
+   * - ``test=workload``
+     - 7,812
+     - pass
+     - pass
+   * - ``test=fill_rules``
+     - 2,236
+     - pass
+     - pass
+   * - ``test=left_cover``
+     - 2,185
+     - pass
+     - pass
+   * - ``test=saturation``
+     - 2,201
+     - pass
+     - pass
+   * - ``test=hazard``
+     - 2,096
+     - pass
+     - pass
+   * - ``test=backpressure +seed=3``
+     - 18,275
+     - pass
+     - pass
+   * - ``test=status_order``
+     - 3,394
+     - pass
+     - pass
+   * - ``test=mask_writes``
+     - 3,868
+     - pass
+     - pass
+   * - ``test=overflow``
+     - 4,824
+     - pass
+     - pass
+   * - ``test=reset``
+     - 11,275
+     - pass
+     - pass
+   * - ``test=bist``
+     - 17,259
+     - pass
+     - pass
+   * - ``test=review``
+     - 8,946
+     - pass
+     - pass
+   * - ``test=xcheck``
+     - 12,376
+     - not run
+     - pass
+
+The twelve sign-off runs take under one second together in the two-state
+simulator, after a build of about 40 seconds.
+
+Fault checks
+------------
+
+Each check of the testbench was seen to fail once on a bad input: a
+behavioural stand-in of the top with one fault compiled in at a time, a
+wrapper of the RTL that leaves ``cov_tuser`` undriven for the four-state run,
+and damaged case files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Fault
+     - Run
+     - First failure
+   * - ``edge_tready`` ignores ``bist_en``
+     - ``bist``
+     - edge_tready high 4 cycles into BIST
+   * - Sweep of 200 cycles
+     - ``reset``
+     - edge_tready rose 204 cycles after release, the sweep takes 256
+   * - ``cov_tvalid`` pulse during the sweep
+     - ``status_order``
+     - cov_tvalid high before the clear sweep ended
+   * - BIST read latency of 3
+     - ``bist``
+     - bist_rdata 01fe0025, expected 00ff0000 under mask ffffffff
+   * - ``cov_tdata`` bit 31 toggling while stalled
+     - ``backpressure``
+     - beat changed while stalled
+   * - Reset taken only at the clock edge
+     - ``reset``
+     - rst_n did not clear edge_tready 1 cov_tvalid 0 at once
+   * - First beat after the sweep dropped
+     - ``reset``
+     - beat 0: expected tdata 5aa50000, got tdata 00000000
+   * - Decode stops after 100 records
+     - ``workload``
+     - stalled: 108 of 14641 west beats sent, 0 of 5760 east beats received
+   * - One idle cycle inside each tile
+     - ``fill_rules``
+     - tile took 193 cycles from first to last beat with cov_tready high, not 192
+   * - First beat of each tile 6 cycles late
+     - ``workload``
+     - probe 1: close latency 10 cycles, more than 8
+   * - Each edge record held 12 cycles in decode
+     - ``workload``
+     - 1.256 pixel updates per cycle, less than 1.95
+   * - ``cov_tuser`` undriven
+     - ``xcheck``
+     - control output unknown: ... cov_tuser x
+   * - Case folder missing
+     - ``fill_rules``
+     - case file missing
+   * - East file cut short
+     - ``fill_rules``
+     - word 100 missing or malformed
+
+Limits
+------
+
+- The testbench cannot see inside the block, so the lanes are taken to be
+  idle after the probes' pauses, and the update count is the one that the
+  interface description implies, not one read from the walker.
+- ``TILE_ROWS`` other than 12 is not exercised.
+- The scan ports are held inactive. Scan shift is covered by its own
+  simulation, not by this testbench.
+- The two-state simulator cannot see unknown values, so the unknown-value
+  check acts only in the four-state runs.
+- Four mutants of the sign-off draw survive every run. None of them is
+  proved harmless, but no test at the ports has been found that tells them
+  apart. The reset run resets after an odd number of resolved tiles, and the
+  status-order run passes status words through resolve while left cover is
+  added in either bank, which is where each of them would show first.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 45 55
+
+     * - Mutant
+       - Likely reason no run sees it
+     * - Read-data hold of lane 1's mask macro stuck off (``cov_sram_mask``)
+       - The macro's output already holds between reads
+     * - Resolve bank register without reset (``cov_resolve``)
+       - It appears to be loaded before each tile's first read
+     * - Left-cover read enabled for status words (``cov_resolve``)
+       - The extra read is not followed by a clear and feeds no output
+     * - Sequencer ignores whether bank 0 is ready when it takes a close (``cov_sequencer``)
+       - The walker waits for the same bank before it sends an update
