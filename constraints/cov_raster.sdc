@@ -30,6 +30,9 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     # shift holds scan_en and scan_mode high, so the chains, the open clock gates and the reset bypass are live
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+    # scan_mode is static, so the flow holds it low and keeps the reset bypass out of the repaired paths
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # on-chip variation
@@ -76,8 +79,8 @@ if {$mode ne "shift"} {
     set_output_delay {*}$outside -min 0.0 [get_ports bist_rdata*]
     if {$mode eq "flow"} {
         # south, test controls, timed in the flow alone so that repair builds the scan enable tree
-        set_input_delay {*}$outside -max 3.0 [get_ports {scan_en scan_mode}]
-        set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
+        set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
+        set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
     }
 } else {
     # south, scan chains

@@ -1,6 +1,6 @@
 module cov_raster #(
   parameter int TILE_ROWS = 12,
-  parameter int SPARE_GROUPS = 96
+  parameter int SPARE_GROUPS = 208
 ) (
   input  logic        clk,
   input  logic        rst_n,
