@@ -1,0 +1,423 @@
+Floorplan
+=========
+
+``cov_raster`` is one flat block with ten SRAM macros. The eight counter
+macros (702.83 x 136.97 um, all signal pins on one long edge) fill two rows
+along the north and south edges, and the logic that feeds them sits in a
+central band and in channels between the macros of each bank. The floorplan
+is written by ``flow/floorplan.py`` from the synthesized netlist, which it
+reads for the cell area, the macros and the ports, and it is applied by the
+flow's hooks in ``flow/``. All coordinates below are in um from the die's
+lower-left corner.
+
+Outline
+-------
+
+Utilization is the standard-cell area of the placed scan netlist before the
+clock tree, over the core area less the macro footprints. The macros
+(826,387 um2) are left out because they would hide the density of the cells.
+The core follows from a utilization of 0.54 and a width of 1.6 times the
+height:
+
+    A_core = A_macros + A_cells / 0.54
+
+The synthesized netlist holds 689,626 um2 of standard cells. Swapping its
+8,488 plain flops for their scan twins adds 123,205 um2. Placement adds
+buffers and sizes cells up, and the first placement of this netlist grew the
+scan netlist by a factor of 1.077. A_cells is therefore
+(689,626 + 123,205) x 1.077 = 875,419 um2, and A_core is 2,447,534 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Derived
+     - Used (on the site and row grid)
+   * - Core height, sqrt(A_core / 1.6)
+     - 1,236.8 um
+     - 1,236.06 um (327 rows of 3.78 um)
+   * - Core width, 1.6 x height
+     - 1,978.9 um
+     - 1,979.04 um (sites of 0.48 um)
+   * - Die
+     - core plus 10.08 um at the sides and 11.34 um at top and bottom
+     - 1,999.20 x 1,258.74 um
+   * - Planned utilization
+     - 0.540
+     - 0.540 measured after placement
+
+The core margin carries the pins and keeps cells off the die edge. It is a
+whole number of sites and rows, so that the rows and the Metal1 to Metal5
+tracks (0.48 um in x, 0.42 um in y) line up with the core.
+
+Regions
+-------
+
+Two macros of one bank and their channel take 2 x 136.97 + 100 = 373.94 um
+of height, so the band keeps 1,236.06 - 2 x 373.94 = 488.18 um. The width
+left beside two macros, 1,979.04 - 2 x 702.83 = 573.38 um, is shared out
+between the west strip, the middle gap and the east strip in the ratio
+190 : 120 : 120.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Region
+     - Rectangle (x0 y0 x1 y1)
+     - Density
+     - Contents
+   * - west strip
+     - 10.08 11.34 263.04 1247.40
+     - 0.54
+     - Edge stream pins over the band's height, BIST pins at the south end
+   * - north row
+     - 263.04 873.46 1829.28 1247.40
+     - see channels
+     - Buffer 0 banks and the north half of the middle gap
+   * - band
+     - 263.04 385.28 1829.28 873.46
+     - 0.57
+     - Ingress, both mask macros, walker, lane front ends, left cover, resolve, sequencer, egress
+   * - south row
+     - 263.04 11.34 1829.28 385.28
+     - see channels
+     - Buffer 1 banks and the south half of the middle gap
+   * - middle gap, north
+     - 965.87 873.46 1126.45 1247.40
+     - 0.51
+     - Lane broadcast into the east banks, resolve traffic
+   * - middle gap, south
+     - 965.87 11.34 1126.45 385.28
+     - 0.39
+     - Clock and reset pins
+   * - east strip
+     - 1829.28 11.34 1989.12 1247.40
+     - 0.51
+     - Coverage pins over the band's height, scan pins at the south end
+   * - channel, half 0, buffer 0
+     - 263.04 1010.43 965.87 1110.43
+     - 0.65
+     - Both lanes' ``cov_rmw`` of samples 0 to 7, buffer 0
+   * - channel, half 1, buffer 0
+     - 1126.45 1010.43 1829.28 1110.43
+     - 0.65
+     - Samples 8 to 15, buffer 0
+   * - channel, half 0, buffer 1
+     - 263.04 148.31 965.87 248.31
+     - 0.64
+     - Samples 0 to 7, buffer 1
+   * - channel, half 1, buffer 1
+     - 1126.45 148.31 1829.28 248.31
+     - 0.64
+     - Samples 8 to 15, buffer 1
+
+Density is the cell area inside a region over its area less macros and
+halos, measured on the placed layout. No region may exceed 0.70. The global
+placement density target is 0.62, a little above the start utilization, so
+that cells still gather by connectivity while every region stays under the
+limit.
+
+Macros
+------
+
+The counter macro of lane l, half h and buffer b is found in the netlist by
+its master (``RM_IHPSG13_2P_256x32_c2_bm_bist``) and by ``lane[l]``,
+``half[h]`` and ``buffer[b]`` in its instance name, such as
+``g_lane[0].u_lane.g_buffer[1].g_half[0].u_rmw.u_sram.u_macro``. The mask
+macro of each lane is found by its master and ``lane[l]``. The generator
+stops if any of the ten is missing or matched twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Macro
+     - x, y
+     - Orientation
+     - Pin edge
+     - Place
+   * - lane 0, half h, buffer 0
+     - 263.04 or 1126.45, 1110.43
+     - N
+     - south
+     - Outer, flush with the core's north edge
+   * - lane 1, half h, buffer 0
+     - 263.04 or 1126.45, 873.46
+     - FS
+     - north
+     - Inner, across the channel
+   * - lane 1, half h, buffer 1
+     - 263.04 or 1126.45, 248.31
+     - N
+     - south
+     - Inner, across the channel
+   * - lane 0, half h, buffer 1
+     - 263.04 or 1126.45, 11.34
+     - FS
+     - north
+     - Outer, flush with the core's south edge
+   * - mask, lane 0
+     - 421.92, 569.98
+     - N
+     - south
+     - Band, vertically centred
+   * - mask, lane 1
+     - 688.80, 569.98
+     - N
+     - south
+     - Band, 40 um west of the middle gap
+
+Only N and FS are used. Both keep x, so bit k of the two macros of a bank
+lies at the same x on either side of the channel, and each sample's
+read-modify-write stays local to the channel. The half-1 macros start at
+x = 1126.45, the east edge of the middle gap.
+
+Every macro has a hard placement blockage over its footprint and halo: 4 um
+around the counter macros, so that the read registers can sit at the pins,
+and 10 um around the mask macros. Metal1 to Metal3 are closed by the
+macros' own obstructions, and a Metal4 obstruction over each macro (open to
+the supply nets) closes Metal4. Metal5 stays open, so signals may cross the
+macros from west to east between the supply stripes. The flow's macro placer
+still runs after the fixed placement and would cover each macro with a soft
+blockage of its halo, so its halo (``MACRO_PLACE_HALO``) is set to zero.
+
+Channel datapaths
+-----------------
+
+Each ``cov_rmw`` must sit in the channel of its bank, next to the macro
+pins, because its read register, bypass, saturating add and write register
+form a one-cycle loop. A placer that measures wire length straight through a
+macro sees no reason for that, and in a trial without fences it placed most
+read registers in the band, across the macro from their pins. Each channel
+therefore holds a fence of both lanes' ``cov_rmw`` of its bank.
+
+Synthesis flattens the design and names only registers and instantiated kit
+cells, so the fence is built from the named cells of
+``g_lane[*].u_lane.g_buffer[b].g_half[h].u_rmw`` and grown by connectivity.
+A logic cell joins a fence when more than half of its neighbours on nets of
+fanout 16 or less belong to it, in four passes. This placed 804 named cells
+and about 80 logic cells in each fence, 33,300 um2 in all. The placer closes
+a fenced region to every other cell, including clock tree, repair and scan
+enable buffers, so the four rows along the middle of each channel (15.12 um)
+are left out of the fence for them. The spare groups of the channel sit in
+those rows too.
+
+Pins
+----
+
+Pins are placed by the flow within the span of their region, on Metal3 on
+the west and east edges and on Metal2 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``edge_tvalid``, ``edge_tready``, ``edge_tdata``
+     - west
+     - y 385.28 to 873.46 (the band)
+   * - ``cov_tvalid``, ``cov_tready``, ``cov_tdata``, ``cov_tlast``, ``cov_tuser``
+     - east
+     - y 385.28 to 873.46
+   * - ``clk``, ``rst_n``
+     - south
+     - x 965.87 to 1126.45 (middle gap)
+   * - ``bist_*``
+     - south
+     - x 15.00 to 263.04 (west strip, clear of the corner)
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - x 1829.28 to 1984.20 (east strip)
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Shape
+     - Use
+   * - Metal1
+     - 0.44 um rails on every row
+     - Cell supply, joined to TopMetal1 by via stacks at each crossing
+   * - Metal5
+     - 2.0 um stripes, VDD and VSS alternating at a 20 um pitch, over each macro only
+     - Crosses the macros' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), joined to them and to TopMetal1
+   * - TopMetal1
+     - 4.0 um straps, 4.0 um apart, pairs at a 75.6 um pitch
+     - The block's supply pins
+   * - TopMetal2
+     - none
+     - Left to the chip
+
+``VDDARRAY!`` is tied to VDD. Metal5 straps over the cells would run along
+the rails and join nothing below them, so the core grid goes from the rails
+to TopMetal1 directly, and Metal5 carries supply only over the macros. At a
+20 um pitch every macro column's ``VDD!`` pins below 47 um and its
+``VDDARRAY!`` pins above 53 um are both crossed. ``check_power_grid`` finds
+both nets connected after the grid and after placement. Static IR drop has
+not been analysed yet.
+
+Scan
+----
+
+After the floorplan every plain flop is rebuilt as its scan twin under the
+same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,469 of them, and
+19 of ``sg13g2_dfrbpq_2``), with its shift enable on ``scan_en``. The 96
+spare flops are scan flops already. The twin has two more pins, so the
+database's master swap cannot be used.
+
+The chains are stitched after a first global placement. The 8,584 flops are
+sorted by height and cut into eight horizontal stripes of 1,073 flops each.
+Each stripe is walked in an even number of passes about 20 um high, east to
+west and back, so every chain starts and ends at the east strip near the
+scan pins, and its long hops run east to west, where Metal5 may cross the
+macros. The tie that holds ``scan_out`` low in the RTL is removed when the
+chain's last flop takes its place. A chain never ends on the reset
+synchronizer's first stage, which is the flop whose output feeds the other
+stage. The order of each chain is written to ``scan_chains.rpt`` in the
+flow's reports.
+
+The flow reads the constraints in their flow mode, which gives ``scan_en``
+an input delay, so the repair builds its buffer tree. After placement the
+tree reaches all 8,584 flops and 24 clock gates with a fanout of 8 or less.
+
+Spare cells
+-----------
+
+Each ``cov_spare_group`` (a scan flop, mux2, nand2, nor2, nand4, nor4,
+inverter, a21oi and o21ai) is placed as one cluster of two rows on a grid
+point and held fixed. Its inputs are moved from the shared tie cells of
+synthesis to tie cells of its own, at most eight loads each, so that no tie
+net crosses the block.
+
+The grid is laid out per region and centred in it. Along any axis with two
+or more points the pitch is at most 90 um outside the band, and every point
+of a region must lie within 72 um of a grid point (75 um less 3 um for the
+spread of a group). Points that fall in a macro halo move out of it, and
+points are added where the reach is still short, such as between the mask
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Region
+     - Grid
+     - Points
+     - Cell of the grid (um)
+   * - west strip
+     - 3 x 14
+     - 42
+     - 84.3 x 88.3
+   * - east strip
+     - 2 x 14
+     - 28
+     - 79.9 x 88.3
+   * - middle gap, each half
+     - 2 x 5
+     - 10
+     - 80.3 x 74.8
+   * - each channel
+     - 8 x 1
+     - 8
+     - 87.9 x 100.0
+   * - band
+     - 15 x 5
+     - 75, less those in halos, plus added points
+     - 104.4 x 97.6
+
+The outline needs 199 groups for the reach. 3% of the cell area needs 186
+groups of 141.6 um2, or 161 when the three tie cells that each group gets in
+the layout (21.8 um2) are counted with it, so the reach decides. The RTL
+holds 96, which gives
+1.79% of the cell area and leaves 10,165 cell centres beyond 75 um, so the
+spare check fails on this netlist. The generator then places the 96 groups
+on the grid points that lie farthest apart. A trial with 200 groups (the
+same netlist with 104 groups copied in) needed 203 grid points, placed 200,
+and passed the spare check at 3.63% with the farthest cell 73.1 um from a
+group, so the RTL needs about 208 groups.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the floorplan record
+(``floorplan.json``) and the flow's settings, and fails on any of these:
+
+- a die that differs from the floorplan, or a core aspect off 1.6 by more than 0.05
+- a utilization, measured as defined above, more than 0.03 from 0.54
+- a missing or unplanned macro, an orientation other than N or FS or other than planned, a macro off its slot or not fixed, a pin edge that does not face its channel
+- a macro without its hard halo blockage or Metal4 obstruction, or a cell inside a halo
+- a signal pin off its edge or span or on a layer above Metal5, supply pins off TopMetal1, a routing layer setting outside Metal1 to Metal5, signal wiring above Metal5, any use of TopMetal2
+- a region above 0.70 density, or a ``cov_rmw`` register outside its channel
+- a plain flop, a scan chain that forks, stops or skips a flop, other than eight chains, chains that differ by more than one flop, a chain that ends on the synchronizer's first stage, a shift enable off the ``scan_en`` tree or a net of that tree with more than eight loads
+
+``scripts/spare_check.py`` fails when the spare groups hold less than 3% of
+the standard-cell area, when they differ in their gate mix, or when a
+standard cell's centre lies more than 75 um from the centre of every group
+(the mean of its cells' centres). Both scripts fail on a file they cannot
+read or parse.
+
+``tests/cases/bad_floorplan/corrupt.py`` writes four damaged copies of a
+placed DEF, and ``make check-negative`` requires each check to fail on
+them. On the trial layout with 200 spare groups, which passes both checks,
+each copy failed for its own fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - Result
+   * - counter macro turned to R90
+     - macro orientation, halo blockage and Metal4 items fail
+   * - ``edge_tdata[0]`` on the south edge
+     - pin sides fails
+   * - chain 3 cut at its first flop
+     - scan chains and scan balance fail
+   * - spare group nearest the middle moved to a corner
+     - reach fails (113 cell centres beyond 75 um)
+
+Placed layout
+-------------
+
+.. figure:: floorplan_place.png
+   :width: 100%
+
+   The synthesized netlist (36,711 cells) after ``make place``: floorplan,
+   scan swap and stitching, global placement, repair and detailed placement,
+   drawn by ``make place-image`` at 3 um a pixel. Pins are red on the south
+   edge and green on the west and east edges.
+
+The same run, timed at the slow corner alone with ideal clocks and the
+functional mode of the constraints, met 7.518 ns with a worst setup slack of
++0.577 ns and no failing endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Slack (ns)
+     - Path
+     - Where it runs
+   * - +0.577
+     - ``read_q`` of a half-1, buffer-0 ``cov_rmw`` to ``u_resolve.pop_odd``
+     - North-east channel to the band, 890 um
+   * - +0.590
+     - Walker slope register to its empty flag
+     - Inside the band
+   * - +0.636
+     - ``cov_tready`` to the egress output registers
+     - East pins to the band and the north half of the middle gap, 850 to 1,200 um
+   * - +0.661
+     - ``read_q`` of a half-0, buffer-0 ``cov_rmw`` to ``u_resolve.pop_odd``
+     - North-west channel to the band, 1,340 um
+
+Hold misses by up to 0.651 ns before the clock tree, which the tree and hold
+repair are left to close.
