@@ -1,0 +1,39 @@
+TOP := cov_raster
+BUILD ?= build
+PYTHON ?= python3
+NPROC ?= 8
+SIGNOFF_CORES ?= 4
+
+RTL_FILES := $(shell cat rtl/files.f)
+
+.PHONY: all ci model-test cases function-check early-check signoff clean
+
+all: place
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+
+# reference model self-test; it also holds tests/cases to a fresh run of the generator
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# bench, coverage and mutants on the RTL, judged by the sign-off command
+function-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/function
+
+# constraints and taps on the placed layout, in every mode and corner
+early-check: $(PNR_RESULTS)/3_place.def
+	signoff run signoff/$(TOP).toml --early $(PNR_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/early
+
+# what every landing must pass
+ci: model-test function-check place place-check check-floorplan place-netlist early-check
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
+
+clean:
+	rm -rf $(BUILD)/*
