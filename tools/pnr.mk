@@ -27,7 +27,7 @@ LAYPNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit -no_init -threads $(PNR_THRE
 STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 	$(LAYPNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_LOGS)/$(1)_def.log
 
-.PHONY: floorplan cts route final check-floorplan check-spares check-negative place-image place-timing place-check
+.PHONY: place-netlist floorplan cts route final check-floorplan check-spares check-negative place-image place-timing place-check
 
 $(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) \
@@ -84,6 +84,12 @@ place-check: $(PNR_RESULTS)/3_place.odb
 	echo "endpoints untimed in func $$(wc -l < $(PNR_REPORTS)/3_place_unconstrained_func.txt)," \
 		"in shift $$(wc -l < $(PNR_REPORTS)/3_place_unconstrained_shift.txt), in both $$(wc -l < $(PNR_REPORTS)/3_place_unconstrained.txt)"
 	test ! -s $(PNR_REPORTS)/3_place_unconstrained.txt
+
+# the placed netlist, scan chains and repair buffers included, for the equivalence check
+place-netlist: $(PNR_RESULTS)/3_place.v
+
+$(PNR_RESULTS)/3_place.v: $(PNR_RESULTS)/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR_RUN) flow/write_netlist.tcl > $(PNR_LOGS)/3_place_netlist.log 2>&1
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def --floorplan $(PNR_FLOORPLAN)/floorplan.json \
