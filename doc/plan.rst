@@ -178,3 +178,143 @@ slow corner, which covers most of the macros' input hold. Clock gates are
 ``sg13g2_slgcp_1`` behind ``cov_clock_gate``, with the test enable on
 ``scan_en``. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at
 0; in ``shift`` both are 1 and only shift paths are timed.
+
+The block is one level, implemented flat, so the sign-off's flat timing of
+the layout is the block's own timing and no timing view of a lower level
+enters it.
+
+Sizes and margins
+-----------------
+
+Tile height
+~~~~~~~~~~~
+
+The tile height ``TILE_ROWS`` may be 12 to 16, and is set to the value whose
+cell count after scan comes nearest the estimate of 31,000 cells. The scan
+swap replaces each flip-flop by its scan twin one for one, so the count after
+scan equals the count at synthesis. The trial synthesis (``make synth`` with
+each value, at the RTL of the first full pass) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TILE_ROWS``
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Cell area after scan (um2)
+   * - 12
+     - 36,711
+     - 8,584
+     - 688,277
+     - 811,620
+   * - 13
+     - 37,352
+     - 8,776
+     - 701,802
+     - 827,997
+   * - 14
+     - 37,946
+     - 8,968
+     - 714,888
+     - 843,863
+   * - 15
+     - 38,478
+     - 9,160
+     - 729,831
+     - 861,585
+   * - 16
+     - 38,693
+     - 9,352
+     - 739,343
+     - 873,841
+
+``TILE_ROWS`` is 12. Every value lies 18 to 25% above the estimate, mainly
+because the left cover (two banks of rows x 16 x 6-bit counts in flops)
+and the walker's two sets of 16 crossing adders are larger than the first
+estimate assumed. With 208 spare groups the netlist holds 37,916 cells.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the placed scan netlist before the
+clock tree, over the core area less the macro footprints, and starts at
+54%. The ten macros take 826,387 um2 and the placed scan netlist
+889,464 um2 of cells, so the core is
+
+    A_core = 826,387 + 889,464 / 0.54 = 2,473,500 um2
+
+which at 1.6:1 gives a core of 1,992.0 x 1,243.6 um and a die of
+2,012.2 x 1,266.3 um. The floorplan description gives the regions and
+their densities.
+
+Counter read path
+~~~~~~~~~~~~~~~~~
+
+The counter macro's clock-to-output at the slow corner is 5.25 to 5.57 ns
+over its Liberty table, 5.85 ns with the 5% derate. Of the 7.518 ns period,
+0.22 ns is uncertainty and about 0.1 ns the read register's setup, which
+leaves about 1.3 ns of wire from the macro pins to a read register placed
+beside them. The macros' clock branch, about 0.8 ns early at the slow
+corner, adds the same amount to the read path and takes it from the paths
+into the macros, which keep over 3 ns of margin.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter macros need about 1.0 ns of hold on their data pins and 0.85 ns
+on their address pins at the slow corner, and about 0.35 ns at the fast
+corner. A write register beside the macro reaches its pin about 0.3 ns after
+the clock edge, so the macro clock must arrive about 0.7 to 0.8 ns before
+the registers' at the slow corner and 0.4 ns at the fast corner. Delay cells
+in the channels cover what the early branch leaves.
+
+Close latency
+~~~~~~~~~~~~~
+
+With the walker and lanes holding no earlier update, the previous resolve
+finished and ``cov_tready`` high, a close record gives its first beat 8
+cycles after it is on the west pins, which is the limit. The bench measures
+it in ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - Close record on the west pins
+   * - 1
+     - Input register
+   * - 2
+     - Decoded into the walker's record register
+   * - 3
+     - Offered to the sequencer and taken; resolve starts
+   * - 4
+     - Address 0 and read enable at the four macros of the buffer
+   * - 5
+     - Read data registered at the macro pins
+   * - 6
+     - Prefix sum, fill rule and popcount of each half registered
+   * - 7
+     - Sum of the halves into the output register
+   * - 8
+     - First beat on the east pins
+
+Queues
+~~~~~~
+
+The walker's edge queue holds eight edges. Over 3,000 random edges that
+each cross two or more pixels per row, with the lanes always ready, the two
+column walkers issued 1.99 updates per cycle with eight entries and 1.885
+with four, because each walker can then run further ahead of the other on
+edges with more pixels of its own parity. Each lane's update queue holds
+eight updates; it absorbs the walkers' bursts, and the bench's workload run
+measures the result at the ports.
+
+Carry width
+~~~~~~~~~~~
+
+A row sum of one sample lies between -32 + 32 x -8 = -288 and
+31 + 32 x 7 = 255. The 9-bit carry holds it modulo 512, and no value in that
+range is a nonzero multiple of 512, so neither fill rule misreads it.
