@@ -33,7 +33,7 @@ early-check: $(PNR_RESULTS)/3_place.def
 
 # what every landing must pass
 ci: model-test function-check place place-check check-floorplan place-netlist early-check
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
 
 clean:
 	rm -rf $(BUILD)/*
