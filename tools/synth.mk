@@ -7,7 +7,7 @@ SYNTH_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck
+.PHONY: equiv
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -31,7 +31,7 @@ EQ_BUDGET ?= 3600
 EQ_REMOVE_PORTS ?=
 EQ_DIR = $(realpath $(BUILD))/synth/eqcheck
 
-eqcheck:
+equiv:
 	test -s $(EQ_NETLIST)
 	test -d $(EQ_STAGES)
 	rm -rf $(EQ_DIR)
