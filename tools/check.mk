@@ -1,0 +1,67 @@
+CHECK_DIR := $(BUILD)/checks
+CHECK_CPUS ?= 0-3
+NETLIST ?= $(PNR_RESULTS)/3_place.v
+SCAN_DIR ?= $(CHECK_DIR)/scan_shift
+SCAN_LIBERTY := $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+# the kit's zero-delay timing paths add nothing to a shift run and slow it from 2 s to over 2 minutes
+SCAN_POPPY := -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top scan_shift_tb --threads 4 --build-threads 4 \
+	--cache $(abspath $(CHECK_DIR))/poppy-cache
+
+.PHONY: scan-sim
+
+# trace the chains in NETLIST, then shift through all of them in the four-state simulator;
+# a run passes only on exit 0 with SCAN PASS as its last line of its own
+scan-sim:
+	@test -f $(NETLIST) || { echo "SCAN FAIL netlist $(NETLIST) not found"; exit 1; }
+	@test -d $(KIT_MODELS) || { echo "SCAN FAIL PDK models not found under $(KIT_MODELS)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	taskset -c $(CHECK_CPUS) $(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --liberty $(SCAN_LIBERTY) \
+		--out $(SCAN_DIR) --chains 8 --macros 10 --period 40
+	@start=$$(date +%s.%N); \
+	taskset -c $(CHECK_CPUS) poppy sim $(SCAN_DIR)/scan_shift_tb.sv $(NETLIST) $(SIM_MODELS) $(SCAN_POPPY) \
+		> $(SCAN_DIR)/sim.log 2>&1; code=$$?; \
+	printf 'simulation %.1f s, exit %d\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$code; \
+	grep -v '^- ' $(SCAN_DIR)/sim.log | grep -E '^(chain|macro|strobe|SCAN)' | head -40; \
+	last=$$(grep -v '^- ' $(SCAN_DIR)/sim.log | tail -1); \
+	test $$code -eq 0 && [ "$$last" = "SCAN PASS" ] && ! grep -qE 'SCAN FAIL|%Error|ERROR' $(SCAN_DIR)/sim.log
+
+.PHONY: scan-negative
+
+# every damaged copy of NETLIST must fail, at the trace or in the simulation, with the failure it was made for
+scan-negative:
+	$(PYTHON) tests/cases/bad_scan/corrupt.py $(NETLIST) $(CHECK_DIR)/negative
+	@for case in $(CHECK_DIR)/negative/scan_*.v; do \
+		name=$$(basename $$case .v); log=$(CHECK_DIR)/negative/$$name.log; \
+		if $(MAKE) --no-print-directory scan-sim NETLIST=$$case SCAN_DIR=$(CHECK_DIR)/negative/$$name > $$log 2>&1; \
+		then echo "scan-sim passed $$name"; exit 1; fi; \
+		grep -qF "$$(cat $(CHECK_DIR)/negative/$$name.expected)" $$log \
+			|| { echo "scan-sim failed $$name for another reason: $$(grep -m1 'SCAN FAIL' $$log)"; exit 1; }; \
+		echo "scan-sim failed $$name as it must: $$(grep -m1 'SCAN FAIL' $$log)"; \
+	done
+
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+EM_DEF ?= $(BUILD)/pnr/final/$(TOP).def
+EM_LEF := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)
+
+.PHONY: em-check em-negative
+
+# current density of every grid segment in SIGNOFF_RUN against the technology LEF
+em-check:
+	@mkdir -p $(CHECK_DIR)/em
+	taskset -c $(CHECK_CPUS) $(PYTHON) scripts/em_check.py --run $(SIGNOFF_RUN) --def $(EM_DEF) $(EM_LEF) \
+		--report $(CHECK_DIR)/em/em.rpt
+
+# the hand-made sample must pass and each damaged copy must fail with the failure it was made for
+em-negative:
+	@mkdir -p $(CHECK_DIR)/em
+	$(PYTHON) scripts/em_check.py --run tests/cases/em_sample --def tests/cases/em_sample/layout.def $(EM_LEF)
+	@for case in tests/cases/bad_em_*; do \
+		log=$(CHECK_DIR)/em/$$(basename $$case).log; \
+		if $(PYTHON) scripts/em_check.py --run $$case --def tests/cases/em_sample/layout.def $(EM_LEF) > $$log 2>&1; \
+		then echo "em_check passed $$case"; exit 1; fi; \
+		grep -qF "$$(cat $$case/expected)" $$log \
+			|| { echo "em_check failed $$case for another reason: $$(grep -m1 'EM FAIL' $$log)"; exit 1; }; \
+		echo "em_check failed $$case as it must: $$(grep -m1 'EM FAIL' $$log)"; \
+	done
