@@ -50,7 +50,7 @@ kept in the README's table of open items.
      - After BIST of a mask macro and a reset, lane 0 reads BIST patterns as masks; the clear sweep writes while a macro is still in BIST or in the forbidden cycles next to its change; scan shift writes random data into the macros
      - serious
      - Mask table undefined after reset, BIST or shift and loaded before use; functional SRAM enables low, and the sweep started, only two cycles after the registered ``bist_en`` falls; enables forced low while ``scan_mode`` is high
-     - Bench runs ``test=bist`` and ``test=reset`` (BIST write, reset, traffic, with ``bist_en`` released with ``rst_n`` and later); the scan shift simulation shows no SRAM write enable high
+     - Bench runs ``test=bist`` and ``test=reset`` (BIST write, reset, traffic, with ``bist_en`` released with ``rst_n`` and later); the scan shift simulation shows every SRAM memory enable, functional and BIST, low in every shift cycle (a write needs the memory enable; the write-select pins are not strobes)
    * - R8
      - Back-to-back tiles leave the east port idle for one or two cycles because the next resolve waits for the previous clear
      - minor
