@@ -73,7 +73,8 @@ without a beat, ``edge_tdata`` carries pseudo-random values.
 ``cov_tready`` is held high, except in the ``backpressure`` and ``xcheck``
 runs. There a generator seeded by ``+seed`` drives it high in about five
 cycles of eight and adds a stall of 20 to 319 cycles about once every 97
-cycles. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_in`` at 0.
+cycles. ``scan_en`` and ``scan_in`` are held at 0. ``scan_mode`` is held at 0
+except in the last step of the BIST run.
 
 Resets are asserted 0.37 of a period after a rising clock edge and released
 0.61 of a period after one, so neither edge of ``rst_n`` meets the clock.
@@ -157,7 +158,7 @@ the two-state simulator with ``+period_ns=7.518`` added.
      - Reset in mid-traffic and after BIST (below)
    * - ``bist``
      - ``reset_b``
-     - Every macro through the BIST port, then functional use after a reset (below)
+     - Every macro through the BIST port, then functional use after a reset, then a mask write sent while ``scan_mode`` is high (below)
    * - ``review``
      - ``review``, after the close probes
      - The directed cases of the design review, then the timing sequences below. Prints the close latency of every tile and the rate of the 2:1 parity edge as plain lines.
@@ -253,6 +254,15 @@ address shows. The mask macros are compared on bits 15:0. Sixteen reads
 spaced by 0 to 5 cycles show that ``bist_rdata`` holds between returns, and
 reads of selects 10 to 15 must return 0. ``bist_en`` then falls, the block is
 reset and ``reset_b`` is played against its expected output.
+
+Last, entry 0 of the mask table is written with 0xFFFF. ``scan_mode`` is
+raised with ``scan_en`` low, a mask write of entry 0 to 0x0000 is sent, and
+``scan_mode`` falls once the write has had 64 cycles to land. Since
+``scan_mode`` holds every functional SRAM enable low, the write must not
+reach the table. The edges of probe 3 (+1 at x = 4 and -1 at x = 20 over
+the whole height) are then closed in a tile that must cover pixels 4 to 19
+alone. A write that reached the mask macro of either lane would change the
+coverage next to the edges.
 
 Figures
 -------
@@ -395,7 +405,7 @@ edges from the right.
      - pass
      - pass
    * - ``test=bist``
-     - 17,259
+     - 17,699
      - pass
      - pass
    * - ``test=review``
@@ -407,7 +417,7 @@ edges from the right.
      - not run
      - pass
 
-The twelve sign-off runs take under one second together in the two-state
+The twelve sign-off runs take about 1.1 seconds together in the two-state
 simulator, after a build of about 40 seconds.
 
 Fault checks
@@ -468,6 +478,105 @@ and damaged case files.
      - ``fill_rules``
      - word 100 missing or malformed
 
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off left four mutants that no run caught. One
+of them changes the east stream under a sequence that the interface
+description defines, and the last step of the ``bist`` run now catches it.
+The other three change no port value that the interface description
+defines, so no run can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 11
+     - The functional enable of lane 1's mask macro ignores ``sram_hold``
+     - Caught by the ``bist`` run, whose mask write with ``scan_mode`` high reaches lane 1's table
+   * - 29
+     - ``r_bank`` of ``cov_resolve`` has no reset
+     - No port differs after a reset that spans a clock edge
+   * - 98
+     - ``cov_resolve`` issues its left-cover read for a status beat as well
+     - Only ``cov_tdata`` differs, in cycles with ``cov_tvalid`` low
+   * - 106
+     - The sequencer takes a close into buffer 0 without waiting for ``bank_ready[0]``
+     - Equivalent, proved by induction
+
+Mutant 11 acts only while ``sram_hold`` is high. That holds during BIST and
+in the cycles next to it, after which the table is undefined, and while
+``scan_mode`` is high. Records are still taken with ``scan_mode`` high and
+``scan_en`` low, so a mask write sent then reaches lane 1's macro in the
+mutant and neither macro in the design. The mutant fails the ``bist`` run at
+the beat of pixels 4 and 5 in the tile that follows.
+
+Mutant 106 changes nothing. The sequencer takes a close only when no earlier
+close is pending. A close into buffer b is followed by one into the other
+buffer, which stays pending until the resolve of b has issued its last read.
+In the next cycle the resolve is free and reports the end of b's tile, which
+sets ``bank_ready[b]`` at that cycle's edge, and the pending close starts no
+earlier than that cycle. The next close into b can therefore be taken one
+cycle later at the earliest, when ``bank_ready[b]`` is already set, so the
+term never decides. Runs of back-to-back empty tiles do not change this.
+
+Mutant 98 loads the left-cover data and the clear address of
+``cov_left_cover`` again when a status beat passes the read stage. The read
+stage holds one beat, so a status beat is never there in the cycle before a
+tile row's first word, and that row's own read loads both again before the
+prefix stage and the clear use them. The extra value reaches only the
+coverage sums that the prefix stage forms in idle cycles, and the egress
+loads those into ``cov_tdata`` while ``cov_tvalid`` is low. The interface
+description gives ``cov_tdata`` no value then, so the testbench does not
+compare it. This is an argument, not a proof.
+
+Mutant 29 loads ``r_bank`` from ``res_bank`` in every cycle, and
+``res_bank`` is 0 throughout a reset, so at each clock edge inside a reset
+both designs load 0. The internal reset lasts until two edges after
+``rst_n`` rises, so it always spans an edge. Between its start and the first
+edge, ``r_bank`` feeds only the left-cover read, which needs ``r_valid``, and
+``p_bank``, both held in reset. With ``scan_mode`` high the synchronizer is
+bypassed, and a reset pulse with no clock edge in it could carry an old
+``r_bank`` into the cycle after it. That would reach ``cov_tdata`` while
+``cov_tvalid`` is low, as for mutant 98, and nothing else. This is also an argument, not a proof.
+
+The formal checks below ran with Yosys and SBY on copies of the RTL outside
+the repository. The copies drop the RTL's assertions, model the
+asynchronous resets with ``async2sync`` and start in reset. Every other
+input of the blocks under check is free, which covers anything the rest of
+the top can drive. The miters compare every signal that leaves the three
+blocks for the rest of the top, and ``cov_tdata`` either in every cycle or
+only with ``cov_tvalid`` high. They take the row clock gates of
+``cov_left_cover`` as load enables and hold ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 24 24
+
+   * - Mutant
+     - Check
+     - Method
+     - Result
+   * - 106
+     - ``cov_sequencer`` and ``cov_resolve``: a close can be taken only when ``bank_ready[next_bank]`` is set, for either buffer
+     - k-induction, seven invariants on the close and resolve state
+     - Proved
+   * - 98
+     - Miter of ``cov_resolve``, ``cov_left_cover`` and ``cov_egress`` against the mutant, ``TILE_ROWS`` of 2, ``cov_tdata`` in every cycle
+     - Bounded
+     - Differs in cycle 7, with ``cov_tvalid`` low
+   * - 98
+     - As above with ``TILE_ROWS`` of 12, ``cov_tdata`` only with ``cov_tvalid`` high
+     - PDR
+     - Unfinished after 20 minutes
+   * - 29
+     - As above with ``TILE_ROWS`` of 12, ``cov_tdata`` in every cycle
+     - PDR
+     - Unfinished after 20 minutes
+
 Limits
 ------
 
@@ -475,27 +584,11 @@ Limits
   idle after the probes' pauses, and the update count is the one that the
   interface description implies, not one read from the walker.
 - ``TILE_ROWS`` other than 12 is not exercised.
-- The scan ports are held inactive. Scan shift is covered by its own
+- The scan ports are held inactive, except for one mask write with
+  ``scan_mode`` high in the ``bist`` run. Scan shift is covered by its own
   simulation, not by this testbench.
 - The two-state simulator cannot see unknown values, so the unknown-value
   check acts only in the four-state runs.
-- Four mutants of the sign-off draw survive every run. None of them is
-  proved harmless, but no test at the ports has been found that tells them
-  apart. The reset run resets after an odd number of resolved tiles, and the
-  status-order run passes status words through resolve while left cover is
-  added in either bank, which is where each of them would show first.
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 45 55
-
-     * - Mutant
-       - Likely reason no run sees it
-     * - Read-data hold of lane 1's mask macro stuck off (``cov_sram_mask``)
-       - The macro's output already holds between reads
-     * - Resolve bank register without reset (``cov_resolve``)
-       - It appears to be loaded before each tile's first read
-     * - Left-cover read enabled for status words (``cov_resolve``)
-       - The extra read is not followed by a clear and feeds no output
-     * - Sequencer ignores whether bank 0 is ready when it takes a close (``cov_sequencer``)
-       - The walker waits for the same bank before it sends an update
+- Three mutants of the sign-off draw survive every run. None of them changes
+  a port value that the interface description defines (see `Surviving
+  mutants`_).

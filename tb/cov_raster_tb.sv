@@ -1034,6 +1034,33 @@ module cov_raster_tb;
     bist_leave();
 
     run_case("reset_b");
+    run_scan_hold();
+  endtask
+
+  // scan_mode holds every functional SRAM enable low, so a mask write sent then must not land
+  task automatic run_scan_hold();
+    clear_program("mask entry before scan mode");
+    west_push(0, 1'b0, mask_record(0, 16'hFFFF));
+    start_west();
+    finish_stream();
+
+    clear_program("mask write in scan mode");
+    scan_mode <= 1'b1;
+    ticks(4);
+    west_push(0, 1'b0, mask_record(0, 16'h0000));
+    start_west();
+    finish_stream();
+    scan_mode <= 1'b0;
+    ticks(4);
+
+    clear_program("edges after scan mode");
+    west_push(0, 1'b0, origin_record(8'h5C, 8'h03));
+    west_push(0, 1'b0, edge_record(1'b0, 0, SUBSCANLINES - 1, 4 * 256, 0));
+    west_push(0, 1'b0, edge_record(1'b1, 0, SUBSCANLINES - 1, 20 * 256, 0));
+    west_push(0, 1'b0, close_record());
+    expect_tile(8'h5C, 8'h03, 4, 19);
+    start_west();
+    finish_stream();
   endtask
 
   // four-state check
