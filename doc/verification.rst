@@ -12,6 +12,10 @@ line. On the first fault it prints one ``BENCH FAIL`` line with the test, the
 phase, the cycle, the time and what was expected and seen, and stops with
 ``$error``.
 
+The checks on layout netlists that the testbench cannot make (scan shift
+through every chain, current density of the grid) are described in the own
+checks description.
+
 The testbench assumes the default ``TILE_ROWS`` of 12 (192 beats per tile),
 and fails a case whose first tile has another length. It takes the clock
 period from ``+period_ns`` (7.518 ns by default).
