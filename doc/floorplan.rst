@@ -21,11 +21,11 @@ height:
 
     A_core = A_macros + A_cells / 0.54
 
-The synthesized netlist holds 689,626 um2 of standard cells. Swapping its
+The synthesized netlist holds 705,664 um2 of standard cells. Swapping its
 8,488 plain flops for their scan twins adds 123,205 um2. Placement adds
-buffers and sizes cells up, and the first placement of this netlist grew the
-scan netlist by a factor of 1.077. A_cells is therefore
-(689,626 + 123,205) x 1.077 = 875,419 um2, and A_core is 2,447,534 um2.
+buffers and sizes cells up, and the first placement grew the scan netlist by
+a factor of 1.077. A_cells is therefore
+(705,664 + 123,205) x 1.077 = 892,692 um2, and A_core is 2,479,520 um2.
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +35,14 @@ scan netlist by a factor of 1.077. A_cells is therefore
      - Derived
      - Used (on the site and row grid)
    * - Core height, sqrt(A_core / 1.6)
-     - 1,236.8 um
-     - 1,236.06 um (327 rows of 3.78 um)
+     - 1,244.9 um
+     - 1,243.62 um (329 rows of 3.78 um)
    * - Core width, 1.6 x height
-     - 1,978.9 um
-     - 1,979.04 um (sites of 0.48 um)
+     - 1,991.8 um
+     - 1,992.00 um (sites of 0.48 um)
    * - Die
      - core plus 10.08 um at the sides and 11.34 um at top and bottom
-     - 1,999.20 x 1,258.74 um
+     - 2,012.16 x 1,266.30 um
    * - Planned utilization
      - 0.540
      - 0.540 measured after placement
@@ -55,8 +55,8 @@ Regions
 -------
 
 Two macros of one bank and their channel take 2 x 136.97 + 100 = 373.94 um
-of height, so the band keeps 1,236.06 - 2 x 373.94 = 488.18 um. The width
-left beside two macros, 1,979.04 - 2 x 702.83 = 573.38 um, is shared out
+of height, so the band keeps 1,243.62 - 2 x 373.94 = 495.74 um. The width
+left beside two macros, 1,992.00 - 2 x 702.83 = 586.34 um, is shared out
 between the west strip, the middle gap and the east strip in the ratio
 190 : 120 : 120.
 
@@ -69,47 +69,47 @@ between the west strip, the middle gap and the east strip in the ratio
      - Density
      - Contents
    * - west strip
-     - 10.08 11.34 263.04 1247.40
+     - 10.08 11.34 268.80 1254.96
      - 0.54
      - Edge stream pins over the band's height, BIST pins at the south end
    * - north row
-     - 263.04 873.46 1829.28 1247.40
+     - 268.80 881.02 1838.88 1254.96
      - see channels
      - Buffer 0 banks and the north half of the middle gap
    * - band
-     - 263.04 385.28 1829.28 873.46
-     - 0.57
+     - 268.80 385.28 1838.88 881.02
+     - 0.56
      - Ingress, both mask macros, walker, lane front ends, left cover, resolve, sequencer, egress
    * - south row
-     - 263.04 11.34 1829.28 385.28
+     - 268.80 11.34 1838.88 385.28
      - see channels
      - Buffer 1 banks and the south half of the middle gap
    * - middle gap, north
-     - 965.87 873.46 1126.45 1247.40
-     - 0.51
+     - 971.63 881.02 1136.05 1254.96
+     - 0.50
      - Lane broadcast into the east banks, resolve traffic
    * - middle gap, south
-     - 965.87 11.34 1126.45 385.28
-     - 0.39
+     - 971.63 11.34 1136.05 385.28
+     - 0.50
      - Clock and reset pins
    * - east strip
-     - 1829.28 11.34 1989.12 1247.40
-     - 0.51
+     - 1838.88 11.34 2002.08 1254.96
+     - 0.50
      - Coverage pins over the band's height, scan pins at the south end
    * - channel, half 0, buffer 0
-     - 263.04 1010.43 965.87 1110.43
-     - 0.65
+     - 268.80 1017.99 971.63 1117.99
+     - 0.66
      - Both lanes' ``cov_rmw`` of samples 0 to 7, buffer 0
    * - channel, half 1, buffer 0
-     - 1126.45 1010.43 1829.28 1110.43
+     - 1136.05 1017.99 1838.88 1117.99
      - 0.65
      - Samples 8 to 15, buffer 0
    * - channel, half 0, buffer 1
-     - 263.04 148.31 965.87 248.31
+     - 268.80 148.31 971.63 248.31
      - 0.64
      - Samples 0 to 7, buffer 1
    * - channel, half 1, buffer 1
-     - 1126.45 148.31 1829.28 248.31
+     - 1136.05 148.31 1838.88 248.31
      - 0.64
      - Samples 8 to 15, buffer 1
 
@@ -139,32 +139,32 @@ stops if any of the ten is missing or matched twice.
      - Pin edge
      - Place
    * - lane 0, half h, buffer 0
-     - 263.04 or 1126.45, 1110.43
+     - 268.80 or 1136.05, 1117.99
      - N
      - south
      - Outer, flush with the core's north edge
    * - lane 1, half h, buffer 0
-     - 263.04 or 1126.45, 873.46
+     - 268.80 or 1136.05, 881.02
      - FS
      - north
      - Inner, across the channel
    * - lane 1, half h, buffer 1
-     - 263.04 or 1126.45, 248.31
+     - 268.80 or 1136.05, 248.31
      - N
      - south
      - Inner, across the channel
    * - lane 0, half h, buffer 1
-     - 263.04 or 1126.45, 11.34
+     - 268.80 or 1136.05, 11.34
      - FS
      - north
      - Outer, flush with the core's south edge
    * - mask, lane 0
-     - 421.92, 569.98
+     - 427.68, 573.76
      - N
      - south
      - Band, vertically centred
    * - mask, lane 1
-     - 688.80, 569.98
+     - 694.56, 573.76
      - N
      - south
      - Band, 40 um west of the middle gap
@@ -172,11 +172,14 @@ stops if any of the ten is missing or matched twice.
 Only N and FS are used. Both keep x, so bit k of the two macros of a bank
 lies at the same x on either side of the channel, and each sample's
 read-modify-write stays local to the channel. The half-1 macros start at
-x = 1126.45, the east edge of the middle gap.
+x = 1136.05, the east edge of the middle gap.
 
 Every macro has a hard placement blockage over its footprint and halo: 4 um
 around the counter macros, so that the read registers can sit at the pins,
-and 10 um around the mask macros. Metal1 to Metal3 are closed by the
+and 10 um around the mask macros. The two mask macros stand 30 um apart,
+which leaves a slot of 10 um between their halos. A spare group does not fit
+there, and cells in it would lie up to 80 um from every group, so the slot
+is blocked too (any slot under 20 um between halos is). Metal1 to Metal3 are closed by the
 macros' own obstructions, and a Metal4 obstruction over each macro (open to
 the supply nets) closes Metal4. Metal5 stays open, so signals may cross the
 macros from west to east between the supply stripes. The flow's macro placer
@@ -219,19 +222,19 @@ the west and east edges and on Metal2 on the south edge.
      - Span
    * - ``edge_tvalid``, ``edge_tready``, ``edge_tdata``
      - west
-     - y 385.28 to 873.46 (the band)
+     - y 385.28 to 881.02 (the band)
    * - ``cov_tvalid``, ``cov_tready``, ``cov_tdata``, ``cov_tlast``, ``cov_tuser``
      - east
-     - y 385.28 to 873.46
+     - y 385.28 to 881.02
    * - ``clk``, ``rst_n``
      - south
-     - x 965.87 to 1126.45 (middle gap)
+     - x 971.63 to 1136.05 (middle gap)
    * - ``bist_*``
      - south
-     - x 15.00 to 263.04 (west strip, clear of the corner)
+     - x 15.00 to 268.80 (west strip, clear of the corner)
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
-     - x 1829.28 to 1984.20 (east strip)
+     - x 1838.88 to 1997.16 (east strip)
 
 Power grid
 ----------
@@ -261,20 +264,32 @@ the rails and join nothing below them, so the core grid goes from the rails
 to TopMetal1 directly, and Metal5 carries supply only over the macros. At a
 20 um pitch every macro column's ``VDD!`` pins below 47 um and its
 ``VDDARRAY!`` pins above 53 um are both crossed. ``check_power_grid`` finds
-both nets connected after the grid and after placement. Static IR drop has
-not been analysed yet.
+both nets connected after the grid and after placement.
+
+The static drop is set by the rails, because each TopMetal1 strap is a
+supply pin along its whole length. A point of a rail lies at most 37.8 um
+from a strap of its own net, and a 0.44 um Metal1 rail (about
+0.31 ohm/um) carrying a row's current over that length drops well under a
+millivolt. The flow's final stage, which feeds the grid at its TopMetal1
+pins and assumes the default switching activity (103 mW at the slow
+corner), found a worst drop of 3.6 mV on VDD and 5.2 mV on VSS, under 0.5%
+of the slow corner's 1.08 V, against the specification's limit of 3%. Metal5
+straps over the cells, which would run beside the rails on the same axis,
+would lower this little and would take Metal5 tracks from the signals that
+cross the macros, so the grid has none. The sign-off figure at the
+workload's power is in the run record "Whole sign-off".
 
 Scan
 ----
 
 After the floorplan every plain flop is rebuilt as its scan twin under the
 same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,469 of them, and
-19 of ``sg13g2_dfrbpq_2``), with its shift enable on ``scan_en``. The 96
+19 of ``sg13g2_dfrbpq_2``), with its shift enable on ``scan_en``. The 208
 spare flops are scan flops already. The twin has two more pins, so the
 database's master swap cannot be used.
 
-The chains are stitched after a first global placement. The 8,584 flops are
-sorted by height and cut into eight horizontal stripes of 1,073 flops each.
+The chains are stitched after a first global placement. The 8,696 flops are
+sorted by height and cut into eight horizontal stripes of 1,087 flops each.
 Each stripe is walked in an even number of passes about 20 um high, east to
 west and back, so every chain starts and ends at the east strip near the
 scan pins, and its long hops run east to west, where Metal5 may cross the
@@ -286,7 +301,7 @@ flow's reports.
 
 The flow reads the constraints in their flow mode, which gives ``scan_en``
 an input delay, so the repair builds its buffer tree. After placement the
-tree reaches all 8,584 flops and 24 clock gates with a fanout of 8 or less.
+tree reaches all 8,696 flops and 24 clock gates with a fanout of 8 or less.
 
 Spare cells
 -----------
@@ -300,9 +315,13 @@ net crosses the block.
 The grid is laid out per region and centred in it. Along any axis with two
 or more points the pitch is at most 90 um outside the band, and every point
 of a region must lie within 72 um of a grid point (75 um less 3 um for the
-spread of a group). Points that fall in a macro halo move out of it, and
-points are added where the reach is still short, such as between the mask
-macros.
+spread of a group). Reach is measured from where each group lands once it
+is packed clear of the halos, not from its grid point, because a point next
+to a halo can land tens of microns away. Grid points inside a halo are
+dropped. Points are then added at the free spot farthest from every group,
+until the reach holds everywhere, and added points that later ones made
+redundant are taken out again. The rest of the netlist's groups go to the
+farthest spots in turn.
 
 .. list-table::
    :header-rows: 1
@@ -315,34 +334,31 @@ macros.
    * - west strip
      - 3 x 14
      - 42
-     - 84.3 x 88.3
+     - 86.2 x 88.8
    * - east strip
      - 2 x 14
      - 28
-     - 79.9 x 88.3
+     - 81.6 x 88.8
    * - middle gap, each half
      - 2 x 5
      - 10
-     - 80.3 x 74.8
+     - 82.2 x 74.8
    * - each channel
      - 8 x 1
      - 8
      - 87.9 x 100.0
    * - band
-     - 15 x 5
-     - 75, less those in halos, plus added points
-     - 104.4 x 97.6
+     - 16 x 5
+     - 75 (5 in halos dropped), and 11 added
+     - 98.1 x 99.1
 
-The outline needs 199 groups for the reach. 3% of the cell area needs 186
-groups of 141.6 um2, or 161 when the three tie cells that each group gets in
-the layout (21.8 um2) are counted with it, so the reach decides. The RTL
-holds 96, which gives
-1.79% of the cell area and leaves 10,165 cell centres beyond 75 um, so the
-spare check fails on this netlist. The generator then places the 96 groups
-on the grid points that lie farthest apart. A trial with 200 groups (the
-same netlist with 104 groups copied in) needed 203 grid points, placed 200,
-and passed the spare check at 3.63% with the farthest cell 73.1 um from a
-group, so the RTL needs about 208 groups.
+The outline needs 199 groups for the reach and 190 for 3% of the cell area,
+so the reach decides. The RTL holds 208, and the last nine go to the
+farthest spots. On the placed layout the groups hold 3.81% of the cell
+area, and the farthest cell centre lies 68.8 um from a group. Before the
+reach was measured from the packed groups, a group planned between the mask
+macros was packed outside the halos, and four cell centres in the slot
+between the halos lay up to 79.7 um from every group.
 
 Checks
 ------
@@ -384,20 +400,30 @@ each copy failed for its own fault:
    * - spare group nearest the middle moved to a corner
      - reach fails (113 cell centres beyond 75 um)
 
+On the current layout the last copy no longer fails. The grid now keeps
+added points beside the mask macros, near the middle of the core, so the
+group that the copy moves is covered by its neighbours (farthest cell
+73.1 um). The reach check itself still fails when a group without such
+cover is moved: the group nearest a quarter of the core's width at half its
+height leaves 26 cell centres beyond 75 um (88.9 um), and one in the
+south-west channel 54 (97.0 um). ``make check-negative`` fails until the
+copy moves such a group.
+
 Placed layout
 -------------
 
 .. figure:: floorplan_place.png
    :width: 100%
 
-   The synthesized netlist (36,711 cells) after ``make place``: floorplan,
-   scan swap and stitching, global placement, repair and detailed placement,
-   drawn by ``make place-image`` at 3 um a pixel. Pins are red on the south
-   edge and green on the west and east edges.
+   The synthesized netlist with 208 spare groups (37,916 cells) after
+   ``make place``: floorplan, scan swap and stitching, global placement,
+   repair and detailed placement, drawn by ``make place-image`` at 3 um a
+   pixel. Pins are red on the south edge and green on the west and east
+   edges.
 
 The same run, timed at the slow corner alone with ideal clocks and the
 functional mode of the constraints, met 7.518 ns with a worst setup slack of
-+0.577 ns and no failing endpoint.
++0.355 ns and no failing endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -406,18 +432,79 @@ functional mode of the constraints, met 7.518 ns with a worst setup slack of
    * - Slack (ns)
      - Path
      - Where it runs
-   * - +0.577
-     - ``read_q`` of a half-1, buffer-0 ``cov_rmw`` to ``u_resolve.pop_odd``
-     - North-east channel to the band, 890 um
-   * - +0.590
-     - Walker slope register to its empty flag
-     - Inside the band
-   * - +0.636
+   * - +0.355
+     - ``read_q`` of a half-1, buffer-1 ``cov_rmw`` to ``u_resolve.pop_odd``
+     - South-east channel to the band, 911 um
+   * - +0.412
      - ``cov_tready`` to the egress output registers
-     - East pins to the band and the north half of the middle gap, 850 to 1,200 um
-   * - +0.661
-     - ``read_q`` of a half-0, buffer-0 ``cov_rmw`` to ``u_resolve.pop_odd``
-     - North-west channel to the band, 1,340 um
+     - East pins to the north half of the middle gap, 960 to 1,190 um
 
-Hold misses by up to 0.651 ns before the clock tree, which the tree and hold
-repair are left to close.
+Hold misses by up to 0.670 ns before the clock tree, which the early SRAM
+branch and hold repair close (see the clocking description).
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. The global router's capacity on
+each layer is reduced to leave the detailed router room for pin access and
+vias:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Layer
+     - Reduction
+     - Direction
+   * - Metal2
+     - 0.35
+     - vertical
+   * - Metal3
+     - 0.50
+     - horizontal
+   * - Metal4
+     - 0.00
+     - vertical
+   * - Metal5
+     - 0.15
+     - horizontal
+
+Every vertical wire between the band and the macro rows passes the west
+strip, the middle gap or the east strip, since Metal1 to Metal4 are closed
+over the macros. With 0.65 on Metal2 and 0.15 on Metal4 the global route
+overflowed by 2,982 tracks, nearly all on vertical edges in the middle gap
+beside the inner macros (the egress sits in the north half of the gap). The
+cells in the gap are sparse (density 0.50), so the vertical layers keep
+more of their tracks. A cut of capacity is the only adjustment the router
+takes per region, so the gap cannot be given more tracks than the rest of
+the block. At the values above the global route leaves 4 tracks of overflow
+on 4 edges of the north gap, which the detailed router cleared.
+
+Routed layout
+-------------
+
+.. figure:: layout.png
+   :width: 100%
+
+   The routed layout after ``make final``, drawn by ``make layout-image``
+   at 5 um a pixel, supply nets hidden.
+
+The figures below are those of the run record "Routing and the layout
+sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cells, fill included
+     - 114,812 (47,802 without fill)
+   * - Standard-cell area
+     - 918,484 um2
+   * - Utilization, cells and macros over the core
+     - 70.4%
+   * - Signal wire
+     - 3,522,195 um, 397,094 vias
+   * - Router violations
+     - 0

@@ -44,12 +44,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
+# the kit's fanout limit of 8 binds the tree too; without a skew bound the tree builder spends skew on timing
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CTS_SDC_FILE = $(SDC_FILE)
+export LAYOUT_SDC_FILE := $(SDC_FILE)
+# hold into the macros needs the margin
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

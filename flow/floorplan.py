@@ -33,6 +33,7 @@ COUNTER_HALO = 4.0
 MASK_HALO = 10.0
 MASK_SPACING = 30.0
 MASK_GAP_CLEARANCE = 40.0
+NARROW_SLOT = 20.0
 
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -282,7 +283,16 @@ def keepouts(geo):
         halo = macro["halo"]
         boxes.append(rect(max(core[0], x0 - halo), max(core[1], y0 - halo),
                           min(core[2], x1 + halo), min(core[3], y1 + halo)))
-    return boxes
+
+    # a slot between two halos too narrow for a spare group would hold cells out of every group's reach
+    slots = []
+    for left in boxes:
+        for right in boxes:
+            gap = right[0] - left[2]
+            low, high = max(left[1], right[1]), min(left[3], right[3])
+            if 0 < gap < NARROW_SLOT and high > low:
+                slots.append(rect(left[2], low, right[0], high))
+    return boxes + slots
 
 
 def inside(point, box):
@@ -306,8 +316,12 @@ def grid_counts(width, height, reach, pitch_limit):
     return best
 
 
-def spare_grid(geo, groups):
-    """Centred grid of spare-group points in each region, then points where reach is least."""
+def spare_grid(geo, groups, settle):
+    """Centred grid of spare-group points in each region, then points where reach is least.
+
+    Reach is measured from where each group lands once packed, not from its grid point, because a
+    point near a halo can land tens of microns away.
+    """
     reach = SPARE_REACH - SPARE_MARGIN
     blocked = keepouts(geo)
     points = []
@@ -317,18 +331,28 @@ def spare_grid(geo, groups):
         for i in range(nx):
             for j in range(ny):
                 point = [box[0] + (i + 0.5) * width / nx, box[1] + (j + 0.5) * height / ny]
-                for keepout in blocked:
-                    if inside(point, keepout):
-                        below, above = keepout[1] - 12.0, keepout[3] + 12.0
-                        point[1] = below if point[1] - below < above - point[1] else above
-                points.append({"region": name, "point": [round(point[0], 3), round(point[1], 3)]})
+                # a point inside a halo is dropped; the search below covers its share from the nearest free rows
+                if any(inside(point, keepout) for keepout in blocked):
+                    continue
+                points.append(settle(name, point))
 
     samples = free_samples(geo, blocked, 5.0)
     while reach_gap(samples, points)[0] > reach:
-        add_farthest(geo, samples, points)
+        if len(points) > 2 * groups:
+            gap, sample = reach_gap(samples, points)
+            sys.exit(f"floorplan: spare reach stays {gap:.1f} um at {sample} after {len(points)} points")
+        add_farthest(geo, samples, points, settle)
+
+    # points of the search that later points made redundant go, newest first
+    for point in [p for p in reversed(points) if p.get("added")]:
+        rest = [p for p in points if p is not point]
+        if len(rest) >= 1 and reach_gap(samples, rest)[0] <= reach:
+            points = rest
+
+    needed = len(points)
     while len(points) < groups:
-        add_farthest(geo, samples, points)
-    return points
+        add_farthest(geo, samples, points, settle)
+    return points, needed
 
 
 def free_samples(geo, blocked, step):
@@ -343,8 +367,8 @@ def free_samples(geo, blocked, step):
 
 
 def reach_gap(samples, points):
-    """Largest distance from a free sample to its nearest point, and that sample."""
-    centres = numpy.array([p["point"] for p in points])
+    """Largest distance from a free sample to its nearest group centre, and that sample."""
+    centres = numpy.array([p["centre"] for p in points])
     nearest = numpy.full(len(samples), numpy.inf)
     for centre in centres:
         nearest = numpy.minimum(nearest, numpy.hypot(samples[:, 0] - centre[0], samples[:, 1] - centre[1]))
@@ -352,10 +376,12 @@ def reach_gap(samples, points):
     return float(nearest[worst]), samples[worst]
 
 
-def add_farthest(geo, samples, points):
+def add_farthest(geo, samples, points, settle):
     _, sample = reach_gap(samples, points)
     region = next((n for n, b in geo["regions"].items() if inside(sample, b)), "band")
-    points.append({"region": region, "point": [round(float(sample[0]), 3), round(float(sample[1]), 3)]})
+    point = settle(region, [float(sample[0]), float(sample[1])])
+    point["added"] = True
+    points.append(point)
 
 
 def spread(points, count, geo):
@@ -540,8 +566,16 @@ def main():
     geo["pins"] = pins
 
     groups = spare_groups(instances, sizes)
-    points = spare_grid(geo, len(groups))
-    needed = len(points)
+    template = next(iter(groups.values()))
+    blocked = keepouts(geo)
+
+    def settle(region, point):
+        cells = pack_group("probe", template, point, geo["core"], sizes, blocked)
+        centre = numpy.mean([(c["x"] + sizes[c["master"]]["width"] / 2, c["y"] + ROW_HEIGHT / 2) for c in cells], axis=0)
+        return {"region": region, "point": [round(point[0], 3), round(point[1], 3)],
+                "centre": [round(float(centre[0]), 3), round(float(centre[1]), 3)]}
+
+    points, needed = spare_grid(geo, len(groups), settle)
     group_um2 = sum(sizes[twin(m)]["width"] * sizes[twin(m)]["height"] for _, m in next(iter(groups.values())))
     for_area = math.ceil(SPARE_SHARE * cells_um2 / group_um2)
     if needed > len(groups):

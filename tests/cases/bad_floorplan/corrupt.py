@@ -42,9 +42,10 @@ def main():
         cut_text = text.replace(start.group(0), cut)
     (out / "floorplan_chain_cut.def").write_text(cut_text)
 
-    # move the spare group nearest the middle of the core to its corner
+    # move a spare group of the south-west channel to the core's corner; the grid covers for one
+    # group near the middle of the core, so that one would not be missed
     rows = [tuple(map(int, m)) for m in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)]
-    middle = ((int(die.group(1)) + int(die.group(3))) / 2, (int(die.group(2)) + int(die.group(4))) / 2)
+    middle = (int(die.group(3)) * 0.3, int(die.group(4)) * 0.16)
     cells = re.findall(r"^\s+- (u_spare\\\[(\d+)\\\]\S*) \S+ \+ (?:FIRM|FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M)
     groups = {}
     for name, index, x, y in cells:

@@ -1,0 +1,161 @@
+Clocking
+========
+
+``cov_raster`` has one clock input, ``clk``, which carries ``core_clk``
+(7.518 ns) in functional operation and ``scan_clk`` (40 ns) in shift. It
+drives two trees from the south edge of the middle gap: the register tree,
+which reaches every flip-flop and clock gate, and the SRAM branch, which
+reaches the clock pins of the ten macros. Both are built by the layout flow's
+clock tree stage, and neither is described in the RTL.
+
+Register tree
+-------------
+
+The register tree reaches 8,696 flip-flops, those of gated registers
+through 24 ``sg13g2_slgcp_1`` clock gates. The kit's Liberty sets a fanout limit of 8,
+and it binds clock nets too, so leaf clusters hold at most eight sinks. The
+tree is bounded to 150 ps of skew. Without that bound the tree builder
+trades skew for data-path slack, and the stock settings (a buffer distance of
+100 um and no skew bound) gave a tree of 31 levels and 2,485 buffers with
+1.17 ns of skew. The run record "Clock tree with an early SRAM branch"
+describes both trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Property
+     - Stock tree
+     - Bounded tree
+   * - Buffers
+     - 2,485
+     - 1,422
+   * - Levels
+     - 19 to 31
+     - 9 to 11
+   * - Latency as built, slow corner (ns)
+     - 1.55 to 2.72
+     - 1.61 to 1.70
+   * - Skew as built (ps)
+     - 1,165
+     - 94
+
+The clock gates sit one gated branch above their registers, so their clock
+pins are reached about 0.8 ns before the registers. Reports of skew that
+include the gates' enable paths therefore read about 1.0 to 1.2 ns. The
+skew that matters for port timing is that between registers, and it is
+given below.
+
+SRAM branch
+-----------
+
+Each counter macro has four clock pins (``A_CLK``, ``B_CLK``,
+``A_BIST_CLK``, ``B_BIST_CLK``) and each mask macro two, 36 in all. The
+macros need about 1.0 ns of hold on ``B_DIN`` and 0.85 ns on the address
+pins at the slow corner, and a write register beside the macro reaches its
+pin only about 0.3 ns after its clock edge. The macro clock pins are
+therefore clocked about 0.8 ns before the registers at the slow corner
+(about 0.4 ns at the fast corner), and hold repair adds delay cells for the
+remainder. The same lead adds about 0.8 ns to the read paths out of the
+macros and takes it from the paths into them, which keep over 3 ns of
+margin.
+
+The tree builder ignores ``set_clock_latency`` on pins, so the early arrival
+is built from the structure of the tree:
+
+1. Before the tree is built, the 36 macro clock pins are moved from ``clk``
+   to a net of their own, ``sram_clk`` (``flow/sram_clock_detach.tcl``).
+2. The register tree is built on ``clk`` alone.
+3. A root buffer (``sram_clk_root``, ``sg13g2_buf_8``) is placed 20 um
+   above the ``clk`` pin, driven by the port net, and a tree
+   of its own is built on ``sram_clk`` (``flow/post_cts.tcl``). It has five
+   levels and 26 buffers, so it reaches every macro in about 0.7 ns, while
+   the register tree needs about 1.7 ns.
+
+No delay is added to either tree to set the lead. It follows from the depth
+of the two trees, so it is measured after every layout with
+``make clock-report``, which fails where the lead is under 0.7 ns at the
+slow corner or under 0.3 ns at the fast corner, or where the layout has no
+clock tree yet.
+
+Timing repair after the tree
+----------------------------
+
+The flow's own repair after the tree is skipped, because the port budgets
+of the constraints count from the mean clock arrival at the registers and
+follow the tree only once the constraints see it built. The post-tree step
+therefore sets ``::clock_tree_built``, reads the constraints again (their
+path comes in as ``LAYOUT_SDC_FILE``, because the flow unsets ``SDC_FILE``
+by then), repairs setup and hold at both corners with a hold margin of
+0.1 ns, and legalizes the placement. The margin covers the macro inputs,
+whose hold is the largest in the block.
+
+Arrival
+-------
+
+Arrival at the clock pins of the routed layout, with the parasitics
+extracted by the flow's final stage, one corner a session, in the
+functional mode, with the constraints' 5% derates (``make clock-report
+CLOCK_STAGE=6_final``). The lead is the difference of the late mean
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Pins
+     - Corner
+     - Early, min / mean / max (ns)
+     - Late, min / mean / max (ns)
+     - Lead over the registers (ns)
+   * - 8,696 register clock pins
+     - slow
+     - 1.513 / 1.574 / 1.648
+     - 1.672 / 1.740 / 1.821
+     -
+   * - 36 macro clock pins
+     - slow
+     - 0.831 / 0.842 / 0.855
+     - 0.918 / 0.931 / 0.945
+     - 0.809
+   * - 8,696 register clock pins
+     - fast
+     - 0.650 / 0.680 / 0.713
+     - 0.718 / 0.751 / 0.788
+     -
+   * - 36 macro clock pins
+     - fast
+     - 0.358 / 0.365 / 0.371
+     - 0.396 / 0.403 / 0.410
+     - 0.348
+
+After the clock tree stage, with placement estimates in place of
+extraction, the lead was 0.802 ns at the slow corner and 0.356 ns at the
+fast corner.
+
+Sign-off of the routed layout (the layout checks of the sign-off command on
+the final DEF) found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Worst hold at a macro input, functional mode (ns)
+     - +0.200 (``B_DIN[3]``)
+     - +0.079 (``B_DIN[16]``)
+   * - Macro hold requirement at that pin (ns)
+     - 0.840
+     - 0.319
+   * - Macro ``B_CLK`` arrival on that path (ns)
+     - 0.994
+     - 0.421
+   * - Mean register arrival, sign-off's figure (ns)
+     - 1.758
+     - 0.755
+
+The sign-off's clocks check passed, with a register skew of 159 ps, a
+port-register skew of 78 ps and a clock pin slew of 64 ps. These figures
+come from the run of the run record "Routing and the layout sign-off".
