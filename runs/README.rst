@@ -1,0 +1,84 @@
+Runs
+====
+
+Each layout run that decided something has a record in this folder. Setup
+and hold are the worst slack in ns at the stage's own estimate (ideal
+clocks at placement, placement estimates after the tree, global-route
+estimates, extraction at the end), or sign-off's where stated. Area is the
+standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow (tracks)
+     - Router violations
+     - Cell area (um2)
+   * - First placements, 208 groups
+     - placement
+     - +0.477
+     - 0
+     - -0.651
+     -
+     -
+     - 889,464
+   * - Spare reach
+     - placement
+     - +0.355
+     - 0
+     - -0.670
+     -
+     -
+     - 891,342
+   * - Clock tree with an early SRAM branch
+     - clock tree
+     - +0.790
+     - 0
+     - +0.100
+     -
+     -
+     - 881,846
+   * - Global route, run 1
+     - global route
+     - +0.73
+     - 0
+     - +0.10
+     - 2,982
+     -
+     -
+   * - Global route, runs 2 to 4
+     - global route
+     -
+     -
+     -
+     - 4,980, 374, 5
+     -
+     -
+   * - Global route, run 5
+     - global route
+     - +0.69
+     - 0
+     - +0.10
+     - 4
+     -
+     -
+   * - Routing and the layout sign-off
+     - final, GDS
+     - +0.163 (sign-off)
+     - 0
+     - +0.009 (sign-off)
+     -
+     - 0
+     - 918,484
+   * - Whole sign-off
+     - sign-off (fails rtl, crossings, record)
+     - +0.163
+     - 0
+     - +0.009
+     -
+     - 0 (DRC 0)
+     - 918,484
