@@ -27,7 +27,7 @@ LAYPNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit -no_init -threads $(PNR_THRE
 STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 	$(LAYPNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_LOGS)/$(1)_def.log
 
-.PHONY: place-netlist floorplan cts route final check-floorplan check-spares check-negative place-image place-timing place-check
+.PHONY: place-netlist floorplan cts clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
 
 $(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) \
@@ -115,18 +115,66 @@ check-negative:
 
 cts: $(PNR_RESULTS)/4_cts.odb
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/sram_clock_detach.tcl flow/post_cts.tcl
 	$(ORFS) do-cts
 	$(call STAGE_DEF,4_cts)
 
+PNR_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
+CLOCK_STAGE ?= 4_cts
+
+# arrival at the registers and the macros, a corner at a time; a routed stage is read with its extracted parasitics.
+# It fails where the macros lead the registers by less than most of their input hold.
+clock-report:
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; lead=0.7; else libs="$(PNR_FAST_LIBS)"; lead=0.3; fi; \
+		MODE=func CORNER=$$corner MIN_LEAD=$$lead ODB_FILE=$(PNR_RESULTS)/$(CLOCK_STAGE).odb SDC_FILE=$(abspath $(PNR_SDC)) \
+			LIB_FILES="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(PNR_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt \
+			$(if $(wildcard $(PNR_RESULTS)/$(CLOCK_STAGE).spef),SPEF_FILE=$(PNR_RESULTS)/$(CLOCK_STAGE).spef) \
+			$(LAYPNR_RUN) flow/clock_report.tcl > $(PNR_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log 2>&1 \
+			|| { tail -20 $(PNR_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log; exit 1; }; \
+		cat $(PNR_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt; \
+	done
+
+grt: $(PNR_RESULTS)/5_1_grt.odb
+
+# global route alone, so that overflow and timing are judged before the long detailed route
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/route_layers.tcl
+	$(ORFS) do-5_1_grt
+	$(call STAGE_DEF,5_1_grt)
+	grep -E 'GRT-0(096|101|103)|overflow' $(PNR_LOGS)/5_1_grt.log | tail -5
+
 route: $(PNR_RESULTS)/5_route.odb
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb flow/route_layers.tcl
-	$(ORFS) do-route
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
 
-final: $(PNR_RESULTS)/6_final.odb
+PNR_FINAL := $(PNR_DIR)/final
 
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+final: $(PNR_FINAL)/$(TOP).gds
+
+# the flow's report stage writes the final database, DEF, netlist and SPEF, and its KLayout merge adds the macros' GDS
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/5_route.odb
 	$(ORFS) do-final
-	$(call STAGE_DEF,6_final)
+	$(ORFS) do-gds
+
+$(PNR_FINAL)/$(TOP).gds: $(PNR_RESULTS)/6_final.gds
+	mkdir -p $(PNR_FINAL)
+	cp $(PNR_RESULTS)/6_final.def $(PNR_FINAL)/$(TOP).def
+	cp $(PNR_RESULTS)/6_final.v $(PNR_FINAL)/$(TOP).v
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_FINAL)/$(TOP).gds
+
+# routed picture at 5 um a pixel, small enough to keep in the repository
+layout-image: $(PNR_FINAL)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5.0 DEF_FILE=$(PNR_FINAL)/$(TOP).def IMAGE_FILE=$(PNR_REPORTS)/6_final.png \
+		LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)" \
+		taskset -c $(PNR_CPUS) openroad -exit -no_init flow/save_image.tcl > $(PNR_LOGS)/6_final_image.log 2>&1
+	cp $(PNR_REPORTS)/6_final.png doc/layout.png
+	ls -l doc/layout.png
+
+# the layout's part of sign-off, between layouts; a whole run is `make signoff`
+layout-signoff: $(PNR_FINAL)/$(TOP).gds
+	taskset -c $(PNR_CPUS) signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,routing,antenna -j $(PNR_THREADS) \
+		--out $(BUILD)/signoff/layout
