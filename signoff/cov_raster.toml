@@ -28,3 +28,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_q", "u_reset_sync.second_q"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizer; the shift mode bypasses it with scan_mode"
+
+[[retimed]]
+registers = ["u_walker.*"]
+reason = "synthesis restructures the walker's queue and row registers so that their next states match the RTL's only from reachable states; the equivalence run proves the placed and routed netlists equal to the RTL from reset"
