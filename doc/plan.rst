@@ -318,3 +318,15 @@ Carry width
 A row sum of one sample lies between -32 + 32 x -8 = -288 and
 31 + 32 x 7 = 255. The 9-bit carry holds it modulo 512, and no value in that
 range is a nonzero multiple of 512, so neither fill rule misreads it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6c9f8df, after the first full pass from RTL to
+a routed GDS and a whole sign-off run found no fault of the RTL. Since the
+freeze, a change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``. At the freeze the placed scan
+netlist holds 891,342 um2 of standard cells before the clock tree. With
+the 826,387 um2 of macros, 54% starting utilization gives a core of
+2,477,291 um2, placed as 1,992.00 x 1,243.62 um inside a die of
+2,012.16 x 1,266.30 um. This outline is fixed from the freeze on.
