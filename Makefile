@@ -13,7 +13,8 @@ all: place
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
--include tools/check.mk
+include tools/check.mk
+include tools/handoff.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
