@@ -82,3 +82,11 @@ standard-cell area without fill.
      -
      - 0 (DRC 0)
      - 918,484
+   * - Whole sign-off after the configuration changes
+     - SIGNOFF PASS
+     - +0.163
+     - 0
+     - +0.009
+     -
+     - 0 (DRC 0)
+     - 918,484
