@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each layout run that decided something has a record in this folder. Setup
+Each layout run that decided something has a record in this folder.
+``signoff.csv`` holds the sign-off figures of the layout, written by the
+sign-off command's ``--record`` option; the record check holds later runs
+to it. Setup
 and hold are the worst slack in ns at the stage's own estimate (ideal
 clocks at placement, placement estimates after the tree, global-route
 estimates, extraction at the end), or sign-off's where stated. Area is the
