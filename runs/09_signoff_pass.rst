@@ -58,6 +58,22 @@ The project's own checks passed on the same layout:
    * - Coverage of lines and branches, mutants caught
      - 100%, 100%; 29 of 30, 18 of 20
 
+``make signoff`` then ran in a fresh clone of commit 6d5969f with an empty
+build folder: it rebuilt the block from synthesis to GDS, ran the whole
+sign-off and the own checks, and ended with exit 0 after 50 minutes:
+
+::
+
+    SIGNOFF PASS cov_raster: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  xcheck
+    PASS  check-floorplan
+    PASS  check-spares
+    PASS  scan-sim
+    PASS  em-check
+
+The lock check is not applicable there only because the clone has no
+locked copy beside it to compare with.
+
 Left unchecked by this run: the kit's stricter antenna deck, the density
 rules after metal fill (the block has no fill of its own), and timing of
 the capture cycle in scan mode, which the functional mode covers only in
