@@ -81,6 +81,9 @@ if {$mode ne "shift"} {
         # south, test controls, timed in the flow alone so that repair builds the scan enable tree
         set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
         set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+        # south, scan inputs, for hold repair of the first cell of each chain; their setup stays bounded below
+        set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
     }
 } else {
     # south, scan chains

@@ -13,6 +13,9 @@ import numpy
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from defread import ParseError, cell_box, plain, read_def, read_lef  # noqa: E402
 
+# eight counters in each of the eight read-modify-write datapaths
+SATURATION_NETS = 64
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -84,6 +87,13 @@ def main():
     worst = int(numpy.argmax(nearest))
     item("reach", beyond == 0, f"{beyond} of {len(points)} cell centres lie over {plan['reach_um']:.0f} um from a "
          f"group centre; farthest {nearest[worst]:.1f} um at ({points[worst][0]:.1f}, {points[worst][1]:.1f})")
+
+    # the status flag of the metal change reads one saturation net per counter
+    saturation = {n: net for n, net in design["nets"].items() if "sat_hit" in plain(n)}
+    driven = [n for n, net in saturation.items()
+              if sum(1 for inst, _ in net["connections"] if inst in cells) == 1]
+    item("saturation", len(saturation) == SATURATION_NETS and len(driven) == len(saturation),
+         f"{len(saturation)} saturation nets, {len(driven)} of them with their driver, {SATURATION_NETS} wanted")
 
     print("SPARE CHECK PASS" if failures == 0 else f"SPARE CHECK FAIL ({failures})")
     return 0 if failures == 0 else 1

@@ -60,6 +60,12 @@ def main():
                        lambda m: f"{m.group(1)}{corner[0] + x - groups[nearest][0][1]} {corner[1] + y - groups[nearest][0][2]}",
                        moved, count=1, flags=re.M)
     (out / "spares_group_moved.def").write_text(moved)
+
+    # cut one saturation net off its driver, as dead-logic removal would
+    net = re.search(r"^(\s+- \S*sat_hit\S*)( \( \S+ \S+ \))(.*?;)", text, re.M | re.S)
+    if not net:
+        sys.exit("corrupt: no saturation net")
+    (out / "spares_saturation_cut.def").write_text(text[:net.start()] + net.group(1) + net.group(3) + text[net.end():])
     print(f"corrupt: wrote four cases to {out}; spare group {nearest} moved")
 
 
