@@ -15,7 +15,8 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SIM_SOURCES := $(SIM_MODELS) $(RTL_FILES) $(SIM_TB)
+SIM_RTL ?= $(RTL_FILES)
+SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_TB)
 
 VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
 POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --threads 1 --build-threads 3 \

@@ -29,7 +29,8 @@ EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_BUDGET ?= 3600
 EQ_REMOVE_PORTS ?=
-EQ_DIR = $(realpath $(BUILD))/synth/eqcheck
+EQ_RTL ?= $(RTL_FILES)
+EQ_DIR ?= $(realpath $(BUILD))/synth/eqcheck
 
 equiv:
 	test -s $(EQ_NETLIST)
@@ -39,7 +40,7 @@ equiv:
 	gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) --all-boxes \
 		$(if $(TILE_ROWS),-G TILE_ROWS=$(TILE_ROWS)) $(foreach port,$(EQ_REMOVE_PORTS),--remove-port $(port)) \
 		--findings $(EQ_DIR)/in/ref.findings \
-		-o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+		-o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_REMOVE_PORTS)
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	test -f $(EQ_DIR)/in/ref.findings
