@@ -269,14 +269,30 @@ module cov_walker #(
         logic               fetch_edge;
         logic               fetch_pass;
         logic               fetch_load;
+        logic [PTR_W-1:0]   closes_held;
+        logic               close_blocked;
 
         assign fetch_index = fetch_ptr[INDEX_W-1:0];
         assign fetch_avail = (fetch_ptr != q_tail);
         assign fetch_kind = q_kind[fetch_index];
         assign fetch_edge = fetch_avail && (fetch_kind == KIND_EDGE) && q_rows[fetch_index];
         assign fetch_pass = fetch_avail && (((fetch_kind == KIND_EDGE) && !q_rows[fetch_index])
-            || (fetch_kind == KIND_CLOSE) || (fetch_kind == KIND_STATUS)
+            || ((fetch_kind == KIND_CLOSE) && !close_blocked) || (fetch_kind == KIND_STATUS)
             || ((fetch_kind == KIND_MASK) && q_flag[fetch_index]));
+
+        // A walker passes a close only after the sequencer has taken every earlier close. bank_ready names a
+        // bank, not a tile, so an update of the tile after next would otherwise find its bank still ready for
+        // the earlier tile and land in the buffer that is about to resolve.
+        assign close_blocked = (closes_held != '0) || (seq_valid && !seq_kind);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                closes_held <= '0;
+            end else begin
+                closes_held <= closes_held + PTR_W'(fetch_pass && (fetch_kind == KIND_CLOSE))
+                    - PTR_W'(head_free && (head_kind == KIND_CLOSE));
+            end
+        end
 
         // row stepper: exact crossing at subscanline 8 of the row, and the slope in whole pixels per row
         logic                     f_valid;
