@@ -17,6 +17,8 @@ module cov_raster_tb;
   localparam int CYCLE_LIMIT = 3000000;
   localparam int QUIET_CYCLES = 64;
   localparam int PAUSE = 255;
+  localparam int READY_LAG = 1;
+  localparam int READY_HOLD = 64;
 
   logic        clk = 1'b0;
   logic        rst_n;
@@ -114,7 +116,24 @@ module cov_raster_tb;
 
   // east sink
   bit ready_random = 1'b0;
+  bit east_hold = 1'b0;
+  bit east_held = 1'b0;
   int stall_left = 0;
+
+  // west ready as the sender sees it, bit 0 from the cycle just ended
+  int sender_lag = READY_LAG;
+  logic [7:0] ready_seen = '0;
+  int low_run = 0;
+  int low_beats = 0;
+
+  // bench-made stimulus
+  int unsigned stimulus_state = 32'h2545_F491;
+  logic [255:0] want_row [0:TILE_ROWS-1];
+  logic [31:0] want_checked [0:TILE_ROWS-1];
+
+  // slopes of the sweep: near 0, 0.5, 1, 2, 8, 31, 100, 255.99 and the field's largest
+  int sweep_slopes [9] = '{32'h0000_0123, 32'h0000_8000, 32'h0001_0000, 32'h0002_0000, 32'h0008_0000,
+                           32'h001F_0000, 32'h0064_0000, 32'h00FF_FD71, 32'h00FF_FFFF};
 
   // reset and sweep tracking
   int reset_samples = 0;
@@ -139,6 +158,14 @@ module cov_raster_tb;
     return rng_state;
   endfunction
 
+  // kept apart from next_random, whose draws follow the block's timing
+  function automatic int unsigned draw(input int unsigned range);
+    stimulus_state ^= stimulus_state << 13;
+    stimulus_state ^= stimulus_state >> 17;
+    stimulus_state ^= stimulus_state << 5;
+    return stimulus_state % range;
+  endfunction
+
   task automatic fail(input string message);
     $display("BENCH FAIL test=%s phase=%s cycle=%0d time=%0.3f ns: %s", test_name, phase, cycle - 1,
              $realtime, message);
@@ -161,6 +188,10 @@ module cov_raster_tb;
 
   function automatic logic [63:0] mask_record(input int address, input int entry);
     return {2'd2, 4'd2, 34'd0, 8'(address), 16'(entry)};
+  endfunction
+
+  function automatic logic [63:0] fill_rule_record(input bit even_odd);
+    return {2'd2, 4'd0, 57'd0, even_odd};
   endfunction
 
   function automatic logic [63:0] edge_record(input bit dir, input int y_first, input int y_last, input int x,
@@ -216,6 +247,21 @@ module cov_raster_tb;
     return count;
   endfunction
 
+  // updates per lane
+  function automatic void lane_updates(input logic [63:0] record, output int even, output int odd);
+    logic [31:0] columns [0:TILE_ROWS-1];
+    logic [31:0] pixels;
+    int outside;
+    edge_columns(record, columns, outside);
+    even = 0;
+    odd = 0;
+    for (int r = 0; r < TILE_ROWS; r++) begin
+      pixels = columns[r] | (columns[r] << 1);
+      even += $countones(pixels & 32'h5555_5555);
+      odd += $countones(pixels & 32'hAAAA_AAAA);
+    end
+  endfunction
+
   // 2:1 parity edge
   function automatic bit parity_edge(input logic [63:0] record);
     logic [31:0] columns [0:TILE_ROWS-1];
@@ -255,6 +301,7 @@ module cov_raster_tb;
     rx_count = 0;
     tile_count = 0;
     tile_open = 1'b0;
+    east_held = 1'b0;
   endtask
 
   task automatic west_push(input int idle, input bit violation, input logic [63:0] record);
@@ -280,6 +327,20 @@ module cov_raster_tb;
       even = (2 * (beat % 16) >= first && 2 * (beat % 16) <= last) ? 8'd16 : 8'd0;
       odd = (2 * (beat % 16) + 1 >= first && 2 * (beat % 16) + 1 <= last) ? 8'd16 : 8'd0;
       expect_push({8'(tile_y), 8'(tile_x), odd, even}, beat == TILE_BEATS - 1, 1'b0);
+    end
+  endtask
+
+  // expected tile from want_row, 8 bits a pixel, compared where want_checked is set
+  task automatic expect_pixels(input int tile_x, input int tile_y);
+    int row;
+    int pixel;
+    logic [31:0] mask;
+    for (int beat = 0; beat < TILE_BEATS; beat++) begin
+      row = beat / 16;
+      pixel = 2 * (beat % 16);
+      mask = {16'hFFFF, {8{want_checked[row][pixel + 1]}}, {8{want_checked[row][pixel]}}};
+      expect_push({8'(tile_y), 8'(tile_x), want_row[row][8 * pixel +: 16]},
+                  beat == TILE_BEATS - 1, 1'b0, mask);
     end
   endtask
 
@@ -438,6 +499,16 @@ module cov_raster_tb;
     end else if (rdata_known && bist_rdata !== rdata_last)
       fail($sformatf("bist_rdata changed from %h to %h with no read returning", rdata_last, bist_rdata));
 
+    // west beats while edge_tready is low
+    if (edge_tready === 1'b0) begin
+      low_run++;
+      if (edge_tvalid === 1'b1)
+        low_beats++;
+    end else begin
+      low_run = 0;
+      low_beats = 0;
+    end
+
     // east stability
     if (prev_hold) begin
       if (cov_tvalid !== 1'b1)
@@ -477,7 +548,7 @@ module cov_raster_tb;
         tile_open = 1'b1;
       end
       if (cov_tlast === 1'b1) begin
-        if (!ready_random && now - tile_first[tile_count] + 1 != TILE_BEATS)
+        if (!ready_random && !east_held && now - tile_first[tile_count] + 1 != TILE_BEATS)
           fail($sformatf("tile took %0d cycles from first to last beat with cov_tready high, not %0d",
                          now - tile_first[tile_count] + 1, TILE_BEATS));
         tile_last[tile_count] = now;
@@ -504,7 +575,7 @@ module cov_raster_tb;
       return;
     end
     word = west_words[west_next];
-    if (word[64] == 1'b0 && edge_tready !== 1'b1) begin
+    if (word[64] == 1'b0 && !ready_seen[sender_lag - 1]) begin
       edge_tvalid <= 1'b0;
       edge_tdata <= {next_random(), next_random()};
       return;
@@ -527,20 +598,24 @@ module cov_raster_tb;
   endtask
 
   task automatic drive_ready();
-    int unsigned draw;
+    int unsigned value;
+    if (east_hold) begin
+      cov_tready <= 1'b0;
+      return;
+    end
     if (!ready_random) begin
       cov_tready <= 1'b1;
       return;
     end
-    draw = next_random();
+    value = next_random();
     if (stall_left > 0) begin
       stall_left--;
       cov_tready <= 1'b0;
-    end else if (draw % 97 == 0) begin
-      stall_left = 20 + int'((draw >> 8) % 300);
+    end else if (value % 97 == 0) begin
+      stall_left = 20 + int'((value >> 8) % 300);
       cov_tready <= 1'b0;
     end else
-      cov_tready <= ((draw >> 4) % 8) < 5;
+      cov_tready <= ((value >> 4) % 8) < 5;
   endtask
 
   // checks and drives, then the sequence
@@ -554,6 +629,7 @@ module cov_raster_tb;
       fail($sformatf("stalled: %0d of %0d west beats sent, %0d of %0d east beats received", west_next - 1,
                      west_total, rx_count, expect_count));
     sample();
+    ready_seen = {ready_seen[6:0], edge_tready === 1'b1};
     drive_west();
     drive_ready();
     -> cycle_done;
@@ -747,6 +823,10 @@ module cov_raster_tb;
     int latency;
     longint model_updates;
     real rate;
+    string mixes [$] = '{"lane_pairs", "full_width", "short_edges"};
+    real mix_rate;
+    real mix_rates [$];
+    string misses;
 
     run_case("workload");
     case_tiles = tile_count;
@@ -784,6 +864,131 @@ module cov_raster_tb;
     $display("FIGURE close_latency_cycles %0d", latency);
     if (rate < UPDATE_RATE)
       fail($sformatf("%0.3f pixel updates per cycle, less than %0.2f", rate, UPDATE_RATE));
+
+    foreach (mixes[mix]) begin
+      run_mix(mix, mixes[mix], latency, mix_rate);
+      mix_rates.push_back(mix_rate);
+    end
+    misses = "";
+    foreach (mixes[mix]) begin
+      $display("FIGURE %s_updates_per_cycle %0.3f", mixes[mix], mix_rates[mix]);
+      if (mix_rates[mix] < UPDATE_RATE)
+        misses = {misses, $sformatf(" %s %0.3f", mixes[mix], mix_rates[mix])};
+    end
+    if (misses != "")
+      fail($sformatf("pixel updates per cycle below %0.2f:%s", UPDATE_RATE, misses));
+  endtask
+
+  // each batch is sent again with the opposite direction, so that every tile reads zero
+  logic [63:0] batch [$];
+
+  task automatic flush_batch();
+    logic [63:0] record;
+    foreach (batch[i])
+      west_push(0, 1'b0, batch[i]);
+    foreach (batch[i]) begin
+      record = batch[i];
+      record[61] = ~record[61];
+      west_push(0, 1'b0, record);
+    end
+    batch.delete();
+  endtask
+
+  task automatic queue_edge(input logic [63:0] record, inout int updates);
+    record[61] = draw(2);
+    batch.push_back(record);
+    updates += 2 * edge_updates(record);
+  endtask
+
+  // full-row edges that stay inside the tile
+  task automatic random_edge(input int rows, input int low, input int spread, output logic [63:0] record);
+    logic [31:0] columns [0:TILE_ROWS-1];
+    int outside;
+    int magnitude;
+    int first_row;
+    int travel;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      magnitude = low + draw(spread);
+      first_row = draw(TILE_ROWS - rows + 1);
+      travel = int'((longint'(16 * rows - 1) * magnitude) >>> 12);
+      if (travel >= 32 * 256)
+        continue;
+      if (draw(2) == 0)
+        record = edge_record(1'b0, 16 * first_row, 16 * first_row + 16 * rows - 1, draw(32 * 256 - travel), magnitude);
+      else
+        record = edge_record(1'b0, 16 * first_row, 16 * first_row + 16 * rows - 1,
+                             travel + draw(32 * 256 - travel), -magnitude);
+      edge_columns(record, columns, outside);
+      if (outside == 0)
+        return;
+    end
+    fail("no random edge inside the tile");
+  endtask
+
+  localparam int MIX_TILES = 5;
+  localparam int MIX_TILE_UPDATES = 600;
+
+  task automatic build_mix(input int mix, input int tiles);
+    int updates;
+    int even;
+    int odd;
+    int column;
+    int first_row;
+    logic [63:0] record;
+    for (int tile = 0; tile < tiles; tile++) begin
+      west_push(0, 1'b0, origin_record(8'h90 + mix, tile));
+      updates = 0;
+      while (updates < MIX_TILE_UPDATES) begin
+        case (mix)
+          // 4 pixels per row over 4 rows, from an even and from an odd column; x starts an eighth of a
+          // pixel into the column, so that every row's crossings fill exactly four columns
+          0: begin
+            column = 2 * draw(8);
+            first_row = 4 * draw(TILE_ROWS / 4);
+            for (int side = 0; side < 2; side++) begin
+              record = edge_record(1'b0, 16 * first_row, 16 * first_row + 63, (column + side) * 256 + 32, 4 << 16);
+              lane_updates(record, even, odd);
+              if (even != (side ? 8 : 12) || odd != (side ? 12 : 8))
+                fail($sformatf("lane pair edge has %0d even and %0d odd updates", even, odd));
+              queue_edge(record, updates);
+            end
+          end
+          1: begin
+            random_edge(4, 7 << 16, 1 << 16, record);
+            queue_edge(record, updates);
+          end
+          default: begin
+            random_edge(1 + draw(3), 2 << 16, 1 << 16, record);
+            queue_edge(record, updates);
+          end
+        endcase
+        if (batch.size() >= ((mix == 0) ? 8 : 6))
+          flush_batch();
+      end
+      flush_batch();
+      west_push(0, 1'b0, close_record());
+      expect_tile(8'h90 + mix, tile, 0, -1);
+    end
+  endtask
+
+  // rate of one mix, measured as for the workload
+  task automatic run_mix(input int mix, input string name, input int latency, output real rate);
+    longint updates;
+    int cycles;
+    clear_program(name);
+    build_mix(mix, MIX_TILES);
+    updates = 0;
+    for (int i = 1; i <= west_total; i++)
+      updates += edge_updates(west_words[i][63:0]);
+    start_west();
+    finish_stream();
+    if (tile_count != MIX_TILES)
+      fail($sformatf("%0d tiles, expected %0d", tile_count, MIX_TILES));
+    cycles = tile_first[tile_count - 1] - latency - first_edge_cycle;
+    if (cycles <= 0)
+      fail("empty window");
+    rate = real'(updates) / real'(cycles);
+    $display("%s: %0d pixel updates over %0d cycles", name, updates, cycles);
   endtask
 
   task automatic run_backpressure();
@@ -822,6 +1027,67 @@ module cov_raster_tb;
   task automatic run_overflow();
     run_case("overflow");
     run_case("overflow_rate");
+    for (int lag = READY_LAG; lag <= READY_LAG + 1; lag++)
+      run_east_stall(lag);
+  endtask
+
+  // the east port holds two closed tiles, so the third tile's edges back up to the west port
+  task automatic run_east_stall(input int lag);
+    bit late;
+    int burst;
+    int beats;
+    int fell;
+    late = lag > READY_LAG;
+    clear_program($sformatf("east stall, sender lag %0d", lag));
+    reset_block();
+    west_push(0, 1'b0, mask_record(0, 16'hFFFF));
+    west_push(0, 1'b0, origin_record(8'h61, lag));
+    west_push(0, 1'b0, edge_record(1'b0, 0, SUBSCANLINES - 1, 4 * 256, 0));
+    west_push(0, 1'b0, edge_record(1'b1, 0, SUBSCANLINES - 1, 20 * 256, 0));
+    west_push(0, 1'b0, close_record());
+    expect_tile(8'h61, lag, 4, 19);
+    west_push(0, 1'b0, origin_record(8'h62, lag));
+    west_push(0, 1'b0, edge_record(1'b0, 0, SUBSCANLINES - 1, -256, 0));
+    west_push(0, 1'b0, close_record());
+    expect_tile(8'h62, lag, 0, 31);
+    west_push(0, 1'b0, origin_record(8'h63, lag));
+    west_push(0, 1'b0, edge_record(1'b0, 0, SUBSCANLINES - 1, 4 * 256, 0));
+    west_push(0, 1'b0, edge_record(1'b1, 0, SUBSCANLINES - 1, 20 * 256, 0));
+
+    // the burst waits until the walker blocks on a buffer, and the late sender's records cross nothing
+    burst = west_total + 1;
+    for (int i = 0; i < 80; i++)
+      if (late)
+        west_push((i == 0) ? PAUSE : 0, 1'b0, edge_record(i[0], 200, 100, i * 256, 0));
+      else
+        west_push((i == 0) ? PAUSE : 0, 1'b0, edge_record(i[0], 0, SUBSCANLINES - 1, (1 + (i / 2) % 30) * 256, 0));
+    west_push(0, 1'b0, close_record());
+    expect_tile(8'h63, lag, 4, 19);
+    west_push(0, 1'b0, status_record());
+    expect_push(late ? 32'h0000_0005 : 32'h0000_0004, 1'b1, 1'b1);
+
+    east_hold = 1'b1;
+    east_held = 1'b1;
+    start_west();
+    while (west_next <= burst)
+      tick();
+    sender_lag = lag;
+    for (int waited = 0; low_run < READY_HOLD; waited++) begin
+      if (waited > 20 * READY_HOLD)
+        fail($sformatf("edge_tready did not stay low for %0d cycles with the east port stalled", READY_HOLD));
+      tick();
+    end
+    beats = low_beats;
+    fell = cycle - low_run;
+    east_hold = 1'b0;
+    while (low_run > 0)
+      tick();
+    sender_lag = READY_LAG;
+    finish_stream();
+    $display("east stall, sender lag %0d: edge_tready low from cycle %0d, %0d beats arrived in and after that cycle",
+             lag, fell, beats);
+    if (beats != lag)
+      fail($sformatf("%0d beats arrived while edge_tready was low, the sender's lag is %0d", beats, lag));
   endtask
 
   task automatic run_review();
@@ -831,6 +1097,8 @@ module cov_raster_tb;
     int updates;
     int cycles;
     bit parity_found;
+    longint slope;
+    int slopes [$];
     logic [63:0] record;
     logic [63:0] parity_record;
     logic [63:0] last_edge;
@@ -906,6 +1174,116 @@ module cov_raster_tb;
     $display("review: close right after a wholly-left edge, first beat after %0d cycles", tile_first[0] - close_cycle[0]);
     $display("review: close right after an edge from the right, first beat after %0d cycles",
              tile_first[2] - close_cycle[2]);
+
+    // half-pixel vertical edges under the standard table
+    clear_program("half-pixel edges");
+    west_push(PAUSE, 1'b0, fill_rule_record(1'b0));
+    west_push(0, 1'b0, origin_record(8'h7A, 8'h01));
+    west_push(0, 1'b0, mask_record(8'h08, 16'hA55A));
+    west_push(0, 1'b0, edge_record(1'b0, 0, SUBSCANLINES - 1, 5 * 256 + 128, 0));
+    west_push(0, 1'b0, edge_record(1'b1, 0, SUBSCANLINES - 1, 20 * 256 + 128, 0));
+    west_push(0, 1'b0, close_record());
+    want_row[0] = '0;
+    want_row[0][8 * 5 +: 8] = 8'd8;
+    want_row[0][8 * 20 +: 8] = 8'd8;
+    for (int p = 6; p < 20; p++)
+      want_row[0][8 * p +: 8] = 8'd16;
+    for (int r = 0; r < TILE_ROWS; r++) begin
+      want_row[r] = want_row[0];
+      want_checked[r] = '1;
+    end
+    expect_pixels(8'h7A, 8'h01);
+    start_west();
+    finish_stream();
+
+    // one edge per tile under even-odd
+    clear_program("single-edge sweep");
+    west_push(0, 1'b0, fill_rule_record(1'b1));
+    tile = 0;
+    foreach (sweep_slopes[i])
+      for (int sign = 0; sign < 2; sign++)
+        for (int variant = 0; variant < 3; variant++) begin
+          slope = longint'(sweep_slopes[i]);
+          if (variant == 1)
+            slope += longint'(draw(4096));
+          if (variant == 2)
+            slope -= longint'(draw(4096));
+          if (sign == 1)
+            slope = -slope;
+          if (slope > (1 << 24) - 1)
+            slope = (1 << 24) - 1;
+          if (slope < -(1 << 24))
+            slope = -(1 << 24);
+          slopes.push_back(int'(slope));
+        end
+    foreach (slopes[i]) begin
+      sweep_edge(slopes[i], record);
+      west_push(0, 1'b0, origin_record(8'h80 + tile, 8'h02));
+      west_push(0, 1'b0, record);
+      west_push(0, 1'b0, close_record());
+      expect_sweep(record, 8'h80 + tile, 8'h02);
+      tile++;
+    end
+    west_push(0, 1'b0, fill_rule_record(1'b0));
+    start_west();
+    finish_stream();
+    $display("review: %0d single-edge tiles checked under even-odd", tile_count);
+  endtask
+
+  // a +1 edge whose every crossing lies in columns 0 to 30
+  task automatic sweep_edge(input int dxdy, output logic [63:0] record);
+    logic [31:0] columns [0:TILE_ROWS-1];
+    logic [31:0] used;
+    int outside;
+    int magnitude;
+    int span;
+    int length;
+    int y_first;
+    int travel;
+    int low;
+    int high;
+    magnitude = (dxdy < 0) ? -dxdy : dxdy;
+    span = (magnitude == 0) ? SUBSCANLINES : 1 + int'(longint'(29 * 16) * 65536 / magnitude);
+    if (span > SUBSCANLINES)
+      span = SUBSCANLINES;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      length = 1 + draw(span);
+      y_first = draw(SUBSCANLINES - length + 1);
+      travel = int'((longint'(length - 1) * magnitude) >>> 12);
+      low = 128 + ((dxdy < 0) ? travel : 0);
+      high = 30 * 256 + 128 - ((dxdy < 0) ? 0 : travel);
+      if (high <= low)
+        continue;
+      record = edge_record(1'b0, y_first, y_first + length - 1, low + draw(high - low), dxdy);
+      edge_columns(record, columns, outside);
+      used = '0;
+      for (int r = 0; r < TILE_ROWS; r++)
+        used |= columns[r];
+      if (outside == 0 && used != 0 && !used[31])
+        return;
+    end
+    fail($sformatf("no sweep edge of slope %h inside columns 0 to 30", dxdy));
+  endtask
+
+  // pixel 31 counts each crossed subscanline once, and pixels left of every crossing read 0
+  task automatic expect_sweep(input logic [63:0] record, input int tile_x, input int tile_y);
+    logic [31:0] columns [0:TILE_ROWS-1];
+    int crossed [0:TILE_ROWS-1];
+    int outside;
+    int first_column;
+    edge_columns(record, columns, outside);
+    crossed = '{default: 0};
+    for (int j = int'(record[60:53]); j <= int'(record[52:45]) && j < SUBSCANLINES; j++)
+      crossed[j / 16]++;
+    for (int r = 0; r < TILE_ROWS; r++) begin
+      first_column = 0;
+      while (first_column < 32 && !columns[r][first_column])
+        first_column++;
+      want_row[r] = {8'(crossed[r]), 248'd0};
+      want_checked[r] = (32'd1 << first_column) - 32'd1;
+      want_checked[r][31] = 1'b1;
+    end
+    expect_pixels(tile_x, tile_y);
   endtask
 
   task automatic run_reset();
