@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. Each finding below gives the failing
 case, its severity, the change to the plan and the test or run that covers
 it. A finding is closed when its test or run passes; the state of each is
-kept in the README's table of open items.
+kept in the README's table of open items. R12 to R15 come from a second
+reading of the plan after A0's first sign-off; each case was run on the
+design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,23 @@ kept in the README's table of open items.
      - minor
      - Grid per region, centred, pitch at most 90 um in strips and channels; distance measured from cell centre to group centre in a straight line
      - The project's spare-cell check on the placed design
+   * - R12
+     - dxdy holds -256 to just under 256 pixels per row, so an edge rising one pixel in 480 cannot be sent: a clipped slope moves its second crossing by 14 pixels, a wrapped one sends it into left cover
+     - serious
+     - The sender sends an edge flatter than the field as one record per subscanline (y_first = y_last, dxdy = 0, x rounded down to 1/256); the model's record builder refuses a dxdy outside the field
+     - Model test against exact sampling of flat bars, and the same edge with a clipped slope seen to fail it; two tiles of flat bars in bench run ``test=review``
+   * - R13
+     - Nothing in the plan makes each covered subscanline count exactly once per row: a vertical edge at x = 5.5 either gives pixels 6 to 31 only 8 samples or pixel 5 all 16
+     - serious
+     - Already defined in the interface description: one table entry per row, and pixel p takes C_p under the entry and C_(p-1) outside it, so every crossing lands in exactly one pixel
+     - Bench run ``test=review``: edges at 5.5 and 20.5 read 8, 16 and 8; 54 one-edge even-odd tiles over the field's slope range read the crossed subscanline count in pixel 31
+   * - R14
+     - A walker that pushes one even and one odd update per cycle from one edge takes max(even, odd) cycles per edge, so lane imbalance caps a random full-width edge at about 1.92 updates per cycle
+     - serious
+     - Already covered by R2: each lane has its own column walker, up to eight records ahead of the other
+     - Bench run ``test=workload``: lane pairs 1.985, full-width edges 1.955, short edges 1.973 updates per cycle
+   * - R15
+     - The plan states no ready latency, so two free entries may not cover the beats in flight after ``edge_tready`` falls, in A0 or in B0
+     - serious
+     - The interface description states a ready latency of one cycle (three in B0) and how full the FIFO gets; ready is registered from the next FIFO count, so the FIFO fills to exactly eight in both steppings
+     - Proof of the ingress (``make formal``, ``make b0-formal``): no drop at the stated latency, a drop at one more; bench run ``test=overflow``: no loss at lag 1, overflow flagged at lag 2

@@ -239,6 +239,15 @@ Every record is one 64-bit beat. Bits 63:62 give its type.
      - dxdy
      - Signed, 16 fraction bits, pixels per pixel row
 
+The dxdy field holds slopes from -256 to just under 256 pixels per row.
+An edge that is flatter than that, such as one that rises one pixel over
+480, cannot be sent as one record, because a clipped or wrapped slope moves
+its crossings by many pixels. The sender must send such an edge as one
+record per subscanline that it crosses, each with y_first = y_last, dxdy = 0
+and x set to the exact crossing on that subscanline, rounded down to 1/256
+pixel. Each record then has one crossing, within 1/32 pixel of x, and
+coverage follows the exact geometry as closely as for any other edge.
+
 .. list-table:: Other records
    :header-rows: 1
    :widths: 22 18 60
@@ -277,13 +286,21 @@ and later edges wait for it.
 Flow control
 ~~~~~~~~~~~~
 
-The west link has a ready latency. A beat is taken in every cycle in which
-``edge_tvalid`` is high, whatever ``edge_tready`` shows. The sender must
-drive ``edge_tvalid`` in cycle t only if ``edge_tready`` was high in cycle
-t - 1. The ingress holds an input register and an 8-entry FIFO, and
-``edge_tready`` falls when two or fewer FIFO entries would remain free, so a
-sender that keeps the rule never loses a beat. A beat that finds no room is
-dropped and sets the overflow flag. ``edge_tready`` is low during reset, the
+The west link has a ready latency of one cycle. A beat is taken in every
+cycle in which ``edge_tvalid`` is high, whatever ``edge_tready`` shows. The
+sender must drive ``edge_tvalid`` in cycle t only if ``edge_tready`` was high
+in cycle t - 1, so exactly one more beat can arrive once ``edge_tready`` is
+low: the one on the pins in its first low cycle.
+
+The ingress holds an input register and an 8-entry FIFO. ``edge_tready`` is
+a register. It is high in cycle t + 1 when the FIFO, after the push and pop
+of cycle t, holds five entries or fewer (three or more free), not counting
+the beat in the input register. When the FIFO stops draining and the sender
+keeps sending, ``edge_tready`` is first low in the cycle in which the FIFO
+holds six entries. The beat in the input register, and the one on the pins
+in that cycle, then fill it to exactly eight, so a sender that keeps the
+rule never loses a beat. One more beat would be dropped. A beat that finds
+no room is dropped and sets the overflow flag. ``edge_tready`` is low during reset, the
 clear sweep that follows it and BIST, and a beat sent then is dropped and
 sets the overflow flag (except while ``rst_n`` is low, when it is ignored).
 
@@ -327,7 +344,7 @@ Tiles leave in the order of their close records.
    * - 2
      - Idle: no edge record was decoded since the last tile close
    * - 8
-     - Reserved for the counter saturation flag; reads 0
+     - Counter saturation (sticky); 0 in A0, see `B0 stepping`_
    * - others
      - 0
 
@@ -431,3 +448,36 @@ clock gate. While ``scan_mode`` is high the reset synchronizer is bypassed
 and every functional SRAM enable is held low, so that shifting writes
 nothing into the macros. The eight chains are stitched by placement, so
 their order is given in the layout's scan report, not here.
+
+B0 stepping
+-----------
+
+The B0 stepping differs from A0 in the two points below and is otherwise
+identical. Both are built from spare cells in metal only.
+
+The west link's ready latency is three cycles, because the binner's B0
+registers ``edge_tready`` on its way in and the beat on its way out. The
+sender may drive ``edge_tvalid`` in cycle t only if ``edge_tready`` was high
+in cycle t - 3, so three more beats can arrive once ``edge_tready`` is low.
+``edge_tready`` is high in cycle t + 1 when the FIFO, after the push and pop
+of cycle t, holds three entries or fewer (five or more free). When the FIFO
+stops draining and the sender keeps sending, ``edge_tready`` is first low in
+the cycle in which the FIFO holds four entries, and the beat in the input
+register and the three that follow fill it to exactly eight.
+
+Status bit 8 is set when a counter update saturates, that is when a sample
+under the update's mask holds 7 and the update adds +1, or holds -8 and the
+update adds -1. Left-cover counts do not set it. It is sticky, and is
+returned and cleared by the status read like bits 0 and 1, with a
+saturation in the cycle of the read kept for the next one. A saturation
+reaches the flag two cycles after its read-modify-write, and the status
+word is formed when the status beat is built, which waits for the beats of
+earlier tiles. Each saturation is therefore reported by exactly one status
+read, namely the first whose word is formed after it, and the stream fixes
+that read only within these bounds. It is never a read before the last
+close record that precedes the saturating edge, and never a read after the
+first status read that follows the close record of the edge's own tile.
+A status read that directly follows a close record, with no edge between
+them, reports every saturation of the tiles closed before it that no
+earlier read has reported.
+

@@ -153,7 +153,9 @@ been handed to the lanes and the left cover. Records are offered in stream
 order. The sequencer gives ``bank_ready[b]``: buffer b is clear and no
 resolve uses it, so the walker may send updates of b. The walker's own
 accumulating bank starts at 0 after reset and toggles at each close it
-offers.
+offers. Because ``bank_ready`` names a bank and not a tile, a column walker
+passes a close only after the sequencer has taken every earlier close, so
+that the walkers are never more than one tile ahead of the sequencer.
 
 Sequencer, resolve and the counter macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +327,9 @@ RTL freeze
 The RTL is frozen at commit 6c9f8df, after the first full pass from RTL to
 a routed GDS and a whole sign-off run found no fault of the RTL. Since the
 freeze, a change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/``. At the freeze the placed scan
+failing test, and is recorded in ``runs/``. One such change was made: the
+walker's rule for passing a close, after a testbench sweep found updates of
+a third tile in the buffer of the first (run record 10). At the freeze the placed scan
 netlist holds 891,342 um2 of standard cells before the clock tree. With
 the 826,387 um2 of macros, 54% starting utilization gives a core of
 2,477,291 um2, placed as 1,992.00 x 1,243.62 um inside a die of
