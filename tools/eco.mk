@@ -7,7 +7,7 @@ B0_FINAL := $(PNR_DIR)/b0_final
 B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
 B0_PATCHES := eco/b0_rtl.patch $(wildcard eco/b0_bench.patch)
 
-.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-handoff b0-signoff
+.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-xor-negative b0-handoff b0-signoff
 
 # the frozen sources with the B0 patches applied, in a copy
 b0-src: $(B0_SRC)/.patched
@@ -79,3 +79,13 @@ b0-handoff: $(B0_FINAL)/$(TOP).gds
 
 b0-signoff: $(B0_FINAL)/$(TOP).gds b0-synth
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0
+
+# the XOR must fail on B0 with one extra Activ shape
+b0-xor-negative: $(B0_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).gds
+	mkdir -p $(B0_DIR)/negative
+	$(PYTHON) tests/cases/bad_xor/plant.py $(B0_FINAL)/$(TOP).gds $(B0_DIR)/negative/activ_added.gds $(TOP)
+	if $(PYTHON) scripts/gds_xor.py $(PNR_FINAL)/$(TOP).gds $(B0_DIR)/negative/activ_added.gds --top $(TOP) \
+		--report $(B0_DIR)/negative/xor.txt > $(B0_DIR)/negative/xor.log 2>&1; \
+	then echo "gds_xor passed a layout with an added Activ shape"; exit 1; fi
+	grep -E '^ +1/0 ' $(B0_DIR)/negative/xor.txt
+	tail -1 $(B0_DIR)/negative/xor.txt
