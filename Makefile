@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model-test cases function-check early-check signoff clean
+.PHONY: all ci model-test cases formal function-check early-check signoff clean
 
 all: place
 
@@ -15,6 +15,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/check.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
@@ -22,6 +23,12 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# flow-control proofs of the ingress; a task that must fail is marked so in its .sby file
+formal:
+	rm -rf $(BUILD)/formal
+	mkdir -p $(BUILD)/formal
+	sby -f --prefix $(BUILD)/formal/ingress_flow formal/ingress_flow.sby
 
 # bench, coverage and mutants on the RTL, judged by the sign-off command
 function-check:
@@ -34,26 +41,38 @@ early-check: $(PNR_RESULTS)/3_place.def
 		--out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: model-test function-check place place-check check-floorplan place-netlist early-check
+ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
 
-# the whole sign-off from a clean checkout, then the project's own checks; an own check may fail only
-# where signoff/pending lists its name
+# the whole sign-off from a clean checkout, A0 and then its B0 metal change, each followed by the project's
+# own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
 OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check
+B0_OWN_CHECKS := xcheck scan-sim em-check b0-xor b0-equiv
+B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv SIM_DIR=$(B0_DIR)/sim \
+	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def \
+	SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_b0 CHECK_DIR=$(B0_DIR)/checks
 
-signoff: final
+define own_checks
+	for check in $(1); do \
+		key=$(3)$$check; \
+		case $$check in b0-*) key=$$check;; esac; \
+		if $(MAKE) --no-print-directory $$check $(2); then \
+			echo "PASS  $$key"; \
+		elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
+			echo "OPEN  $$key, listed in signoff/pending"; \
+		else \
+			echo "FAIL  $$key"; status=1; \
+		fi; \
+	done
+endef
+
+signoff: final b0-final b0-synth
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP); then \
-			echo "PASS  $$check"; \
-		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
-			echo "OPEN  $$check, listed in signoff/pending"; \
-		else \
-			echo "FAIL  $$check"; status=1; \
-		fi; \
-	done; \
+	$(call own_checks,$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP),); \
+	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0 || status=1; \
+	$(call own_checks,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-); \
 	exit $$status
 
 clean:
