@@ -15,6 +15,8 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Verilator takes the first of two modules of one name, so the project's model of the spare flop goes first
+VERILATOR_MODELS := tb/models/sg13g2_sdfrbpq_1.v
 SIM_RTL ?= $(RTL_FILES)
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_TB)
 
@@ -24,12 +26,12 @@ POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps --top $(SIM_TOP) --threads 1 --b
 
 .PHONY: sim sim-poppy xcheck
 
-$(VERILATOR_BIN): $(SIM_SOURCES) rtl/files.f
+$(VERILATOR_BIN): $(VERILATOR_MODELS) $(SIM_SOURCES) rtl/files.f
 	@test -d $(KIT_MODELS) || { echo "PDK models not found under $(KIT_MODELS)"; exit 1; }
 	mkdir -p $(SIM_DIR)/verilator
 	taskset -c $(SIM_CPUS) verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--timescale 1ns/1ps --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator -o V$(SIM_TOP) \
-		$(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
+		$(VERILATOR_MODELS) $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -30 $(SIM_DIR)/verilator/build.log; exit 1; }
 
 $(SIM_DIR)/sources.f: $(SIM_SOURCES) rtl/files.f
 	mkdir -p $(SIM_DIR)
