@@ -246,6 +246,25 @@ sample. The vertical edge is off by one sample in every row because its
 representative crossing is 10.28125 against an exact 10.30, and sample 5 of
 pixel 10 lies at 10.28125, on the representative line.
 
+Flat edges
+~~~~~~~~~~
+
+``edge_records`` in ``model/geometry.py`` turns the contours of a shape into
+edge records. An edge with abs(dx/dy) of 256 pixels per row or more, or with
+a slope that rounds to 256, does not fit the dxdy field. It is sent as the
+interface description requires, as one record per subscanline that it
+crosses, with y_first = y_last, dxdy = 0 and x the exact crossing rounded
+down to 1/256 pixel. Because 1/16 is a multiple of 1/256, the rounding never
+changes floor(16 x), so the representative crossing of each record lies
+within 1/32 pixel of the true one. ``edge_record`` in the model refuses a
+dxdy outside the field, so an edge that is not split raises an error instead
+of leaving with a clipped or wrapped slope.
+
+``FLAT_BARS`` in ``model/geometry.py`` holds two tiles of long thin bars
+with slopes of 256 to 4096 pixels per row in both signs, some reaching far
+beyond both sides of the tile and some ending inside it, one tile under each
+fill rule.
+
 Test cases
 ----------
 
@@ -358,9 +377,9 @@ come ahead of the table.
      - 386
      - The stream after that reset: a status read (idle only), two tiles, the first with the reset fill rule and origin
    * - ``review``
-     - 836
-     - 1729
-     - A rectangle larger than the tile (the last row reads 16); single-subscanline edges; a close right after a wholly-left edge and right after an edge entering from the right, each followed by a tile; edge, mask write, edge; row sums of -256 and -288 on one sample; the 2:1 parity edge alone
+     - 1077
+     - 2113
+     - A rectangle larger than the tile (the last row reads 16); single-subscanline edges; a close right after a wholly-left edge and right after an edge entering from the right, each followed by a tile; edge, mask write, edge; row sums of -256 and -288 on one sample; the 2:1 parity edge alone; the two tiles of ``FLAT_BARS``, sent one record per subscanline
 
 Self-test
 ---------
@@ -377,11 +396,24 @@ worked by hand, the saturation, status and ordering rules on small streams,
 the area code on shapes with known areas, and that ``tests/cases`` matches
 a fresh run of the generator.
 
+For flat edges, the self-test compares the model's coverage of both
+``FLAT_BARS`` tiles, in both orientations and at 12 and 16 rows, with exact
+sampling of the true polygons, whose crossings come from the vertices and
+not from the records. A sample is taken as uncertain when a true crossing of
+its subscanline lies within (1 + abs(s - 8)) / 32 pixel of it, the bound of
+the interface description. Each pixel must read at least the certain samples
+that the true geometry covers, and at most that number plus its uncertain
+samples. The same check passes for the first four shapes of the accuracy
+comparison. The self-test also checks where the split starts at both ends of
+the field, that split crossings are rounded down, and that ``edge_record``
+refuses a dxdy outside the field.
+
 It builds the cases at 12 and at 16 rows and checks that each still does
 its job. Every workload tile has at least 600 pixel updates, and every
 workload edge keeps all its crossings inside the tile in at least two
 columns per row. The rectangle of ``review`` covers the last row fully, the
-band of the third ``backpressure`` tile covers row 10, and every edge of
+case holds every record of both ``FLAT_BARS`` tiles, the band of the third
+``backpressure`` tile covers row 10, and every edge of
 ``hazard`` and ``saturation`` ends inside the tile. The reading of the RTL
 default is checked to fail on a file without one.
 
@@ -390,4 +422,105 @@ masks take C_{p+1} in place of C_{p-1}, when columns come from the exact
 crossings, and when R is truncated instead of rounded. The self-test also
 fails for a model with 5-bit counters, the slope index truncated, or the
 table's comparison made strict, and for a ``hazard`` case that puts hits on
-rows 12 and 14.
+rows 12 and 14. The flat-edge check fails, by more than 20 pixels in each
+tile, when every bar edge is sent as one record with its slope clipped to
+the field, and the self-test keeps that case as a test of its own.
+
+B0 stepping
+-----------
+
+``CovModel(tile_rows, stepping="b0")`` models the B0 stepping, and
+``python3 model/gen_cases.py --out tests/cases/b0 --stepping b0`` writes its
+cases. The default stepping is A0, and its cases do not change with the
+option. The model has no notion of cycles, so the longer ready latency of B0
+does not enter it. B0 differs from A0 in the model only in status bit 8.
+
+Status bit 8
+~~~~~~~~~~~~
+
+A saturation is an update under the mask of a counter that holds 7 and adds
++1, or holds -8 and adds -1. A left-cover count that saturates does not
+count. The interface description places the status read that reports a
+saturation only within bounds, so the model gives every saturating edge a
+set of candidate reads. These are the reads after the last close record
+before the edge, up to and including the first read after the first close
+record that follows the edge.
+
+Bit 8 of a read is compared only when every saturating edge that lists the
+read as a candidate lists it alone. It is then 1 when such an edge exists
+and 0 otherwise, so a read that no saturating edge lists is compared as 0.
+Every other read has bit 8 cleared in both the compare mask and the expected
+word. An edge whose tile is not closed, or whose close is not followed by a
+read, before the case ends or the model is reset lists every read from its
+first candidate on, and those reads are left open, because the flag may
+reach any of them or none.
+
+The candidate reads depend on records that come later, so status beats leave
+``process`` with bit 8 open. ``CovModel.settle`` returns the beats with bit 8
+decided for the stream so far, and the generator settles each case once all
+its records have been sent. A violation beat that would saturate a counter
+stops the generator, as does any violation beat that changes the state.
+
+The rule is conservative. A read that one saturating edge lists alone must
+report that saturation, so its bit 8 is 1 whatever other edges list it, but
+the model leaves it open when another edge lists it among other reads.
+
+B0 cases
+~~~~~~~~
+
+Every B0 case equals its A0 case except ``saturation``. No other case
+saturates a counter, so every status word of the other cases compares bit 8
+as 0. In B0 the ``saturation`` case adds a status read after each of its
+four tiles, an empty tile after the first and the third read, and a last
+read, which gives 381 west beats and 1157 east beats at 12 rows.
+
+.. list-table:: Status reads of the B0 ``saturation`` case
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Read
+     - Position
+     - Bit 8
+   * - 1
+     - After the close of the first tile
+     - Compared, 1
+   * - 2
+     - After the close of the second tile, before the third tile's edges
+     - Open, because the third tile's saturations may reach it
+   * - 3
+     - After the close of the third tile
+     - Open, because its tile's saturations may have gone to read 2
+   * - 4
+     - After the close of the fourth tile, which follows an empty tile
+     - Compared, 1
+   * - 5
+     - Directly after read 4
+     - Compared, 0
+
+The B0 self-test checks that ``tests/cases/b0`` matches a fresh run of the
+generator, that every B0 case other than ``saturation`` equals its A0 case,
+and that the B0 ``saturation`` case only adds status reads and closes, gives
+the A0 tiles plus two empty ones and expects the bit as in the table above,
+at 12 and at 16 rows. Directed streams check an up and a down saturation in
+separate tiles, counters that reach 7 and -8 without passing them, left-cover
+saturation (bit 8 compared as 0), reads that the rule leaves open (compare
+mask cleared), a read between a close and the saturating edge, a saturation
+that no close bounds, a reset, and A0's bit 8 held at 0.
+
+Bit 8 is also checked against an independent count. Over 300 random streams
+of repeated edges on two pixels, closes and status reads, the self-test
+finds each saturating edge and its candidate reads directly from the records,
+places each saturation on a random candidate (or on none when the edge is
+not bounded) 20 times per stream, and compares the resulting status words
+with the expected stream as the testbench does. Every placement must pass,
+and at least 40 reads of each kind (compared 0, compared 1 and open) must
+occur. The same check rejects placements when the expected stream puts every
+saturation on the first read after its close, and a directed stream shows
+that a report outside the bounds, and an A0 expectation against a legal B0
+report, both fail the comparison.
+
+The self-test fails, in at least one of these tests, for a model in which a
+left-cover count that saturates sets the flag, -7 is taken as the lower
+limit, a close does not move the first candidate of later edges, the read
+after the close is dropped from the candidates, or a read before the close
+bounds the tile's saturations.

@@ -70,15 +70,23 @@ Stimulus
 The west sender drives beat i no earlier than after ``idle`` cycles with
 ``edge_tvalid`` low following beat i - 1. The first beat counts its idle
 cycles from the cycle in which the sender starts. An ordinary beat then
-waits for a cycle t such that ``edge_tready`` was high in cycle t - 1. A
-flagged beat is driven exactly when its idle cycles have passed. In cycles
-without a beat, ``edge_tdata`` carries pseudo-random values.
+waits for a cycle t such that ``edge_tready`` was high in cycle t - L, where
+L is the sender's lag. L is ``READY_LAG`` (1, the ready latency of the
+interface description) except in one step of the ``overflow`` run, which uses
+a sender one cycle late. A flagged beat is driven exactly when its idle
+cycles have passed. In cycles without a beat, ``edge_tdata`` carries
+pseudo-random values.
 
 ``cov_tready`` is held high, except in the ``backpressure`` and ``xcheck``
-runs. There a generator seeded by ``+seed`` drives it high in about five
-cycles of eight and adds a stall of 20 to 319 cycles about once every 97
-cycles. ``scan_en`` and ``scan_in`` are held at 0. ``scan_mode`` is held at 0
-except in the last step of the BIST run.
+runs and in the east stall of the ``overflow`` run. In the first two a
+generator seeded by ``+seed`` drives it high in about five cycles of eight
+and adds a stall of 20 to 319 cycles about once every 97 cycles. ``scan_en``
+and ``scan_in`` are held at 0. ``scan_mode`` is held at 0 except in the last
+step of the BIST run.
+
+Edges that the testbench makes itself take their random values from a
+generator of their own with a fixed seed, so they do not depend on the
+block's timing.
 
 Resets are asserted 0.37 of a period after a rising clock edge and released
 0.61 of a period after one, so neither edge of ``rst_n`` meets the clock.
@@ -131,8 +139,8 @@ the two-state simulator with ``+period_ns=7.518`` added.
      - Cases
      - Purpose
    * - ``workload``
-     - ``workload``, then the close probes
-     - Sustained traffic with ``cov_tready`` high throughout, which also gives the activity for power. Prints the three figures below and the number of tile boundaries at which the east port idled.
+     - ``workload``, then the close probes and the three lane mixes
+     - Sustained traffic with ``cov_tready`` high throughout, which also gives the activity for power. Prints the six figures below and the number of tile boundaries at which the east port idled.
    * - ``fill_rules``
      - ``fill_rules``
      - Nonzero and even-odd rules
@@ -155,8 +163,8 @@ the two-state simulator with ``+period_ns=7.518`` added.
      - ``mask_writes``
      - Mask-table writes between edges that use the entry
    * - ``overflow``
-     - ``overflow``, ``overflow_rate``
-     - A burst of violations that the block must drop and flag as the model does, and a full-rate stream that keeps the rule and loses nothing
+     - ``overflow``, ``overflow_rate``, then the east stall
+     - A burst of violations that the block must drop and flag as the model does, a full-rate stream that keeps the rule and loses nothing, and the ready latency at a full ingress (below)
    * - ``reset``
      - ``reset_a``, ``reset_b``
      - Reset in mid-traffic and after BIST (below)
@@ -165,7 +173,7 @@ the two-state simulator with ``+period_ns=7.518`` added.
      - Every macro through the BIST port, then functional use after a reset, then a mask write sent while ``scan_mode`` is high (below)
    * - ``review``
      - ``review``, after the close probes
-     - The directed cases of the design review, then the timing sequences below. Prints the close latency of every tile and the rate of the 2:1 parity edge as plain lines.
+     - The directed cases of the design review and edges flatter than the dxdy field, then the timing sequences and the subscanline checks below. Prints the close latency of every tile and the rate of the 2:1 parity edge as plain lines.
 
 A further run, ``xcheck``, needs no case file. It sends the close probes with
 random ``cov_tready``, resets the block in the middle of a second pass and
@@ -220,6 +228,58 @@ from the right (x = 40, dx/dy = -2) closed at once and followed by an empty
 tile, and prints the close latency of both. These closes follow an edge, so
 the limit of 8 cycles does not apply to them.
 
+Subscanline checks
+~~~~~~~~~~~~~~~~~~
+
+The ``review`` run then checks that every covered subscanline is counted in
+exactly one pixel of its row. The expected values follow from the interface
+description and are written by the testbench, not taken from the model.
+
+Under the nonzero rule, with entry 0x08 written with its standard value
+(0xA55A), a +1 edge at x = 5.5 and a -1 edge at x = 20.5 cross every
+subscanline of the tile. Both representative crossings lie 17/32 pixel into
+their column, where 8 of the 16 samples of a pixel lie at or right of them,
+so every row must read 8 in pixels 5 and 20, 16 in pixels 6 to 19 and 0
+elsewhere. Every pixel is compared.
+
+Then 54 tiles each hold one +1 edge under the even-odd rule. The slopes are
+0.0044, 0.5, 1, 2, 8, 31, 100, 255.99 and 256 - 2^-16 pixels per row, each
+exact and moved by up to 1/16 pixel per row either way, in both signs, which
+brings in the field's lower end of -256. First subscanline, length and x are
+random, drawn until every representative crossing of the edge lies in
+columns 0 to 30. Every crossing then targets a pixel at or left of pixel 31,
+so pixel 31 must read the number of subscanlines that the edge crosses in the
+row (16 in a row crossed in full). A subscanline counted twice or never
+would leave its sample of pixel 31 with an even winding number. Every pixel
+left of the row's first crossing column must read 0, and the other pixels are
+not compared. The tiles follow each other without pause, each as an origin,
+the edge and a close.
+
+East stall
+~~~~~~~~~~
+
+After its two cases, the ``overflow`` run holds ``cov_tready`` low and sends
+three tiles. The first (+1 at x = 4 and -1 at x = 20 over the full height)
+and the second (+1 at x = -1) are closed and stop in the resolve, so the
+first update of the third tile waits for a buffer. The third tile begins
+with the edges of the first, and after a pause of 255 cycles a burst of 80
+records follows at the highest rate that the sender's lag allows. Once
+``edge_tready`` has been low for 64 cycles, ``cov_tready`` is released, and
+the three tiles and a status read must arrive as expected.
+
+The step runs twice. With the sender's lag of ``READY_LAG`` the burst holds
+40 pairs of opposite full-height edges at whole-pixel x (1 to 30), so a lost
+record would leave a winding number of 1 or -1 that shows in the coverage,
+and the status word must read 0x4 (overflow clear). With a lag one cycle
+longer, the burst edges have y_last < y_first and change no coverage. By the
+flow-control rules of the interface description the FIFO is exactly full
+after the one beat that a sender of lag 1 may add, so the second late beat
+must be dropped and the status word must read 0x5 (overflow set). The late
+sender acts only from the first record of the burst until ``edge_tready``
+rises again. Each pass fails when ``edge_tready`` does not stay low for 64
+cycles, or when the number of beats sent in and after the first cycle of
+``edge_tready`` low differs from the sender's lag, and prints that number.
+
 Reset run
 ~~~~~~~~~
 
@@ -271,8 +331,8 @@ coverage next to the edges.
 Figures
 -------
 
-The ``workload`` run prints three ``FIGURE`` lines. All three are measured
-at the ports with ``cov_tready`` high throughout. A cycle is counted at the
+The ``workload`` run prints six ``FIGURE`` lines. All six are measured at
+the ports with ``cov_tready`` high throughout. A cycle is counted at the
 rising edge that ends it.
 
 .. list-table::
@@ -290,6 +350,15 @@ rising edge that ends it.
      - at most 256
    * - ``updates_per_cycle``
      - U / (T_last - L - T_first), defined below
+     - at least 1.95
+   * - ``lane_pairs_updates_per_cycle``
+     - The same, over the lane-pair mix
+     - at least 1.95
+   * - ``full_width_updates_per_cycle``
+     - The same, over the full-width mix
+     - at least 1.95
+   * - ``short_edges_updates_per_cycle``
+     - The same, over the short-edge mix
      - at least 1.95
 
 U is the number of pixel updates of the ``workload`` case, counted by the
@@ -311,6 +380,32 @@ which takes only updates whose mask m_p is not empty. The run prints the rate
 under that count as a plain line. It is lower, because about one update in
 nine of the case has an empty mask. The run fails when ``updates_per_cycle``
 is below 1.95, after printing the figures.
+
+After the close probes, the run measures the same rate on three mixes that
+the testbench makes itself. Each mix has five tiles of at least 600 pixel
+updates, and every edge lies wholly inside the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mix
+     - Edges
+   * - Lane pairs
+     - Pairs of edges with dxdy = 4 over 4 rows from a row that is a multiple of 4, one from x = c + 1/8 and one from x = c + 9/8 with c even. The crossings of each row fill exactly four columns, so the first edge makes 12 updates in the even lane and 8 in the odd lane, and the second 8 and 12. The run fails when an edge of the mix has other counts.
+   * - Full width
+     - Random edges over 4 rows with abs(dxdy) from 7 to 8, which cross most of the tile's width
+   * - Short edges
+     - Random edges over 1 to 3 rows with abs(dxdy) from 2 to 3 at random positions
+
+Starting the lane pairs at x = c + 1/2 would spread each row over five
+columns, with equal counts in both lanes. The edges are sent in batches of
+eight (lane pairs) or six, and each batch is sent again with every direction
+reversed, so that every tile reads zero and no counter saturates. U counts
+both copies. T_first is the cycle of the mix's first edge on the west pins,
+T_last that of the first beat of its last tile, and L the
+``close_latency_cycles`` figure of the run. The run fails when any of the
+three figures is below 1.95, after printing all three.
 
 Running
 -------
@@ -354,11 +449,49 @@ gave the same cycle counts in every run.
      - 1.745 (6,636 updates)
      - none
      - shown only
+   * - ``lane_pairs_updates_per_cycle``
+     - 1.985 (3,200 updates in 1,612 cycles)
+     - at least 1.95
+     - met
+   * - ``full_width_updates_per_cycle``
+     - 1.955 (3,194 updates in 1,634 cycles)
+     - at least 1.95
+     - met
+   * - ``short_edges_updates_per_cycle``
+     - 1.973 (3,026 updates in 1,534 cycles)
+     - at least 1.95
+     - met
 
 Run ``test=review`` gave 1.455 updates per cycle for the 2:1 parity edge
 (576 updates in 396 cycles), against the 1.5 of the interface description,
 and close latencies of 25 cycles after the wholly-left edge and 55 after the
 edges from the right.
+
+In run ``test=overflow``, the east stall with the sender's lag of 1 saw
+``edge_tready`` first low in cycle 5,373, one beat in and after that cycle,
+every tile as expected and a status word of 0x4. With a lag of 2 it was
+first low in cycle 7,427, two beats arrived, the tiles were as expected and
+the status word read 0x5, so the late beat was dropped and flagged.
+
+The single-edge sweep of run ``test=review`` found a fault in the walker of
+the RTL frozen at first, and now passes. Three tiles were sent back to back,
+each as an origin, one edge and a close (edges 0x0d72602c0c000123,
+0x0ecfe00b5400075d and 0x0392a03ac7fffc78 under even-odd). The walkers had
+passed both close records before the sequencer took the first, so the third
+tile's updates found their bank still marked ready for the first tile and
+reached its buffer while it was being resolved. The two-state simulator
+stopped in cycle 9,908 at the RTL assertion ``no_update_unready_bank`` of
+``cov_walker``, and with assertions off the ports showed it:
+
+.. code-block:: text
+
+   BENCH FAIL test=review phase=single-edge sweep cycle=9951 time=74815.377 ns: beat 30:
+   expected tdata 02800000 (mask ffffffff) tlast 0 tuser 0, got tdata 02800300 tlast 0 tuser 0
+
+The interface description forbids this ("no update of the next tile reaches
+that buffer until the whole buffer is clear"). A walker now passes a close
+record only after the sequencer has taken every earlier one. The figures of
+run ``test=workload`` did not change with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +502,7 @@ edges from the right.
      - Two-state
      - Four-state
    * - ``test=workload``
-     - 7,812
+     - 13,390
      - pass
      - pass
    * - ``test=fill_rules``
@@ -401,7 +534,7 @@ edges from the right.
      - pass
      - pass
    * - ``test=overflow``
-     - 4,824
+     - 8,133
      - pass
      - pass
    * - ``test=reset``
@@ -413,7 +546,7 @@ edges from the right.
      - pass
      - pass
    * - ``test=review``
-     - 8,946
+     - 20,349
      - pass
      - pass
    * - ``test=xcheck``
@@ -430,7 +563,9 @@ Fault checks
 Each check of the testbench was seen to fail once on a bad input: a
 behavioural stand-in of the top with one fault compiled in at a time, a
 wrapper of the RTL that leaves ``cov_tuser`` undriven for the four-state run,
-and damaged case files.
+and damaged case files. The checks of the subscanline, lane-mix and east
+stall steps were seen to fail on a copy of the testbench with one fault in
+its stimulus or its expected values, chosen at run time, on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +616,27 @@ and damaged case files.
    * - East file cut short
      - ``fill_rules``
      - word 100 missing or malformed
+   * - Entry 0x08 written as 0xFFFF before the half-pixel edges
+     - ``review``
+     - beat 2: expected tdata 017a0800, got tdata 017a1000
+   * - Each sweep edge sent twice, tiles 255 cycles apart
+     - ``review``
+     - beat 111: expected tdata 02800500 (mask ffffff00), got tdata 02800000
+   * - +1 at x = 0 and -1 at x = 1 on row 0 of each sweep tile
+     - ``review``
+     - beat 0: expected tdata 02800000, got tdata 02800010
+   * - 24 idle cycles before each first copy in the lane mixes
+     - ``workload``
+     - pixel updates per cycle below 1.95: lane_pairs 1.482 full_width 1.914 short_edges 0.628
+   * - Lane pairs from x = c + 1/2
+     - ``workload``
+     - lane pair edge has 12 even and 12 odd updates
+   * - ``cov_tready`` not held in the east stall
+     - ``overflow``
+     - edge_tready did not stay low for 64 cycles with the east port stalled
+   * - Status after the late sender expected with overflow clear
+     - ``overflow``
+     - beat 576: expected tdata 00000004, got tdata 00000005
 
 Surviving mutants
 -----------------
@@ -588,6 +744,10 @@ Limits
   idle after the probes' pauses, and the update count is the one that the
   interface description implies, not one read from the walker.
 - ``TILE_ROWS`` other than 12 is not exercised.
+- The lane mixes send every batch twice with opposite directions, so their
+  tiles read zero. They show that no update is lost, not the coverage of a
+  drawn scene.
+- The east stall is run with the sender's lag of 1 and 2 only.
 - The scan ports are held inactive, except for one mask write with
   ``scan_mode`` high in the ``bist`` run. Scan shift is covered by its own
   simulation, not by this testbench.
@@ -596,3 +756,157 @@ Limits
 - Three mutants of the sign-off draw survive every run. None of them changes
   a port value that the interface description defines (see `Surviving
   mutants`_).
+
+B0 stepping
+-----------
+
+The B0 stepping is checked by the same testbench with ``eco/b0_bench.patch``
+applied. ``make b0-src`` applies it, with the RTL patch, to a copy of the
+sources under ``build/eco/src``, and the B0 sign-off runs the same twelve
+runs on that copy. The patched testbench differs from A0's in the points
+below and is otherwise unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Point
+     - B0 testbench
+   * - Case files
+     - Read from ``tests/cases/b0``, which the reference model writes for B0 as the model description gives in section "B0 stepping"
+   * - Sender's lag
+     - ``READY_LAG`` is 3, the ready latency of B0
+   * - East stall
+     - Runs with lags of 3 and 4. With lag 3 exactly three beats arrive in and after the first cycle of ``edge_tready`` low, and the status word must read 0x4. With lag 4 the fourth beat must be dropped, and the status word must read 0x5
+   * - Reset run
+     - The first beat after the sweep must go in the third cycle after ``edge_tready`` rises, the first that the ready latency allows
+   * - ``saturation`` run
+     - The case, then the directed steps below
+
+Every status word that the testbench builds itself compares bit 8, so the
+east stall and the status words of the reset and ``status_order`` runs also
+check that the flag stays clear where no counter saturates.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+After the ``saturation`` case the block is reset, entry 0 of the mask table
+is written with 0xFFFF, and each step below is played as a stream of its
+own. A step starts only once the east beats of the previous one have all
+been taken, so every earlier status word is formed before the step's first
+saturation. Each edge is vertical at a whole pixel x, so it steps the
+counters of its subscanlines in that pixel alone. The coverage of every tile
+is compared as well (1 from the edge's pixel to pixel 31 in the row of a
+single-subscanline step, 16 for a full row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Step
+     - Records
+     - Status words
+   * - Up
+     - 8 edges +1 on subscanline 37 at x = 5, close, status read
+     - 0x104
+   * - Down
+     - 9 edges -1 on subscanline 92 at x = 9, close, status read
+     - 0x104
+   * - Nothing since
+     - Status read
+     - 0x004
+   * - Limits
+     - 7 edges +1 on subscanline 19 at x = 3, close, status read, then 8 edges -1 on subscanline 121 at x = 20, close, status read
+     - 0x004, 0x004
+   * - Left cover
+     - 40 edges +1 over row 3 and 40 edges -1 over row 8 at x = -1, close, status read
+     - 0x004
+   * - Two tiles
+     - 8 edges +1 over row 2 at x = 5, close, 9 edges -1 over row 5 at x = 9, close, two status reads
+     - 0x104, 0x004
+   * - Every counter
+     - 64 tiles, one for each sample (0 to 15) on an even and an odd pixel, each in two consecutive tiles so that both buffers take it, stepped 8 times up or 9 times down, each closed and read
+     - 0x104 each
+
+Each read that expects 0x104 directly follows a close, so it reports every
+saturation of the closed tiles that no earlier read has taken. By the record
+bounds alone, the last read of the previous step could also take them. The
+wait between steps rules that out, because that read's word is formed before
+the step's first edge is sent.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/cov_raster_b0.toml --only design,bench``
+     - Design 14 of 14 and bench 15 of 15 items passed. Figures below
+   * - ``signoff run signoff/cov_raster.toml --only design,bench`` (A0, unpatched testbench)
+     - Design 14 of 14 and bench 15 of 15 items passed
+   * - Second target of ``tools/sim.mk`` (four-state simulator) on the B0 copy
+     - All twelve runs pass
+   * - ``make sim`` on the B0 copy (two-state simulator)
+     - Eleven runs pass. ``saturation`` fails at its first status read (0x004 for 0x104)
+
+.. list-table:: B0 figures, from ``signoff run signoff/cov_raster_b0.toml --only design,bench``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - ``updates_per_cycle``
+     - 1.961
+   * - ``resolve_cycles``
+     - 192
+   * - ``close_latency_cycles``
+     - 8
+   * - ``lane_pairs_updates_per_cycle``
+     - 1.985
+   * - ``full_width_updates_per_cycle``
+     - 1.955
+   * - ``short_edges_updates_per_cycle``
+     - 1.973
+
+The ``make sim`` failure is a miss of that target, not of the sign-off. B0
+holds the flag and its channel registers in spare scan flip-flops, and the
+kit's model of that cell loads its data through nets that only its timing
+checks drive. The two-state simulator ignores timing checks, so the flip-flop
+never loads there and bit 8 stays 0. A lone flip-flop with D high shows the
+same in that simulator and loads in the four-state one. A0 uses no output of
+these flip-flops, so its runs are not affected.
+
+The B0 testbench was seen to fail on altered copies of the patched RTL, each
+run with the second target of ``tools/sim.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Change
+     - Failing runs
+   * - A0's RTL
+     - All twelve
+   * - ``edge_tready`` held high down to three free entries
+     - Eight runs, through lost beats
+   * - ``edge_tready`` held high only down to five free entries
+     - ``overflow``, lag 4 (status 0x004 for 0x005)
+   * - Bit 8 held at 0
+     - ``saturation``, first read of the case
+   * - Flag never cleared
+     - ``saturation``, last read of the case
+   * - Counter saturating at 6 as well as at 7
+     - ``saturation``, coverage of the case
+   * - One lane left out of the channel register of one buffer half
+     - ``saturation``, every-counter step (sample 0 of pixel 10)
+   * - Left-cover saturation joined to the flag
+     - ``saturation``, left-cover step
+
+A saturation in the cycle of a status read, which must go to the next read,
+cannot be placed from the ports with certainty and is not checked. Bit 8 of
+the reads that the model leaves open is not checked, and a left-cover count
+that saturates is checked against the flag only by the directed step,
+because no B0 case reads the status after one.

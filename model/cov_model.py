@@ -22,6 +22,9 @@ EVEN_ODD = 1
 STATUS_OVERFLOW = 1 << 0
 STATUS_UNKNOWN = 1 << 1
 STATUS_IDLE = 1 << 2
+STATUS_SATURATION = 1 << 8
+
+STEPPINGS = ("a0", "b0")
 
 X_BITS = 20
 DXDY_BITS = 25
@@ -157,11 +160,19 @@ def saturate(value, bits):
 
 
 class CovModel:
-    def __init__(self, tile_rows=TILE_ROWS):
+    def __init__(self, tile_rows=TILE_ROWS, stepping="a0"):
         if not 1 <= tile_rows <= 16:
             raise ValueError("TILE_ROWS must lie in 1 to 16")
+        if stepping not in STEPPINGS:
+            raise ValueError("stepping must be one of %s" % ", ".join(STEPPINGS))
         self.tile_rows = tile_rows
+        self.stepping = stepping
         self.table = [None] * 256
+        self.reads = 0
+        self.saturation_spans = []
+        self.tile_saturated = False
+        self.awaiting_read = []
+        self.reads_at_close = 0
         self.reset()
 
     def reset(self):
@@ -175,6 +186,14 @@ class CovModel:
         self.tile_updates = 0
         self.tile_stats = []
         self._clear_buffer()
+
+        # the flag is cleared, so a saturation that no read bounds yet leaves its reads before the reset open
+        if self.tile_saturated:
+            self.awaiting_read.append(self.reads_at_close)
+        self.saturation_spans.extend((first, self.reads, False) for first in self.awaiting_read)
+        self.tile_saturated = False
+        self.awaiting_read = []
+        self.reads_at_close = self.reads
 
     def _clear_buffer(self):
         rows = self.tile_rows
@@ -194,7 +213,7 @@ class CovModel:
     def state(self):
         return (self.fill_rule, self.origin, self.unknown, self.idle, list(self.table),
                 [[list(c) for c in row] for row in self.counter],
-                [list(row) for row in self.left_cover])
+                [list(row) for row in self.left_cover], self.tile_saturated)
 
     def process(self, record):
         """Apply one west record and return the east beats it releases."""
@@ -223,6 +242,8 @@ class CovModel:
     def _edge(self, edge):
         self.idle = 0
         step = -1 if edge.dir else 1
+        limit = -8 if edge.dir else 7
+        track = self.stepping == "b0"
         for row, index, columns, left in walk(edge, self.tile_rows):
             if left:
                 counts = self.left_cover[row]
@@ -239,6 +260,8 @@ class CovModel:
                 counts = self.counter[row][p]
                 for s in range(16):
                     if mask >> s & 1:
+                        if track and counts[s] == limit:
+                            self.tile_saturated = True
                         counts[s] = saturate(counts[s] + step, 4)
 
     def coverage(self):
@@ -272,6 +295,10 @@ class CovModel:
         self.tile_updates = 0
         self.idle = 1
         self._clear_buffer()
+        if self.tile_saturated:
+            self.awaiting_read.append(self.reads_at_close)
+            self.tile_saturated = False
+        self.reads_at_close = self.reads
         return beats
 
     def _status(self):
@@ -280,7 +307,42 @@ class CovModel:
         self.overflow = 0
         self.overflow_known = True
         self.unknown = 0
+        self.saturation_spans.extend((first, self.reads + 1, True) for first in self.awaiting_read)
+        self.awaiting_read = []
+        self.reads += 1
+        if self.stepping == "b0":
+            compare &= ~STATUS_SATURATION
         return Beat(word, 1, 1, compare)
+
+    def saturation_bits(self):
+        """Per status read so far, status bit 8 and whether the stream fixes it."""
+        spans = list(self.saturation_spans)
+        spans += [(first, self.reads, False) for first in self.awaiting_read]
+        if self.tile_saturated:
+            spans.append((self.reads_at_close, self.reads, False))
+        bits = [[0, True] for _ in range(self.reads)]
+        for first, stop, bounded in spans:
+            for read in range(first, stop):
+                if bounded and stop - first == 1:
+                    bits[read][0] = 1
+                else:
+                    bits[read][1] = False
+        return [(value if fixed else 0, fixed) for value, fixed in bits]
+
+    def settle(self, beats):
+        """The beats with status bit 8 of every read decided or left open, for the stream so far."""
+        if self.stepping != "b0":
+            return list(beats)
+        bits = iter(self.saturation_bits())
+        settled = []
+        for beat in beats:
+            if beat.user:
+                value, fixed = next(bits)
+                data = beat.data & ~STATUS_SATURATION | (STATUS_SATURATION if value else 0)
+                compare = beat.compare | (STATUS_SATURATION if fixed else 0)
+                beat = beat._replace(data=data, compare=compare)
+            settled.append(beat)
+        return settled
 
 
 if __name__ == "__main__":

@@ -40,6 +40,12 @@ def rectangle(x0, y0, x1, y1, reverse=False):
     return vertices[::-1] if reverse else vertices
 
 
+def tilted_bar(x0, x1, y0, width, slope):
+    """Parallelogram from x0 to x1 whose long sides run slope pixels per row, width rows apart."""
+    y1 = y0 + Fraction(x1 - x0) / Fraction(slope)
+    return [point(x0, y0), point(x1, y1), point(x1, y1 + width), point(x0, y0 + width)]
+
+
 def contour_edges(contours):
     edges = []
     for contour in contours:
@@ -48,6 +54,14 @@ def contour_edges(contours):
             if start[1] != end[1]:
                 edges.append((start, end))
     return edges
+
+
+FLAT_SLOPE = 256
+
+
+def flat(slope):
+    """True when the dxdy field cannot hold the slope."""
+    return abs(slope) >= FLAT_SLOPE or fixed(slope, 16) >= 1 << (cm.DXDY_BITS - 1)
 
 
 def edge_records(contours):
@@ -63,6 +77,14 @@ def edge_records(contours):
         last = min(last, 255)
         if first > last:
             continue
+
+        # one record per subscanline, dxdy = 0 and the crossing rounded down, for slopes the field cannot hold
+        if flat(slope):
+            for j in range(first, last + 1):
+                x = xt + (Fraction(2 * j + 1, 32) - yt) * slope
+                records.append(cm.edge_record(dir, j, j, math.floor(256 * x), 0))
+            continue
+
         x = xt + (Fraction(2 * first + 1, 32) - yt) * slope
         records.append(cm.edge_record(dir, first, last, fixed(x, 8), fixed(slope, 16)))
     return records
@@ -240,6 +262,20 @@ def random_half_planes(count, seed):
         shapes.append([[point(*a), point(*b), point(*c), point(*d)]])
     return shapes
 
+
+# long thin bars flatter than the dxdy field holds, in two tiles of 12 rows
+FLAT_BARS = [
+    ("flat bars, nonzero", [tilted_bar(-200, 280, 2.3, 0.45, -480),
+                            tilted_bar(-100, 130, 3.4, 0.3, 256),
+                            tilted_bar(-60, 90, 6.0, 0.5, -300)[::-1],
+                            tilted_bar(3.25, 27.75, 8.6, 0.6, 600),
+                            tilted_bar(-500, 530, 10.1, 0.35, 1000)[::-1]], cm.NONZERO),
+    ("flat bars, even-odd", [tilted_bar(-300, 340, 2.0, 0.5, 500),
+                             tilted_bar(-300, 340, 3.28, 0.5, -500),
+                             tilted_bar(-1000, 1000, 6.2, 0.3, -4096),
+                             tilted_bar(1.5, 30.5, 8.3, 0.7, 480)[::-1],
+                             tilted_bar(0.25, 31.75, 10.5, 0.5, -256)], cm.EVEN_ODD),
+]
 
 SHAPES = [
     ("star, nonzero", [star(16.3, 7.9, 7.6)], cm.NONZERO),

@@ -12,6 +12,7 @@ import gen_cases
 import geometry as geo
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+B0_CASES = os.path.join(CASES, "b0")
 
 
 def representative_crossing(edge, j):
@@ -89,6 +90,56 @@ def exact_column_walk(edge, tile_rows=cm.TILE_ROWS):
             columns[column] = columns.get(column, 0) | (1 << s)
         rows[row] = (columns, left)
     return [(row, cm.row_index(edge, row), columns, left) for row, (columns, left) in sorted(rows.items())]
+
+
+def crossing_bound(s):
+    """Distance from the exact crossing within which the interface description places the representative one."""
+    return Fraction(1 + abs(s - 8), 32)
+
+
+def true_coverage_bounds(contours, fill_rule, tile_rows):
+    """Per pixel, samples covered by the true geometry beyond reach of the bound, and samples within it."""
+    edges = geo.contour_edges(contours)
+    certain = [[0] * 32 for _ in range(tile_rows)]
+    unsure = [[0] * 32 for _ in range(tile_rows)]
+    for j in range(16 * tile_rows):
+        row, s = divmod(j, 16)
+        y = Fraction(2 * j + 1, 32)
+        crossings = []
+        for start, end in edges:
+            if min(start[1], end[1]) <= y < max(start[1], end[1]):
+                crossings.append((geo.x_at((start, end), y), 1 if end[1] > start[1] else -1))
+        for p in range(32):
+            sample = p + Fraction(2 * cm.ROOK[s] + 1, 32)
+            if any(abs(x - sample) <= crossing_bound(s) for x, _ in crossings):
+                unsure[row][p] += 1
+            elif geo.covered(sum(step for x, step in crossings if x <= sample), fill_rule):
+                certain[row][p] += 1
+    return certain, unsure
+
+
+def bound_misses(contours, records, fill_rule, tile_rows):
+    coverage = geo.table_coverage(records, fill_rule, tile_rows)
+    certain, unsure = true_coverage_bounds(contours, fill_rule, tile_rows)
+    return [(r, p, coverage[r][p]) for r in range(tile_rows) for p in range(32)
+            if not certain[r][p] <= coverage[r][p] <= certain[r][p] + unsure[r][p]]
+
+
+def clipped_records(contours):
+    """Every edge as one record, its slope clipped to the dxdy field."""
+    records = []
+    for start, end in geo.contour_edges(contours):
+        dir = 0 if end[1] > start[1] else 1
+        (xt, yt), (xb, yb) = (start, end) if dir == 0 else (end, start)
+        slope = (xb - xt) / (yb - yt)
+        first = max(math.ceil(16 * yt - Fraction(1, 2)), 0)
+        last = min(math.ceil(16 * yb - Fraction(1, 2)) - 1, 255)
+        if first > last:
+            continue
+        x = xt + (Fraction(2 * first + 1, 32) - yt) * slope
+        dxdy = max(-(1 << 24), min((1 << 24) - 1, geo.fixed(slope, 16)))
+        records.append(cm.edge_record(dir, first, last, geo.fixed(x, 8), dxdy))
+    return records
 
 
 def loaded_model(tile_rows=16):
@@ -290,6 +341,241 @@ class Geometry(unittest.TestCase):
         self.assertEqual(even_odd[8][16], 0)
 
 
+class FlatEdges(unittest.TestCase):
+    def test_dxdy_field_is_enforced(self):
+        cm.edge_record(0, 0, 1, 0, (1 << 24) - 1)
+        cm.edge_record(0, 0, 1, 0, -(1 << 24))
+        for dxdy in (1 << 24, -(1 << 24) - 1, geo.fixed(480, 16)):
+            with self.assertRaises(ValueError):
+                cm.edge_record(0, 0, 1, 0, dxdy)
+
+    def test_flat_edges_are_split(self):
+        # slopes at and just inside the field's ends
+        for slope, split in ((Fraction(511, 2), False), (Fraction((1 << 24) - 1, 1 << 16), False),
+                             (Fraction((1 << 25) - 1, 1 << 17), True), (Fraction(256), True),
+                             (Fraction(-256), True), (Fraction(-480), True)):
+            triangle = [(Fraction(0), Fraction(0)), (slope, Fraction(1)), (Fraction(0), Fraction(1))]
+            edges = [cm.decode_edge(r) for r in geo.edge_records([triangle])]
+            sloped = [e for e in edges if e.dir == 0]
+            self.assertEqual(len(sloped), 16 if split else 1, slope)
+            if split:
+                self.assertTrue(all(e.y_first == e.y_last and e.dxdy == 0 for e in sloped))
+            else:
+                self.assertEqual(sloped[0].dxdy, geo.fixed(slope, 16))
+
+    def test_split_crossings_round_down(self):
+        start, end = geo.point(-200, 6.3), geo.point(280, 5.3)
+        records = geo.edge_records([[start, end, geo.point(280, 5.75), geo.point(-200, 6.75)]])
+        upward = [e for e in map(cm.decode_edge, records) if e.dir == 1 and e.y_first == e.y_last]
+        self.assertEqual(len(upward), 16)
+        for edge in upward:
+            x = geo.x_at((start, end), Fraction(2 * edge.y_first + 1, 32))
+            self.assertEqual((edge.y_last, edge.dxdy, edge.x), (edge.y_first, 0, math.floor(256 * x)))
+
+    def test_flat_bars_follow_true_geometry(self):
+        for tile_rows in (12, 16):
+            for name, contours, rule in geo.FLAT_BARS:
+                for reverse in (False, True):
+                    shape = [c[::-1] for c in contours] if reverse else contours
+                    with self.subTest(tile_rows=tile_rows, shape=name, reverse=reverse):
+                        records = geo.edge_records(shape)
+                        self.assertEqual(bound_misses(shape, records, rule, tile_rows), [])
+
+    def test_clipped_slope_breaks_the_bound(self):
+        for name, contours, rule in geo.FLAT_BARS:
+            with self.subTest(shape=name):
+                self.assertGreater(len(bound_misses(contours, clipped_records(contours), rule, 12)), 20)
+
+    def test_bound_holds_for_ordinary_shapes(self):
+        for name, contours, rule in geo.SHAPES[:4]:
+            with self.subTest(shape=name):
+                self.assertEqual(bound_misses(contours, geo.edge_records(contours), rule, 16), [])
+
+def b0_stream(records, stepping="b0"):
+    """Settled status beats of a stream on a model with entry 0 all ones."""
+    model = cm.CovModel(16, stepping)
+    model.process(cm.mask_write_record(0, 0xFFFF))
+    beats = []
+    for record in records:
+        beats += model.process(record)
+    return [beat for beat in model.settle(beats) if beat.user]
+
+
+def seen_status(words):
+    return [cm.Beat(word, 1, 1, 0xFFFFFFFF) for word in words]
+
+
+def bench_accepts(seen, expected):
+    """The testbench's comparison of an east stream."""
+    return len(seen) == len(expected) and all(
+        (a.data ^ b.data) & b.compare == 0 and (a.last, a.user) == (b.last, b.user) for a, b in zip(seen, expected))
+
+
+def saturation_spans(records):
+    """Per saturating edge, its candidate reads: first and last read number, last None when open."""
+    counters = {}
+    spans = []
+    reads = 0
+    after_close = 0
+    waiting = []
+    for record in records:
+        kind = record >> 62
+        if kind == cm.KIND_EDGE:
+            edge = cm.decode_edge(record)
+            step = -1 if edge.dir else 1
+            hit = False
+            for j in range(edge.y_first, edge.y_last + 1):
+                key = (j, edge.x >> 8)
+                hit |= counters.get(key, 0) == (-8 if edge.dir else 7)
+                counters[key] = max(-8, min(7, counters.get(key, 0) + step))
+            if hit:
+                waiting.append([after_close, False])
+        elif kind == cm.KIND_CLOSE:
+            counters = {}
+            after_close = reads
+            for event in waiting:
+                event[1] = True
+        else:
+            for event in [e for e in waiting if e[1]]:
+                spans.append((event[0], reads))
+                waiting.remove(event)
+            reads += 1
+    return spans + [(first, None) for first, _ in waiting], reads
+
+
+def random_report(rng, spans, reads):
+    """Bit 8 of every read when each saturation goes to one of its candidates, or to no read when open."""
+    words = [0] * reads
+    for first, last in spans:
+        choices = list(range(first, reads if last is None else last + 1))
+        if last is None:
+            choices.append(None)
+        read = rng.choice(choices)
+        if read is not None:
+            words[read] = cm.STATUS_SATURATION
+    return words
+
+
+def saturating_stream(rng, length):
+    records = []
+    for _ in range(length):
+        pick = rng.random()
+        if pick < 0.55:
+            records += [pixel_edge(rng.randint(0, 1), 0, 3 + rng.randint(0, 1))] * rng.randint(1, 9)
+        elif pick < 0.7:
+            records.append(cm.close_record())
+        elif pick < 0.85:
+            records.append(cm.status_record())
+        else:
+            records += [cm.close_record(), cm.status_record(), cm.close_record()]
+    return records
+
+
+def legal_report_check(trials, seed):
+    """Legal placements of each saturation that the expected streams reject, and how the reads were expected."""
+    rng = random.Random(seed)
+    kinds = {0: 0, 1: 0, None: 0}
+    rejected = 0
+    for _ in range(trials):
+        records = saturating_stream(rng, rng.randint(3, 14))
+        expected = b0_stream(records)
+        spans, reads = saturation_spans(records)
+        for beat in expected:
+            kinds[beat.data >> 8 & 1 if beat.compare >> 8 & 1 else None] += 1
+        for _ in range(20):
+            words = random_report(rng, spans, reads)
+            seen = [cm.Beat(w | (b.data & 0xFF), 1, 1, 0xFFFFFFFF) for w, b in zip(words, expected)]
+            rejected += not bench_accepts(seen, expected)
+    return rejected, kinds
+
+
+class SaturationFlag(unittest.TestCase):
+    def test_up_and_down_in_separate_tiles(self):
+        up, down = pixel_edge(0, 2, 5), pixel_edge(1, 4, 9)
+        records = ([up] * 8 + [cm.close_record(), cm.status_record(), cm.close_record()]
+                   + [down] * 9 + [cm.close_record(), cm.status_record(), cm.status_record()])
+        beats = b0_stream(records)
+        self.assertEqual([b.data for b in beats], [0x104, 0x104, 0x004])
+        self.assertTrue(all(b.compare == 0xFFFFFFFF for b in beats))
+
+    def test_limits_reached_without_saturating(self):
+        records = [pixel_edge(0, 2, 5)] * 7 + [pixel_edge(1, 4, 9)] * 8 + [cm.close_record(), cm.status_record()]
+        self.assertEqual([(b.data, b.compare) for b in b0_stream(records)], [(0x004, 0xFFFFFFFF)])
+
+    def test_left_cover_does_not_set_the_flag(self):
+        records = ([cm.edge_record(0, 32, 47, -256, 0)] * 40 + [cm.edge_record(1, 48, 63, -256, 0)] * 40
+                   + [cm.close_record(), cm.status_record()])
+        self.assertEqual([(b.data, b.compare) for b in b0_stream(records)], [(0x004, 0xFFFFFFFF)])
+
+    def test_open_where_the_next_tile_may_come_first(self):
+        # the first read follows its close, but the next tile's saturation may be reported by either read
+        up = pixel_edge(0, 2, 5)
+        records = [up] * 8 + [cm.close_record(), cm.status_record()] + [up] * 8 + [cm.close_record(), cm.status_record()]
+        beats = b0_stream(records)
+        self.assertEqual([b.compare for b in beats], [0xFFFFFEFF] * 2)
+        self.assertEqual([b.data for b in beats], [0x004] * 2)
+
+    def test_read_between_close_and_edge_is_a_candidate(self):
+        records = [cm.close_record(), cm.status_record()] + [pixel_edge(1, 0, 0)] * 9
+        records += [cm.status_record(), cm.close_record(), cm.status_record(), cm.status_record()]
+        self.assertEqual([b.compare >> 8 & 1 for b in b0_stream(records)], [0, 0, 0, 1])
+
+    def test_saturation_without_close_leaves_later_reads_open(self):
+        beats = b0_stream([cm.status_record()] + [pixel_edge(0, 1, 1)] * 8 + [cm.status_record()])
+        self.assertEqual([b.compare >> 8 & 1 for b in beats], [0, 0])
+
+    def test_reset_leaves_unbounded_reads_open(self):
+        model = cm.CovModel(16, "b0")
+        model.process(cm.mask_write_record(0, 0xFFFF))
+        beats = model.process(cm.status_record())
+        for record in [pixel_edge(0, 1, 1)] * 8:
+            model.process(record)
+        model.reset()
+        beats += model.process(cm.close_record())
+        beats += model.process(cm.status_record())
+        self.assertEqual(model.saturation_bits(), [(0, False), (0, True)])
+
+    def test_a0_keeps_bit_8_low(self):
+        records = [pixel_edge(0, 2, 5)] * 8 + [cm.close_record(), cm.status_record()]
+        self.assertEqual([(b.data, b.compare) for b in b0_stream(records, "a0")], [(0x004, 0xFFFFFFFF)])
+
+    def test_wrong_report_fails(self):
+        up = pixel_edge(0, 2, 5)
+        records = [cm.status_record()] + [up] * 8 + [cm.status_record(), cm.close_record(), cm.status_record()]
+        records += [cm.close_record(), cm.status_record()]
+        expected = b0_stream(records)
+        self.assertEqual([b.compare >> 8 & 1 for b in expected], [0, 0, 0, 1])
+        for words in ([0x104, 0, 4, 4], [4, 0x100, 4, 4], [4, 0, 0x104, 4]):
+            self.assertTrue(bench_accepts(seen_status(words), expected), words)
+        for words in ([4, 0, 4, 0x104], [4, 0x100, 4, 0x104], [0x104, 0, 4, 0x104]):
+            self.assertFalse(bench_accepts(seen_status(words), expected), words)
+        self.assertFalse(bench_accepts(seen_status([4, 0x100, 4, 4]), b0_stream(records, "a0")))
+
+    def test_every_legal_report_is_accepted(self):
+        rejected, kinds = legal_report_check(300, seed=23)
+        self.assertEqual(rejected, 0)
+        self.assertGreater(min(kinds.values()), 40)
+
+    def test_a_rule_too_tight_is_caught(self):
+        # every saturation placed on the first read after its close, as if the reads before it could not take it
+        def tight(model):
+            bits = [(0, True)] * model.reads
+            for first, stop, bounded in model.saturation_spans:
+                if bounded:
+                    bits[stop - 1] = (1, True)
+            return bits
+        with mock.patch.object(cm.CovModel, "saturation_bits", tight):
+            self.assertGreater(legal_report_check(100, seed=23)[0], 0)
+
+    def test_violation_must_not_saturate_silently(self):
+        case = gen_cases.Case("probe", 16, "", "b0")
+        case.send(cm.mask_write_record(0, 0xFFFF))
+        for _ in range(7):
+            case.send(pixel_edge(0, 1, 1))
+        with self.assertRaises(cm.ModelError):
+            case.send(pixel_edge(0, 1, 1), violation=True)
+
+
 def tiles(case):
     beats = [b for b in case.east if not b.user]
     size = 16 * case.tile_rows
@@ -322,8 +608,14 @@ class Cases(unittest.TestCase):
                         self.assertEqual((left, sum(columns.values())), (0, 0xFFFF))
                         self.assertGreaterEqual(len(columns), 2)
 
-                rectangle = tiles(gen_cases.case_review(tile_rows))[0]
-                self.assertEqual(rectangle[-1], [16] * 32)
+                review = gen_cases.case_review(tile_rows)
+                self.assertEqual(tiles(review)[0][-1], [16] * 32)
+                sent = [r for _, _, r in review.west]
+                for _, contours, _ in geo.FLAT_BARS:
+                    records = geo.edge_records(contours)
+                    self.assertTrue(all(r in sent for r in records))
+                    split = [e for e in map(cm.decode_edge, records) if e.y_first == e.y_last and e.dxdy == 0]
+                    self.assertGreater(len(split), 80)
 
                 for make in (gen_cases.case_hazard, gen_cases.case_saturation):
                     self.assertTrue(all(e.y_last < bottom for e in edges(make(tile_rows))), make.__name__)
@@ -353,6 +645,51 @@ class Files(unittest.TestCase):
             digits = 20 if name.endswith(".west.hex") else 18
             self.assertTrue(all(len(w) == digits for w in words), name)
             self.assertEqual(int(words[0], 16), len(words) - 1, name)
+
+    def test_committed_b0_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as directory:
+            with mock.patch("builtins.print"):
+                gen_cases.main(["--out", directory, "--stepping", "b0"])
+            names = sorted(os.listdir(directory))
+            self.assertEqual(names, sorted(n for n in os.listdir(B0_CASES)))
+            match, mismatch, errors = filecmp.cmpfiles(directory, B0_CASES, names, shallow=False)
+            self.assertEqual((mismatch, errors), ([], []))
+
+    def test_b0_cases_follow_a0(self):
+        def words(directory, name):
+            with open(os.path.join(directory, name)) as stream:
+                return [line for line in stream.read().splitlines() if not line.startswith("//")]
+        for name in sorted(os.listdir(B0_CASES)):
+            if not name.endswith(".hex"):
+                continue
+            with self.subTest(name=name):
+                self.assertTrue(all(len(w) == (20 if name.endswith(".west.hex") else 18)
+                                    for w in words(B0_CASES, name)))
+                if not name.startswith("saturation."):
+                    self.assertEqual(words(B0_CASES, name), words(CASES, name))
+
+        # the B0 saturation case only adds status reads and closes
+        def read_or_close(word):
+            return int(word, 16) >> 58 & 0x3F in (0x10, 0x23)
+        rest = words(B0_CASES, "saturation.west.hex")[1:]
+        for word in words(CASES, "saturation.west.hex")[1:]:
+            position = rest.index(word)
+            self.assertTrue(all(map(read_or_close, rest[:position])))
+            del rest[:position + 1]
+        self.assertTrue(rest and all(map(read_or_close, rest)))
+
+
+class B0Cases(unittest.TestCase):
+    def test_saturation_reads(self):
+        for tile_rows in (12, 16):
+            with self.subTest(tile_rows=tile_rows):
+                case = gen_cases.case_saturation(tile_rows, "b0")
+                self.assertEqual(case.model.saturation_bits(), [(1, True), (0, False), (0, False), (1, True), (0, True)])
+                a0 = gen_cases.case_saturation(tile_rows)
+                b0_tiles = tiles(case)
+                self.assertEqual(b0_tiles[1], b0_tiles[4])
+                self.assertFalse(any(map(any, b0_tiles[1])))
+                self.assertEqual(tiles(a0), b0_tiles[:1] + b0_tiles[2:4] + b0_tiles[5:])
 
 
 if __name__ == "__main__":
