@@ -147,7 +147,7 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/route_layers.tcl
 
 route: $(PNR_RESULTS)/5_route.odb
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/route_eco.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
 
