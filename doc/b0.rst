@@ -27,7 +27,7 @@ Changes
    * - Saturation flag
      - 64 saturation nets, OR in four channels, one register per channel, sticky flag beside the egress
      - 28
-     - 19
+     - 18
 
 Each change stays under the limit of 30 gates. The flip-flops are counted
 with the gates.

@@ -480,6 +480,14 @@ takes per region, so the gap cannot be given more tracks than the rest of
 the block. At the values above the global route leaves 4 tracks of overflow
 on 4 edges of the north gap, which the detailed router cleared.
 
+Repair before routing sees estimated wires only. After detailed routing,
+``flow/route_eco.tcl`` extracts the wires and gives the driver of any macro
+input over 0.50 ns of slew (the macros allow 0.595 ns at the slow corner,
+and sign-off's extraction with coupling reads about 8% higher) its drive-4
+twin. Only the resized cells may move while they are legalized, and their
+nets are routed again. On the current layout it resizes one hold buffer,
+whose wire to a counter macro's data pin the router had lengthened.
+
 Routed layout
 -------------
 

@@ -365,8 +365,23 @@ mode.
 Every input is registered before use except ``clk``, ``rst_n``,
 ``scan_en``, ``scan_mode`` and ``cov_tready``, which loads the east output
 register directly. Every output comes from a register. The west link has a
-ready latency of one cycle, and its sender rule is given in the interface
-description.
+ready latency of one cycle in A0 and three in B0, and its sender rule is
+given in the interface description.
+
+Steppings
+---------
+
+A0 and B0 share every base layer, so a chip taped out with A0 takes B0 as a
+metal change. B0 differs at the ports in two points (interface description,
+"B0 stepping"): the binner's B0 must keep a ready latency of three cycles,
+which its added registers give, and status bit 8 reports counter
+saturation. ``make b0-handoff`` writes B0's views into
+``build/handoff_b0/`` exactly as ``make handoff`` does for A0, and adds
+``spare_map.csv``: every spare cell of A0 with its group, master and place,
+and the inputs that B0 connects. After B0, 188 of the 208 spare groups are
+untouched and the other 20 keep five to eight of their nine cells. The XOR of B0's GDS
+against A0's (``make b0-xor``) lists every layer, and every layer below
+Metal1 is equal.
 
 Reset
 -----

@@ -26,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="A0's final DEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--map", help="also write the spare-cell map as CSV")
     args = parser.parse_args()
 
     try:
@@ -184,6 +185,18 @@ def main():
               "# load_instance load_pin driver_instance driver_pin net"]
     body = [f"{plain(load)} {pin} {plain(driver)} {out} {net_of(driver, out)}" for load, pin, driver, out in lines]
     Path(args.out).write_text("\n".join(header + body) + "\n")
+    if args.map:
+        loads = defaultdict(list)
+        for load, pin, _, _ in lines:
+            loads[load].append(pin)
+        rows = ["group,cell,master,x_um,y_um,b0_inputs"]
+        for group in sorted(spares):
+            for kind in sorted(spares[group]):
+                name = spares[group][kind]
+                x, y = place(name)
+                rows.append(f"{group},{kind},{comps[name]['master']},{x:.2f},{y:.2f},{' '.join(sorted(loads[name]))}")
+        Path(args.map).write_text("\n".join(rows) + "\n")
+
     gates = len({line[0] for line in lines if "u_spare" in plain(line[0])})
     print(f"b0_plan: {len(lines)} connections, {gates} spare cells, written to {args.out}")
     for group in sorted({int(SPARE.match(plain(line[0])).group(1)) for line in lines if SPARE.match(plain(line[0]))}):
