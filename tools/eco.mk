@@ -74,8 +74,12 @@ b0-xor: $(B0_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).gds
 	$(PYTHON) scripts/gds_xor.py $(PNR_FINAL)/$(TOP).gds $(B0_FINAL)/$(TOP).gds --top $(TOP) \
 		--report $(B0_DIR)/xor.txt
 
+# B0's views, with the spare-cell map of A0 and the cells that B0 uses
 b0-handoff: $(B0_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory handoff PNR_RESULTS=$(B0_RESULTS) PNR_FINAL=$(B0_FINAL) HANDOFF_DIR=$(BUILD)/handoff_b0
+	$(PYTHON) eco/b0_plan.py --def $(PNR_FINAL)/$(TOP).def --out $(B0_DIR)/b0_connections.txt \
+		--map $(BUILD)/handoff_b0/spare_map.csv
+	diff eco/b0_connections.txt $(B0_DIR)/b0_connections.txt
 
 b0-signoff: $(B0_FINAL)/$(TOP).gds b0-synth
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0
