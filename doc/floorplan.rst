@@ -47,6 +47,12 @@ a factor of 1.077. A_cells is therefore
      - 0.540
      - 0.540 measured after placement
 
+These figures are those of the netlist at the RTL freeze, and the core is
+fixed at them. ``flow/floorplan.py`` places every later netlist in the same
+core and reports what the rule would give it. After the walker's fix (run
+record 10) the netlist needs 893,305 um2, for which the rule would widen
+the core by one site to 1,992.48 um, and the planned utilization is 0.541.
+
 The core margin carries the pins and keeps cells off the die edge. It is a
 whole number of sites and rows, so that the rows and the Metal1 to Metal5
 tracks (0.48 um in x, 0.42 um in y) line up with the core.

@@ -19,6 +19,9 @@ UTILIZATION = 0.54
 # placed scan netlist over synthesized scan netlist, as measured on the first placement
 PLACEMENT_GROWTH = 1.077
 ASPECT = 1.6
+# The core is fixed at the RTL freeze (commit 6c9f8df), as the utilization rule gave it for that netlist.
+# A later netlist is placed in the same core and reports the utilization it reaches there.
+FROZEN_CORE = (1992.00, 1243.62)
 CHANNEL = 100.0
 STRIP_SHARES = {"west": 190.0, "gap": 120.0, "east": 120.0}
 LOCAL_DENSITY_LIMIT = 0.70
@@ -178,13 +181,16 @@ def find_macros(instances):
     return counters, masks
 
 
-def outline(cells_um2, macro_um2, counter):
-    """Core size from the utilization rule, then the region widths."""
-    core_area = macro_um2 + cells_um2 / UTILIZATION
-    height = math.sqrt(core_area / ASPECT)
-    width = ASPECT * height
-    width = snap(width, SITE_WIDTH)
-    height = snap(height, ROW_HEIGHT)
+def rule_size(cells_um2, macro_um2):
+    """Core width and height that the utilization rule gives for a cell area."""
+    height = math.sqrt((macro_um2 + cells_um2 / UTILIZATION) / ASPECT)
+    return snap(ASPECT * height, SITE_WIDTH), snap(height, ROW_HEIGHT)
+
+
+def outline(counter):
+    """The frozen core, then the region widths."""
+    width, height = FROZEN_CORE
+    core_area = width * height
 
     free_width = width - 2 * counter["width"]
     total_share = sum(STRIP_SHARES.values())
@@ -551,7 +557,8 @@ def main():
 
     netlist_um2, scan_um2 = cell_area(instances, sizes)
     cells_um2 = args.cell_area if args.cell_area else (netlist_um2 + scan_um2) * PLACEMENT_GROWTH
-    size = outline(cells_um2, macro_um2, counter)
+    size = outline(counter)
+    rule = rule_size(cells_um2, macro_um2)
     geo = geometry(size, counter, mask, counters, masks)
     geo["units"] = units(geo)
 
@@ -613,6 +620,7 @@ def main():
         "local_density_limit": LOCAL_DENSITY_LIMIT,
         "aspect": ASPECT,
         "outline": size,
+        "rule_core": list(rule),
         "die": die,
         "core": core,
         "regions": geo["regions"],
@@ -628,8 +636,9 @@ def main():
     print(f"cells {cells_um2:.0f} um2 placed (netlist {netlist_um2:.0f} + scan {scan_um2:.0f}, "
           f"times {PLACEMENT_GROWTH}), "
           f"macros {macro_um2:.0f} um2")
-    print(f"core {size['width']} x {size['height']} um, west {size['west']}, gap {size['gap']}, "
-          f"east {size['east']}, band {size['band']}, planned utilization {record['utilization_planned']:.3f}")
+    print(f"core {size['width']} x {size['height']} um (frozen; the rule would give {rule[0]} x {rule[1]}), "
+          f"west {size['west']}, gap {size['gap']}, east {size['east']}, band {size['band']}, "
+          f"planned utilization {record['utilization_planned']:.3f}")
     print(f"spare groups: {len(groups)} in the netlist, {needed} for the reach, {for_area} for "
           f"{SPARE_SHARE:.0%} of cell area")
 
