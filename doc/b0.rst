@@ -27,7 +27,7 @@ Changes
    * - Saturation flag
      - 64 saturation nets, OR in four channels, one register per channel, sticky flag beside the egress
      - 28
-     - 18
+     - 19
 
 Each change stays under the limit of 30 gates. The flip-flops are counted
 with the gates.
@@ -88,7 +88,7 @@ A saturation therefore reaches the flag two cycles after the update. The
 patched RTL describes the same registers, named after the spare flip-flops
 that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[176]`` and
 ``u_spare[194]`` for the channels of buffer 0 half 0, buffer 0 half 1,
-buffer 1 half 0 and buffer 1 half 1, ``u_spare[129]`` for the flag), so
+buffer 1 half 0 and buffer 1 half 1, ``u_spare[124]`` for the flag), so
 that sign-off pairs them by name.
 
 Flow

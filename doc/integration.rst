@@ -378,8 +378,8 @@ which its added registers give, and status bit 8 reports counter
 saturation. ``make b0-handoff`` writes B0's views into
 ``build/handoff_b0/`` exactly as ``make handoff`` does for A0, and adds
 ``spare_map.csv``: every spare cell of A0 with its group, master and place,
-and the inputs that B0 connects. After B0, 188 of the 208 spare groups are
-untouched and the other 20 keep five to eight of their nine cells. The XOR of B0's GDS
+and the inputs that B0 connects. After B0, 187 of the 208 spare groups are
+untouched and the other 21 keep five to eight of their nine cells. The XOR of B0's GDS
 against A0's (``make b0-xor``) lists every layer, and every layer below
 Metal1 is equal.
 

@@ -104,7 +104,7 @@ diff -ru a/rtl/cov_raster.sv b/rtl/cov_raster.sv
 +  localparam int CHANNEL_0_1 = 186;
 +  localparam int CHANNEL_1_0 = 176;
 +  localparam int CHANNEL_1_1 = 194;
-+  localparam int FLAG = 129;
++  localparam int FLAG = 124;
 +
 +  always_comb begin
 +    spare_d = '0;
