@@ -80,6 +80,8 @@ b0-handoff: $(B0_FINAL)/$(TOP).gds
 	$(PYTHON) eco/b0_plan.py --def $(PNR_FINAL)/$(TOP).def --out $(B0_DIR)/b0_connections.txt \
 		--map $(BUILD)/handoff_b0/spare_map.csv
 	diff eco/b0_connections.txt $(B0_DIR)/b0_connections.txt
+	$(MAKE) --no-print-directory b0-xor
+	cp $(B0_DIR)/xor.txt $(BUILD)/handoff_b0/base_layer_xor.txt
 
 b0-signoff: $(B0_FINAL)/$(TOP).gds b0-synth
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0

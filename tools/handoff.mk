@@ -25,6 +25,7 @@ handoff:
 	mkdir -p $(HANDOFF_WORK)
 	cp $(PNR_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).def $(PNR_FINAL)/$(TOP).v $(HANDOFF_DIR)/
 	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(PNR_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
 
 	for mode in func shift; do \
 		VIEW=constraints MODE=$$mode CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_LIBS) ODB_FILE=$(PNR_RESULTS)/6_final.odb \
