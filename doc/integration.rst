@@ -48,6 +48,9 @@ cores.
    * - ``cov_raster_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the functional mode, one corner each
      - The routed database with the SPEF, one corner a session
+   * - ``cov_raster.odb``
+     - Routed database, as the router wrote it (the DEF holds the same layout in an open format)
+     - The flow's final stage
    * - ``SHA256SUMS``
      - Checksums of the files above
      -
@@ -378,7 +381,8 @@ which its added registers give, and status bit 8 reports counter
 saturation. ``make b0-handoff`` writes B0's views into
 ``build/handoff_b0/`` exactly as ``make handoff`` does for A0, and adds
 ``spare_map.csv``: every spare cell of A0 with its group, master and place,
-and the inputs that B0 connects. After B0, 187 of the 208 spare groups are
+and the inputs that B0 connects, and ``base_layer_xor.txt``, the layer XOR
+of B0's GDS against A0's. After B0, 187 of the 208 spare groups are
 untouched and the other 21 keep five to eight of their nine cells. The XOR of B0's GDS
 against A0's (``make b0-xor``) lists every layer, and every layer below
 Metal1 is equal.
