@@ -93,3 +93,51 @@ standard-cell area without fill.
      -
      - 0 (DRC 0)
      - 918,484
+   * - A0 again: saturation nets kept, scan-in hold (record 10)
+     - sign-off (fails record only)
+     - +0.556
+     - 0
+     - +0.102
+     -
+     - 0 (DRC 0)
+     - 924,134
+   * - A0 again: walker fix (record 10)
+     - sign-off stopped at the slew failure
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - A0 again: post-route slew hook (record 10)
+     - sign-off stopped, core one site too wide
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - A0 final, frozen outline (record 10)
+     - SIGNOFF PASS
+     - +0.498
+     - 0
+     - +0.049
+     -
+     - 0 (DRC 0)
+     - 930,785
+   * - B0, first plan (record 11)
+     - sign-off without bench and DRC, fails electrical
+     - +0.375
+     - 0
+     - +0.101
+     -
+     - 0
+     - 924,134
+   * - B0 final (record 11)
+     - SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.051
+     -
+     - 0 (DRC 0)
+     - 930,785
