@@ -503,8 +503,7 @@ Routed layout
    The routed layout after ``make final``, drawn by ``make layout-image``
    at 5 um a pixel, supply nets hidden.
 
-The figures below are those of the run record "Routing and the layout
-sign-off".
+The figures below are those of the whole sign-off of run record 10.
 
 .. list-table::
    :header-rows: 1
@@ -513,12 +512,12 @@ sign-off".
    * - Figure
      - Value
    * - Cells, fill included
-     - 114,812 (47,802 without fill)
+     - 116,572 (48,986 without fill)
    * - Standard-cell area
-     - 918,484 um2
+     - 930,785 um2
    * - Utilization, cells and macros over the core
-     - 70.4%
+     - 70.9%
    * - Signal wire
-     - 3,522,195 um, 397,094 vias
+     - 3,625,388 um, 402,609 vias
    * - Router violations
      - 0

@@ -850,7 +850,7 @@ Results
    * - Second target of ``tools/sim.mk`` (four-state simulator) on the B0 copy
      - All twelve runs pass
    * - ``make sim`` on the B0 copy (two-state simulator)
-     - Eleven runs pass. ``saturation`` fails at its first status read (0x004 for 0x104)
+     - All twelve runs pass with the project's model of the spare flip-flop (below); without it ``saturation`` failed at its first status read (0x004 for 0x104)
 
 .. list-table:: B0 figures, from ``signoff run signoff/cov_raster_b0.toml --only design,bench``
    :header-rows: 1
@@ -871,13 +871,20 @@ Results
    * - ``short_edges_updates_per_cycle``
      - 1.973
 
-The ``make sim`` failure is a miss of that target, not of the sign-off. B0
-holds the flag and its channel registers in spare scan flip-flops, and the
-kit's model of that cell loads its data through nets that only its timing
-checks drive. The two-state simulator ignores timing checks, so the flip-flop
-never loads there and bit 8 stays 0. A lone flip-flop with D high shows the
-same in that simulator and loads in the four-state one. A0 uses no output of
-these flip-flops, so its runs are not affected.
+B0 holds the flag and its channel registers in spare scan flip-flops, and
+the kit's model of that cell loads its data through nets that only its
+timing checks drive. The two-state simulator ignores timing checks, so the
+flip-flop never loaded there and bit 8 stayed 0, while the four-state
+simulator and the sign-off's models loaded it. ``make sim`` therefore reads
+``tb/models/sg13g2_sdfrbpq_1.v``, a functional model of the cell, ahead of
+the kit's. A0 uses no output of these flip-flops.
+
+The whole B0 sign-off (run record 11) caught 29 of 30 and 18 of 20 mutants.
+Its draw differs from A0's because the patched RTL differs. Mutants 98 and
+106 survive as in A0 (see `Surviving mutants`_). Mutant 10 takes the reset
+off the data of the egress's skid FIFO. An entry is read only after it has
+been written, because the read needs a non-zero count, so no port differs.
+This is an argument, not a proof.
 
 The B0 testbench was seen to fail on altered copies of the patched RTL, each
 run with the second target of ``tools/sim.mk``:
