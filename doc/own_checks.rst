@@ -1,10 +1,11 @@
-Scan shift and current density
-==============================
+Own checks
+==========
 
-Two checks of the project's own cover targets that the sign-off command does
-not measure: a shift simulation through every scan chain of a gate netlist,
-and a DC current density check of the power grid from the currents that the
-sign-off run writes. Both fail when they cannot run. A missing input, a line
+The project's own checks cover targets that the sign-off command does not
+measure: a shift simulation through every scan chain of a gate netlist, a
+DC current density check of the power grid from the currents that the
+sign-off run writes, the layer XOR of B0 against A0, and a proof of the
+ingress's flow control. Each fails when it cannot run. A missing input, a line
 that cannot be read, or a simulator that exits without its closing line is a
 failure, never a pass.
 
@@ -249,11 +250,10 @@ via arrays, turned vias, cut patterns, polygons).
 Results
 ~~~~~~~
 
-The check has not been run on a sign-off run, because no routed layout
-exists yet. ``make em-check`` fails until one does. The column format was
-taken from the grid analysis's own output for the placed layout, whose
-519,403 connections were all found in that layout. The check reads it in
-14 s.
+On the whole sign-off runs of run records 10 and 11, the worst segment
+uses 0.238 of its limit in both steppings, a Metal1 rail of VSS at
+(996.977, 600.920) um. The vias next to the TopMetal1 pins follow at 0.016.
+The check reads a run in about 15 s.
 
 Fault checks
 ~~~~~~~~~~~~
@@ -288,3 +288,34 @@ Limits
 - A via split by the analysis is assumed to share its current evenly among
   its cuts. The junction rule for overlapping shapes is an estimate of the
   width at the joint.
+
+Layer XOR of B0
+---------------
+
+``make b0-xor`` runs ``scripts/gds_xor.py`` (KLayout) on A0's and B0's GDS.
+It reads every layer of either file, flattens each into a region, and
+counts the polygons of their XOR. A layer of the metal stack (Metal1 to
+TopMetal2 and their vias, in every datatype) may differ. Any other layer
+that differs, including one found in only one file, fails the check. The
+report, ``build/eco/xor.txt``, lists each layer with its polygon counts in
+both files and the XOR count, and goes into B0's views as
+``base_layer_xor.txt``. On the layouts of run record 11 every base layer is
+equal and 8 metal and via layers differ. It takes about 4 minutes.
+
+``make b0-xor-negative`` adds one Activ rectangle to a copy of B0's GDS
+(``tests/cases/bad_xor/plant.py``), and the check must fail on it. It
+failed with ``XOR FAIL (1 base layers differ)``.
+
+Ingress proof
+-------------
+
+``make formal`` (in ``make ci``) and ``make b0-formal`` prove with
+SymbiYosys that the ingress drops no beat while ``accept_en`` is high, from
+a sender that keeps the interface's ready latency (one cycle in A0, three
+in B0), for any pattern of beats, record-register stalls and ``accept_en``.
+The harness is ``formal/ingress_flow.sv``. A second task of each run gives
+the sender one cycle more latency and must find a drop; it is marked to
+fail in the ``.sby`` file, so that ``sby`` exits with 0 only when the proof
+holds and the late sender fails. With the proof's latency set one cycle too
+high, ``sby`` exited with 4 (the proof no longer held).
+
