@@ -11,7 +11,7 @@ clock tree stage, and neither is described in the RTL.
 Register tree
 -------------
 
-The register tree reaches 8,696 flip-flops, those of gated registers
+The register tree reaches 8,704 flip-flops, those of gated registers
 through 24 ``sg13g2_slgcp_1`` clock gates. The kit's Liberty sets a fanout limit of 8,
 and it binds clock nets too, so leaf clusters hold at most eight sinks. The
 tree is bounded to 150 ps of skew. Without that bound the tree builder
@@ -108,28 +108,37 @@ arrivals.
      - Early, min / mean / max (ns)
      - Late, min / mean / max (ns)
      - Lead over the registers (ns)
-   * - 8,696 register clock pins
+   * - 8,704 register clock pins
      - slow
-     - 1.513 / 1.574 / 1.648
-     - 1.672 / 1.740 / 1.821
+     - 1.361 / 1.421 / 1.493
+     - 1.504 / 1.571 / 1.651
      -
    * - 36 macro clock pins
      - slow
-     - 0.831 / 0.842 / 0.855
-     - 0.918 / 0.931 / 0.945
-     - 0.809
-   * - 8,696 register clock pins
+     - 0.848 / 0.857 / 0.867
+     - 0.937 / 0.947 / 0.958
+     - 0.624
+   * - 8,704 register clock pins
      - fast
-     - 0.650 / 0.680 / 0.713
-     - 0.718 / 0.751 / 0.788
+     - 0.595 / 0.625 / 0.659
+     - 0.658 / 0.691 / 0.728
      -
    * - 36 macro clock pins
      - fast
-     - 0.358 / 0.365 / 0.371
-     - 0.396 / 0.403 / 0.410
-     - 0.348
+     - 0.369 / 0.373 / 0.378
+     - 0.407 / 0.412 / 0.418
+     - 0.279
 
-After the clock tree stage, with placement estimates in place of
+These figures are those of the final layout of run record 10. The lead
+falls short of the plan's 0.8 ns at the slow corner and of the report's
+thresholds (0.7 ns slow, 0.3 ns fast), so ``make clock-report`` fails on
+it. The register tree of this layout is 0.17 ns faster than that of the
+first layout, whose lead was 0.809 and 0.348 ns, while the SRAM branch,
+which the tree builder balances on its own, kept its latency. Hold repair
+made up the difference with delay on the macro inputs, and every macro
+input meets hold at both corners in the sign-off (below).
+
+On the first layout, after the clock tree stage, with placement estimates in place of
 extraction, the lead was 0.802 ns at the slow corner and 0.356 ns at the
 fast corner.
 
@@ -144,18 +153,18 @@ the final DEF) found:
      - Slow
      - Fast
    * - Worst hold at a macro input, functional mode (ns)
-     - +0.200 (``B_DIN[3]``)
-     - +0.079 (``B_DIN[16]``)
+     - +0.124 (``B_DIN[28]``)
+     - +0.049 (``B_DIN[28]``)
    * - Macro hold requirement at that pin (ns)
-     - 0.840
-     - 0.319
+     - 0.945
+     - 0.365
    * - Macro ``B_CLK`` arrival on that path (ns)
-     - 0.994
-     - 0.421
+     - 1.014
+     - 0.439
    * - Mean register arrival, sign-off's figure (ns)
-     - 1.758
-     - 0.755
+     - 1.600
+     - 0.699
 
-The sign-off's clocks check passed, with a register skew of 159 ps, a
-port-register skew of 78 ps and a clock pin slew of 64 ps. These figures
-come from the run of the run record "Routing and the layout sign-off".
+The sign-off's clocks check passed, with a register skew of 129 ps, a
+port-register skew of 64 ps and a clock pin slew of 63 ps. These figures
+come from the whole sign-off of run record 10.

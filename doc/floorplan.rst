@@ -294,8 +294,8 @@ same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,469 of them, and
 spare flops are scan flops already. The twin has two more pins, so the
 database's master swap cannot be used.
 
-The chains are stitched after a first global placement. The 8,696 flops are
-sorted by height and cut into eight horizontal stripes of 1,087 flops each.
+The chains are stitched after a first global placement. The 8,704 flops are
+sorted by height and cut into eight horizontal stripes of 1,088 flops each.
 Each stripe is walked in an even number of passes about 20 um high, east to
 west and back, so every chain starts and ends at the east strip near the
 scan pins, and its long hops run east to west, where Metal5 may cross the
@@ -307,7 +307,7 @@ flow's reports.
 
 The flow reads the constraints in their flow mode, which gives ``scan_en``
 an input delay, so the repair builds its buffer tree. After placement the
-tree reaches all 8,696 flops and 24 clock gates with a fanout of 8 or less.
+tree reaches all 8,704 flops and 24 clock gates with a fanout of 8 or less.
 
 Spare cells
 -----------
@@ -360,7 +360,7 @@ farthest spots in turn.
 
 The outline needs 199 groups for the reach and 190 for 3% of the cell area,
 so the reach decides. The RTL holds 208, and the last nine go to the
-farthest spots. On the placed layout the groups hold 3.81% of the cell
+farthest spots. On the placed layout the groups hold 3.79% of the cell
 area, and the farthest cell centre lies 68.8 um from a group. Before the
 reach was measured from the packed groups, a group planned between the mask
 macros was packed outside the halos, and four cell centres in the slot

@@ -231,7 +231,7 @@ Static IR drop
 
 The specification allows 3% of static drop on each rail of the block. The
 whole sign-off measured the block's own drop at the power of its workload
-(75.3 mW at the typical corner, 1.20 V, about 63 mA), with the supplies held
+(81.0 mW at the typical corner, 1.20 V, about 68 mA), with the supplies held
 ideal at the TopMetal1 pins:
 
 .. list-table::
@@ -243,13 +243,13 @@ ideal at the TopMetal1 pins:
      - Share of 1.20 V
      - Where
    * - ``VDD``
-     - 1.03 mV
+     - 1.04 mV
      - 0.09%
-     - x 754.9, y 204.5 um
+     - x 603.6, y 203.8 um
    * - ``VSS``
-     - 0.76 mV
+     - 0.71 mV
      - 0.06%
-     - x 1,191.2, y 1,069.4 um
+     - x 1,576.1, y 1,069.4 um
 
 The chip's own drop, from its bumps to the block's TopMetal1 pins, adds to
 these figures.
@@ -258,7 +258,7 @@ Clock
 -----
 
 ``clk`` is the only clock port, and it drives two trees inside the block.
-The register tree reaches 8,696 flip-flops, those of gated registers through
+The register tree reaches 8,704 flip-flops, those of gated registers through
 24 clock gates. The SRAM branch reaches the 36 clock pins of the ten macros
 through a root buffer of its own, 20 um north of the pin, and arrives ahead
 of the registers so that the macros' input hold is met (see the clocking
@@ -447,11 +447,11 @@ period is not covered by the sign-off.
 Scan
 ----
 
-The block holds eight chains of 1,087 scan flops each, 8,696 in all, the
+The block holds eight chains of 1,088 scan flops each, 8,704 in all, the
 208 spare flops included. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The macros are on no chain and are tested through the BIST
 port. ``make scan-sim`` on the final netlist traced all eight chains at
-their full length, shifted through them and compared 2,175 bits at each
+their full length, shifted through them and compared 2,177 bits at each
 chain's output with no mismatch. The chains are stitched by placement, and
 their order is given in the flow's ``scan_chains.rpt``.
 
@@ -461,10 +461,10 @@ the reset synchronizer, and every functional SRAM enable is held low so that
 shifting writes nothing into the macros. The mask table is undefined after a
 shift and must be loaded again before functional use.
 
-The worst hold of the shift mode is +0.009 ns, at the fast corner from
-``scan_in[1]`` to the first flop of its chain, with the budget's minimum
-input delay of 0.0 ns (whole sign-off). The chip must therefore not let
-``scan_in`` change before the mean register clock arrival.
+The worst hold of the shift mode is +0.091 ns, at the fast corner between
+two spare flops of one chain (whole sign-off of run record 10). The scan
+inputs are held to the budget's minimum input delay of 0.0 ns, so the chip
+must not let ``scan_in`` change before the mean register clock arrival.
 
 BIST access
 -----------
@@ -507,7 +507,7 @@ Not covered
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.
 - The timing models hold no power data. The block's power at its workload
-  is the 75.3 mW given above.
+  is the 81.0 mW given above.
 - The views have not yet been read into a chip, so neither the chip's
   antenna check at the block's pins nor its timing against the models has
   been run.

@@ -87,8 +87,7 @@ line of its own is ``SCAN PASS`` and the log holds no ``SCAN FAIL`` line.
 Results
 ~~~~~~~
 
-``make scan-sim`` on the placed netlist of this checkout (46,201
-instances):
+``make scan-sim`` on the final netlist of run record 10:
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +96,11 @@ instances):
    * - Item
      - Result
    * - Chains
-     - 8, of 1,087 flops each (8,696 scan flops, none off a chain), none inverting
+     - 8, of 1,088 flops each (8,704 scan flops, none off a chain), none inverting
    * - Bits compared
-     - 2,175 per chain, no mismatch
+     - 2,177 per chain, no mismatch
    * - Memory enables
-     - 36 pins, 0 in all 6,522 samples
+     - 36 pins, 0 in all 6,528 samples
    * - Time
      - 4 to 7 s in all (trace 2.8 s, simulator build and run 1.6 to 2.5 s)
 
@@ -119,19 +118,19 @@ access was made.
      - Source
    * - ``A_BIST_EN``, ``B_BIST_EN``
      - 10 of 10, 8 of 8
-     - 2,324
+     - 2,866
      - The BIST enable register, which takes scan data
    * - ``A_BIST_WEN``, ``B_BIST_WEN``
      - 10 of 10, 8 of 8
-     - 3,187
+     - 3,095
      - The BIST write register, which takes scan data
    * - ``A_WEN``
      - 2 of 10 (the mask macros)
-     - 2,398
+     - 3,128
      - The mask macros' write strobe
    * - ``B_WEN``
      - 8 of 8
-     - 6,522
+     - 6,528
      - Tied high in the counter macro wrapper
 
 Fault checks
