@@ -91,6 +91,21 @@ that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[176]`` and
 buffer 1 half 0 and buffer 1 half 1, ``u_spare[124]`` for the flag), so
 that sign-off pairs them by name.
 
+Wiring
+------
+
+.. figure:: b0_wires.png
+   :width: 100%
+
+   Metal2 (blue), Metal3 (red), Metal4 (green) and Metal5 (orange) shapes
+   that differ between A0 and B0, widened for visibility, over A0's outline
+   and macros. Drawn by ``make b0-image`` (``scripts/xor_image.py``) from
+   the layouts of run record 11.
+
+The four channel ORs run along the counter channels, their registers send
+one net each down or up the middle gap to the flag beside the egress, and
+the ready logic sits at the west edge beside the ingress.
+
 Flow
 ----
 
