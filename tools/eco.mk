@@ -7,7 +7,7 @@ B0_FINAL := $(PNR_DIR)/b0_final
 B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
 B0_PATCHES := eco/b0_rtl.patch $(wildcard eco/b0_bench.patch)
 
-.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-xor-negative b0-handoff b0-signoff
+.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-xor-negative b0-handoff b0-signoff b0-image
 
 # the frozen sources with the B0 patches applied, in a copy
 b0-src: $(B0_SRC)/.patched
@@ -95,3 +95,8 @@ b0-xor-negative: $(B0_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).gds
 	then echo "gds_xor passed a layout with an added Activ shape"; exit 1; fi
 	grep -E '^ +1/0 ' $(B0_DIR)/negative/xor.txt
 	tail -1 $(B0_DIR)/negative/xor.txt
+
+# the wires that B0 changed, over A0's outline and macros, for doc/b0.rst
+b0-image: $(B0_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).gds
+	$(PYTHON) scripts/xor_image.py $(PNR_FINAL)/$(TOP).gds $(B0_FINAL)/$(TOP).gds --top $(TOP) \
+		--image doc/b0_wires.png --width 900
