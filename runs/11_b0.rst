@@ -111,3 +111,26 @@ B0's mutant draw differs from A0's, since its RTL differs. Its survivors
 are mutants 98 and 106, as in A0, and mutant 10, which takes the reset off
 the egress's skid FIFO (``doc/verification.rst``).
 
+``make signoff`` then ran in a fresh clone of commit 8eb2be5 with an empty
+build folder and eight sign-off cores. It rebuilt A0 and B0, and ended with
+exit 0 after 96 minutes:
+
+::
+
+    SIGNOFF PASS cov_raster: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  xcheck
+    PASS  check-floorplan
+    PASS  check-spares
+    PASS  scan-sim
+    PASS  em-check
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cov_raster-b0: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  b0-xcheck
+    PASS  b0-scan-sim
+    PASS  b0-em-check
+    PASS  b0-xor
+    PASS  b0-equiv
+
+The lock check is not applicable there only because the clone has no
+locked copy beside it to compare with.
+
