@@ -80,3 +80,8 @@ max = 256
 [[goal]]
 figure = "bench_close_latency_cycles"
 max = 8
+
+# outline fixed at the RTL freeze: die 2,012.16 x 1,266.30 um, about 1.6:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2548000
