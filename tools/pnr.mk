@@ -27,7 +27,7 @@ LAYPNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit -no_init -threads $(PNR_THRE
 STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 	$(LAYPNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_LOGS)/$(1)_def.log
 
-.PHONY: place-netlist floorplan cts clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
+.PHONY: place-netlist floorplan cts clock-report b0-clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
 
 $(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) \
@@ -136,6 +136,11 @@ clock-report:
 			|| { tail -20 $(PNR_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log; exit 1; }; \
 		cat $(PNR_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt; \
 	done
+
+# B0 keeps A0's clock tree; its own final database is measured
+b0-clock-report:
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final PNR_RESULTS=$(B0_RESULTS) PNR_REPORTS=$(B0_REPORTS) \
+		PNR_LOGS=$(B0_LOGS)
 
 grt: $(PNR_RESULTS)/5_1_grt.odb
 
