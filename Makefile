@@ -47,8 +47,8 @@ ci: model-test formal function-check place place-check check-floorplan check-spa
 # the whole sign-off from a clean checkout, A0 and then its B0 metal change, each followed by the project's
 # own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
-OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check
-B0_OWN_CHECKS := xcheck scan-sim em-check b0-xor b0-equiv
+OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report
+B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report b0-xor b0-equiv
 B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv SIM_DIR=$(B0_DIR)/sim \
 	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def \
 	SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_b0 CHECK_DIR=$(B0_DIR)/checks
@@ -70,7 +70,7 @@ endef
 signoff: final b0-final b0-synth
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(call own_checks,$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP),); \
+	$(call own_checks,$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP) CLOCK_STAGE=6_final,); \
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0 || status=1; \
 	$(call own_checks,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-); \
 	exit $$status
