@@ -465,6 +465,14 @@ The rule is conservative. A read that one saturating edge lists alone must
 report that saturation, so its bit 8 is 1 whatever other edges list it, but
 the model leaves it open when another edge lists it among other reads.
 
+Each B0 case also marks its saturating edges, so that the testbench can hold
+every status read to the windows of the interface description. Bit 65 of a
+west word, reserved in A0, is set on an edge record that saturates a counter
+in the model, and the west file's header says so. The model's self-test
+counts the saturating edges of the ``saturation`` case on its own (17) and
+compares them with the marks, and finds no mark in any other case or in the
+A0 cases.
+
 B0 cases
 ~~~~~~~~
 

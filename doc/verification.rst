@@ -773,19 +773,74 @@ below and is otherwise unchanged.
    * - Point
      - B0 testbench
    * - Case files
-     - Read from ``tests/cases/b0``, which the reference model writes for B0 as the model description gives in section "B0 stepping"
+     - Read from ``tests/cases/b0``, which the reference model writes for B0 as the model description gives in section "B0 stepping". Bit 65 of a west word, reserved in A0, is set on an edge record that saturates a counter in the model, and may be set on edge records only
    * - Sender's lag
      - ``READY_LAG`` is 3, the ready latency of B0
    * - East stall
      - Runs with lags of 3 and 4. With lag 3 exactly three beats arrive in and after the first cycle of ``edge_tready`` low, and the status word must read 0x4. With lag 4 the fourth beat must be dropped, and the status word must read 0x5
    * - Reset run
      - The first beat after the sweep must go in the third cycle after ``edge_tready`` rises, the first that the ready latency allows
+   * - Status bit 8
+     - Checked on every status beat of every run against the saturations that the testbench finds in the records (see `Saturation windows`_)
    * - ``saturation`` run
-     - The case, then the directed steps below
+     - The case, then the directed steps and the read-gap sweep below
 
-Every status word that the testbench builds itself compares bit 8, so the
-east stall and the status words of the reset and ``status_order`` runs also
-check that the flag stays clear where no counter saturates.
+Every status word that the testbench builds itself compares bit 8 where the
+records fix it, so the east stall and the status words of the reset and
+``status_order`` runs also check that the flag stays clear where no counter
+saturates.
+
+Saturation windows
+~~~~~~~~~~~~~~~~~~
+
+The testbench keeps its own copy of the sample counters and steps it with
+every record that the block takes, as the interface description defines the
+update (representative line, mask table entry, update masks, limits of -8
+and 7). An edge record saturates when a sample under its mask already holds
+the limit in its direction. The mask table is followed from the mask writes
+that the block takes, and the counters are cleared at every close and at
+the end of every clear sweep. A beat counts as taken when ``edge_tready``
+was high three cycles before it, and a beat during the clear sweep counts as
+dropped.
+
+Some records leave the counters unknown. A beat sent against the ready
+latency may be dropped, so an edge among such beats that reaches a counter
+makes the counters of its tile unknown, and a close or status read among
+them fails the run. The table is undefined after BIST until each entry is
+written again, and a mask write taken while ``scan_mode`` is high is not
+applied. An edge that reaches a counter while its row's entry or its tile's
+counters are unknown gives an undecided saturation, which may account for a
+report but is never required. No run has an undecided saturation.
+
+Where a case file marks its saturating edges, each edge of the case is
+compared with its mark, and the run fails on a difference. The testbench and
+the reference model therefore agree on every saturation of the case files.
+
+Status reads are numbered in the order of their records, and status beats
+leave in the same order. The window of a saturation runs from the first read
+after the last close record before its edge to the first read after the close
+record of its own tile, and stays open at the top while that close or that
+read has not been taken. On every status beat the testbench applies the rules
+below. A read that sets bit 8 may report several saturations, so a
+saturation whose window ends at a read counts as reported when any read of
+its window set bit 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Read
+     - Rule and failure
+   * - Bit 8 set
+     - An unreported saturation whose window has opened must exist, and the earliest is taken as reported. Otherwise the run fails with "sets bit 8 with every saturation already reported" (a flag reported twice or never cleared) or "sets bit 8 before the next saturation may be reported" (a flag reported early)
+   * - Every read
+     - Each unreported saturation whose window ends at this read must have been reported by a read of its window. Otherwise the run fails with "clears bit 8, and no read from A to B reported the saturation" (a dropped flag)
+
+A reset discards the unreported saturations and the status reads in flight.
+Bit 8 of the case files is still compared wherever the model fixes it. Each
+run prints the number of status reads checked, saturations found, reads
+that reported one, undecided saturations and case edges compared with their
+marks.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
@@ -797,7 +852,7 @@ been taken, so every earlier status word is formed before the step's first
 saturation. Each edge is vertical at a whole pixel x, so it steps the
 counters of its subscanlines in that pixel alone. The coverage of every tile
 is compared as well (1 from the edge's pixel to pixel 31 in the row of a
-single-subscanline step, 16 for a full row).
+single-subscanline step, 16 for a full row, 0 in an empty tile).
 
 .. list-table::
    :header-rows: 1
@@ -827,6 +882,12 @@ single-subscanline step, 16 for a full row).
    * - Every counter
      - 64 tiles, one for each sample (0 to 15) on an even and an odd pixel, each in two consecutive tiles so that both buffers take it, stepped 8 times up or 9 times down, each closed and read
      - 0x104 each
+   * - After a read and a close
+     - Close of an empty tile, status read, close of an empty tile, 8 edges +1 on subscanline 37 at x = 5, close, status read
+     - 0x004, 0x104
+   * - Read gap
+     - See `Read gap`_
+     - Bit 8 open
 
 Each read that expects 0x104 directly follows a close, so it reports every
 saturation of the closed tiles that no earlier read has taken. By the record
@@ -834,8 +895,36 @@ bounds alone, the last read of the previous step could also take them. The
 wait between steps rules that out, because that read's word is formed before
 the step's first edge is sent.
 
+In the step after a read and a close, the first read waits for the 192 beats
+of the first tile, and the saturating tile needs the buffer that the first
+tile frees. The saturation therefore comes as close as the interface
+description allows to a read that lies before its window, and the first
+read must not report it.
+
+Read gap
+~~~~~~~~
+
+The read-gap sweep places a saturation next to the cycle in which a status
+word is formed. For each gap g from 160 to 191 cycles one stream is played:
+the close of an empty tile, status read A, 7 edges +1 on subscanline 37 at
+x = 5, the eighth such edge after g idle cycles, a close and status read B.
+Read A waits for the 192 beats of the empty tile, so the saturation of the
+eighth edge reaches the flag before A's word is formed at short gaps and
+after it at long ones. Both reads lie in its window, so the expected words
+leave bit 8 open. At every gap exactly one of A and B must set bit 8, and
+once B has reported at some gap, A must not report at a longer one. The run
+fails when A or B reports at no gap of the sweep, so the point at which the
+report moves must lie inside it. Each gap moves the saturation one cycle
+later against A, so at the first gap that A misses, the flag event falls in
+the cycle in which A's word is captured, and the interface description keeps
+it for B.
+
 Results
 ~~~~~~~
+
+The runs below used the patched testbench and RTL of this checkout,
+built with ``make b0-src`` into a private build folder, with
+``+period_ns=7.518``.
 
 .. list-table::
    :header-rows: 1
@@ -843,16 +932,70 @@ Results
 
    * - Run
      - Result
-   * - ``signoff run signoff/cov_raster_b0.toml --only design,bench``
-     - Design 14 of 14 and bench 15 of 15 items passed. Figures below
-   * - ``signoff run signoff/cov_raster.toml --only design,bench`` (A0, unpatched testbench)
-     - Design 14 of 14 and bench 15 of 15 items passed
-   * - Second target of ``tools/sim.mk`` (four-state simulator) on the B0 copy
-     - All twelve runs pass
    * - ``make sim`` on the B0 copy (two-state simulator)
-     - All twelve runs pass with the project's model of the spare flip-flop (below); without it ``saturation`` failed at its first status read (0x004 for 0x104)
+     - All twelve runs pass
+   * - Second target of ``tools/sim.mk`` (four-state simulator) on the B0 copy
+     - All twelve runs pass, with the same cycle counts as the two-state runs
+   * - ``make xcheck`` with the B0 variables of the sign-off's own checks
+     - Passes (the run has no status read)
+   * - ``signoff run signoff/cov_raster_b0.toml --only bench``
+     - Bench 15 of 15 items passed, figures below
 
-.. list-table:: B0 figures, from ``signoff run signoff/cov_raster_b0.toml --only design,bench``
+.. list-table:: Status bit 8 per run, ``make sim`` on the B0 copy
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Reads checked
+     - Saturations found
+     - Reads with bit 8 set
+     - Case edges compared with marks
+   * - ``saturation``
+     - 143
+     - 118
+     - 103
+     - 112
+   * - ``status_order``
+     - 13
+     - 0
+     - 0
+     - 14
+   * - ``backpressure +seed=3``
+     - 10
+     - 0
+     - 0
+     - 315
+   * - ``reset``
+     - 8
+     - 0
+     - 0
+     - 66
+   * - ``overflow``
+     - 6
+     - 0
+     - 0
+     - 158
+   * - ``bist``
+     - 2
+     - 0
+     - 0
+     - 8
+   * - ``workload``, ``review``
+     - 1 each
+     - 0
+     - 0
+     - 259, 793
+   * - ``fill_rules``, ``left_cover``, ``hazard``, ``mask_writes``
+     - 0
+     - 0
+     - 0
+     - 32, 208, 440, 70
+
+No run had an undecided saturation. The ``saturation`` run takes 39,042
+cycles. In the read-gap sweep, A reported the saturation at gaps 160 to 174
+and B at gaps 175 to 191, in both simulators.
+
+.. list-table:: B0 figures, from ``signoff run signoff/cov_raster_b0.toml --only bench``
    :header-rows: 1
    :widths: 50 50
 
@@ -886,8 +1029,13 @@ off the data of the egress's skid FIFO. An entry is read only after it has
 been written, because the read needs a non-zero count, so no port differs.
 This is an argument, not a proof.
 
+Fault checks
+~~~~~~~~~~~~
+
 The B0 testbench was seen to fail on altered copies of the patched RTL, each
-run with the second target of ``tools/sim.mk``:
+run with the second target of ``tools/sim.mk``. These runs used the
+testbench before the saturation windows and the last two steps above were
+added.
 
 .. list-table::
    :header-rows: 1
@@ -912,8 +1060,77 @@ run with the second target of ``tools/sim.mk``:
    * - Left-cover saturation joined to the flag
      - ``saturation``, left-cover step
 
-A saturation in the cycle of a status read, which must go to the next read,
-cannot be placed from the ports with certainty and is not checked. Bit 8 of
-the reads that the model leaves open is not checked, and a left-cover count
-that saturates is checked against the flag only by the directed step,
-because no B0 case reads the status after one.
+The present testbench was run with ``make sim`` on three further copies of
+the patched RTL, each with one change to the next state of the sticky flag.
+Each copy failed the ``saturation`` run alone, and the other eleven runs
+passed. Each copy was also run with a copy of ``tests/cases/b0`` in which
+bit 8 of every status word of the ``saturation`` case is open, so that the
+saturation windows are the first check to see the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Change
+     - First failure
+     - First failure, case bit 8 open
+   * - Flag cleared by a status read in the cycle of a saturation, instead of kept
+     - Read-gap sweep at gap 175, read 110: "clears bit 8, and no read from 109 to 110 reported the saturation"
+     - The same
+   * - Flag never cleared
+     - Case, status beat 1156: 0x104 for 0x004
+     - Case, read 4: "sets bit 8 with every saturation already reported"
+   * - Flag never set
+     - Case, status beat 192: 0x004 for 0x104
+     - Case, read 0: "clears bit 8, and no read from 0 to 0 reported the saturation"
+
+No change of the RTL that keeps the port rules was found to report a
+saturation before its window. The rule for an early report, and the others,
+were seen to fail on a copy of the testbench in which the window check sees
+an altered bit 8, chosen at run time, with the unaltered RTL. Damaged case
+files and a shortened sweep checked the remaining rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - First failure in the ``saturation`` run
+   * - First bit 8 that is set seen clear
+     - Read 0: "clears bit 8, and no read from 0 to 0 reported the saturation"
+   * - Bit 8 seen set on a read after the last saturation was reported
+     - Read 4: "sets bit 8 with every saturation already reported"
+   * - Bit 8 seen set on a read before the window of the next saturation
+     - Step after a read and a close, read 77: "sets bit 8 before the next saturation may be reported (from read 78)"
+   * - Bit 8 seen set on every read after the first that sets it
+     - Read 4: "sets bit 8 with every saturation already reported"
+   * - Mark of the first saturating edge cleared in the case file
+     - Edge 0607e00a00000000: "saturation marked 0 in the case file, 1 by the testbench"
+   * - Sweep from gap 176 to 191, past the point at which the report moves
+     - "the report did not move between the reads over gaps 176 to 191"
+
+Limits of the B0 checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The windows accept any split of the saturations among the reads of their
+  windows. The ports do not show when a saturation reached the flag, so a
+  read that misses a saturation which reached the flag before its word is
+  not caught as long as a later read of the window reports it.
+- Only the step after a read and a close, and reads 1 and 3 of the case,
+  place a saturation after a close that follows a read whose word may still
+  be unformed, so an early report can only show there. The rule was seen to
+  fail on the testbench copy only.
+- The sweep's own checks, that exactly one of A and B reports and that the
+  report does not move back to A, were not seen to fail by themselves. A
+  lost or doubled report fails the saturation windows first, at read B.
+- The read-gap sweep finds the point at which the report moves at a gap of
+  175 cycles, which follows from the latency of the block. A block whose
+  point lies outside 160 to 191 fails the run until the sweep is moved.
+  The sweep shows that the flag event in the cycle of the read is kept only
+  because each gap moves the saturation by one cycle, which the flag-clearing
+  change above confirms at gap 175.
+- Marks are compared only for edges of case files. The streams that the
+  testbench builds itself rely on its own counters, which agreed with the
+  model wherever both ran.
+- A left-cover count that saturates is checked against the flag only by the
+  directed step, because no B0 case reads the status after one.

@@ -170,6 +170,7 @@ class CovModel:
         self.table = [None] * 256
         self.reads = 0
         self.saturation_spans = []
+        self.saturating_edges = 0
         self.tile_saturated = False
         self.awaiting_read = []
         self.reads_at_close = 0
@@ -244,6 +245,7 @@ class CovModel:
         step = -1 if edge.dir else 1
         limit = -8 if edge.dir else 7
         track = self.stepping == "b0"
+        saturated = False
         for row, index, columns, left in walk(edge, self.tile_rows):
             if left:
                 counts = self.left_cover[row]
@@ -261,8 +263,11 @@ class CovModel:
                 for s in range(16):
                     if mask >> s & 1:
                         if track and counts[s] == limit:
-                            self.tile_saturated = True
+                            saturated = True
                         counts[s] = saturate(counts[s] + step, 4)
+        if saturated:
+            self.tile_saturated = True
+            self.saturating_edges += 1
 
     def coverage(self):
         """Coverage of every pixel of the accumulating buffer, [row][pixel]."""

@@ -668,10 +668,11 @@ class Files(unittest.TestCase):
                 if not name.startswith("saturation."):
                     self.assertEqual(words(B0_CASES, name), words(CASES, name))
 
-        # the B0 saturation case only adds status reads and closes
+        # the B0 saturation case only adds status reads and closes, and marks its saturating edges
         def read_or_close(word):
             return int(word, 16) >> 58 & 0x3F in (0x10, 0x23)
-        rest = words(B0_CASES, "saturation.west.hex")[1:]
+        rest = ["%020x" % (int(w, 16) & ~(gen_cases.FLAG_SATURATES << 64))
+                for w in words(B0_CASES, "saturation.west.hex")[1:]]
         for word in words(CASES, "saturation.west.hex")[1:]:
             position = rest.index(word)
             self.assertTrue(all(map(read_or_close, rest[:position])))
@@ -679,7 +680,45 @@ class Files(unittest.TestCase):
         self.assertTrue(rest and all(map(read_or_close, rest)))
 
 
+def marked_edges(case):
+    return [flags & gen_cases.FLAG_SATURATES != 0 for _, flags, r in case.west if r >> 62 == cm.KIND_EDGE]
+
+
+def saturating_edges(case):
+    """Per edge record, whether it saturates a counter, for vertical edges at whole-pixel x under entry 0xFFFF."""
+    counters = {}
+    found = []
+    for _, _, record in case.west:
+        kind = record >> 62
+        if kind == cm.KIND_CLOSE:
+            counters = {}
+        if kind != cm.KIND_EDGE:
+            continue
+        edge = cm.decode_edge(record)
+        if edge.dxdy or edge.x & 0xFF:
+            raise ValueError("not a vertical edge at a whole pixel")
+        limit, step = (-8, -1) if edge.dir else (7, 1)
+        hit = False
+        for j in range(edge.y_first, min(edge.y_last, 16 * case.tile_rows - 1) + 1):
+            key = (j, edge.x >> 8)
+            hit |= counters.get(key, 0) == limit
+            counters[key] = max(-8, min(7, counters.get(key, 0) + step))
+        found.append(hit and 0 <= edge.x >> 8 < 32)
+    return found
+
+
 class B0Cases(unittest.TestCase):
+    def test_saturating_edges_are_marked(self):
+        for tile_rows in (12, 16):
+            with self.subTest(tile_rows=tile_rows):
+                case = gen_cases.case_saturation(tile_rows, "b0")
+                self.assertEqual(marked_edges(case), saturating_edges(case))
+                self.assertGreater(sum(marked_edges(case)), 10)
+                self.assertFalse(any(marked_edges(gen_cases.case_saturation(tile_rows))))
+        for make in gen_cases.CASES:
+            if make is not gen_cases.case_saturation:
+                self.assertFalse(any(marked_edges(make(12, "b0"))), make.__name__)
+
     def test_saturation_reads(self):
         for tile_rows in (12, 16):
             with self.subTest(tile_rows=tile_rows):
