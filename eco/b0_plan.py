@@ -9,6 +9,7 @@ driver instance's D input.
 """
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -56,11 +57,13 @@ def main():
     if len(spares) != 208 or any(len(cells) != 9 for cells in spares.values()):
         sys.exit(f"b0_plan: expected 208 spare groups of 9 cells, found {len(spares)}")
     used = set()
+    roles = {}
 
-    def take(kind, near):
+    def take(kind, near, role):
         free = [group for group in spares if (group, kind) not in used]
         group = min(free, key=lambda g: (distance(place(spares[g][kind]), near), g))
         used.add((group, kind))
+        roles[spares[group][kind]] = role
         return spares[group][kind]
 
     def centre(points):
@@ -88,18 +91,20 @@ def main():
         # a long wire too slowly (over 2.5 ns at the slow corner at 440 um) and the nets' drivers do better
         drivers = sorted(channels[key], key=lambda d: (place(d[0])[0], plain(d[0])))
         middle = centre([place(inst) for inst, _ in drivers])
+        channel = f"saturation of buffer {key[0]} half {key[1]}"
         nor_cells = []
         for start in range(0, 16, 4):
             cluster = drivers[start:start + 4]
             own = centre([place(inst) for inst, _ in cluster])
-            nor4 = take("nor4", ((own[0] + middle[0]) / 2, (own[1] + middle[1]) / 2))
+            nor4 = take("nor4", ((own[0] + middle[0]) / 2, (own[1] + middle[1]) / 2),
+                        f"{channel}: none of hits {start} to {start + 3}")
             for pin, (inst, out) in zip("ABCD", cluster):
                 lines.append((nor4, pin, inst, out))
             nor_cells.append(nor4)
-        nand4 = take("nand4", middle)
+        nand4 = take("nand4", middle, f"{channel}: any hit")
         for pin, nor4 in zip("ABCD", nor_cells):
             lines.append((nand4, pin, nor4, "Y"))
-        flop = take("flop", place(nand4))
+        flop = take("flop", place(nand4), f"{channel}: registered hit")
         lines.append((flop, "D", nand4, "Y"))
         channel_flops.append(flop)
 
@@ -133,12 +138,12 @@ def main():
     if not copies:
         sys.exit("b0_plan: no copy of beat_status has room for one more load")
     clear = min(copies)[2]
-    any_set = take("nor4", near)
+    any_set = take("nor4", near, "saturation flag: no channel hit")
     for pin, flop in zip("ABCD", channel_flops):
         lines.append((any_set, pin, flop, "Q"))
-    flag = take("flop", near)
-    flag_low = take("inv", place(flag))
-    flag_next = take("o21ai", place(flag))
+    flag = take("flop", near, "saturation flag: sticky register, status bit 8")
+    flag_low = take("inv", place(flag), "saturation flag: inverted register")
+    flag_next = take("o21ai", place(flag), "saturation flag: set or hold until the status beat clears it")
     lines.append((flag_low, "A", flag, "Q"))
     lines.append((flag_next, "A1", flag_low, "Y"))
     clear_pin = {"sg13g2_buf": "X", "sg13g2_inv": "Y"}.get(comps[clear]["master"][:10], "Q")
@@ -154,11 +159,11 @@ def main():
     count = [find(f"u_ingress.fifo_count[{bit}]$_DFF_PN0_") for bit in range(4)]
     accept = find("u_sequencer.accept_en$_DFF_PN0_")
     near = place(ready)
-    low_zero = take("nor4", near)
-    low_any = take("inv", near)
-    count_ok = take("mux2", near)
-    count2_low = take("inv", near)
-    ready_next = take("mux2", near)
+    low_zero = take("nor4", near, "edge_tready: next count bits 2 to 0 all zero")
+    low_any = take("inv", near, "edge_tready: next count bits 2 to 0 not all zero")
+    count_ok = take("mux2", near, "edge_tready: 8 - next count > 4")
+    count2_low = take("inv", near, "edge_tready: next count bit 2 inverted")
+    ready_next = take("mux2", near, "edge_tready: next state under accept_en")
     for pin, bit in zip("ABC", (2, 1, 0)):
         lines.append((low_zero, pin, count[bit], "D@"))
     lines.append((low_any, "A", low_zero, "Y"))
@@ -186,16 +191,23 @@ def main():
     body = [f"{plain(load)} {pin} {plain(driver)} {out} {net_of(driver, out)}" for load, pin, driver, out in lines]
     Path(args.out).write_text("\n".join(header + body) + "\n")
     if args.map:
-        loads = defaultdict(list)
-        for load, pin, _, _ in lines:
-            loads[load].append(pin)
-        rows = ["group,cell,master,x_um,y_um,b0_inputs"]
-        for group in sorted(spares):
-            for kind in sorted(spares[group]):
-                name = spares[group][kind]
-                x, y = place(name)
-                rows.append(f"{group},{kind},{comps[name]['master']},{x:.2f},{y:.2f},{' '.join(sorted(loads[name]))}")
-        Path(args.map).write_text("\n".join(rows) + "\n")
+        inputs = defaultdict(list)
+        outputs = defaultdict(list)
+        for load, pin, driver, out in lines:
+            source = f"{plain(driver)}/D" if out == "D@" else f"{plain(driver)}/{out}"
+            inputs[load].append(f"{pin}={source}")
+            outputs[driver].append(f"{plain(load)}/{pin}")
+        with open(args.map, "w", newline="") as channel:
+            writer = csv.writer(channel, lineterminator="\n")
+            writer.writerow(["group", "cell", "instance", "master", "x_um", "y_um", "state", "b0_function",
+                             "b0_inputs", "b0_loads"])
+            for group in sorted(spares):
+                for kind in sorted(spares[group]):
+                    name = spares[group][kind]
+                    x, y = place(name)
+                    writer.writerow([group, kind, plain(name), comps[name]["master"], f"{x:.2f}", f"{y:.2f}",
+                                     "used" if name in roles else "free", roles.get(name, ""),
+                                     " ".join(sorted(inputs[name])), " ".join(sorted(outputs[name]))])
 
     gates = len({line[0] for line in lines if "u_spare" in plain(line[0])})
     print(f"b0_plan: {len(lines)} connections, {gates} spare cells, written to {args.out}")
