@@ -7,7 +7,8 @@ B0_FINAL := $(PNR_DIR)/b0_final
 B0_RTL_FILES = $(addprefix $(B0_SRC)/,$(RTL_FILES))
 B0_PATCHES := eco/b0_rtl.patch $(wildcard eco/b0_bench.patch)
 
-.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-xor-negative b0-handoff b0-signoff b0-image
+.PHONY: b0-src b0-plan-check b0-route b0-final b0-synth b0-equiv b0-formal b0-xor b0-xor-negative b0-handoff \
+	b0-handoff-negative b0-signoff b0-image
 
 # the frozen sources with the B0 patches applied, in a copy
 b0-src: $(B0_SRC)/.patched
@@ -74,14 +75,41 @@ b0-xor: $(B0_FINAL)/$(TOP).gds $(PNR_FINAL)/$(TOP).gds
 	$(PYTHON) scripts/gds_xor.py $(PNR_FINAL)/$(TOP).gds $(B0_FINAL)/$(TOP).gds --top $(TOP) \
 		--report $(B0_DIR)/xor.txt
 
-# B0's views, with the spare-cell map of A0 and the cells that B0 uses
-b0-handoff: $(B0_FINAL)/$(TOP).gds
-	$(MAKE) --no-print-directory handoff PNR_RESULTS=$(B0_RESULTS) PNR_FINAL=$(B0_FINAL) HANDOFF_DIR=$(BUILD)/handoff_b0
-	$(PYTHON) eco/b0_plan.py --def $(PNR_FINAL)/$(TOP).def --out $(B0_DIR)/b0_connections.txt \
-		--map $(BUILD)/handoff_b0/spare_map.csv
-	diff eco/b0_connections.txt $(B0_DIR)/b0_connections.txt
-	$(MAKE) --no-print-directory b0-xor
-	cp $(B0_DIR)/xor.txt $(BUILD)/handoff_b0/base_layer_xor.txt
+# B0's views as A0's, from B0's layout and its own sign-off run, with the spare-cell map and the base-layer XOR
+b0-handoff b0-handoff-negative: HANDOFF_DIR = $(BUILD)/handoff_b0
+b0-handoff b0-handoff-negative: HANDOFF_SIGNOFF = $(BUILD)/signoff/$(TOP)_b0
+CHECK_SPARE_MAP = taskset -c $(PNR_CPUS) $(PYTHON) scripts/check_spare_map.py $(1) --def $(HANDOFF_DIR)/$(TOP).def \
+	--groups 208 --cells 9
+
+b0-handoff:
+	@for file in $(PNR_FINAL)/$(TOP).def $(PNR_FINAL)/$(TOP).gds; do \
+		test -s $$file || { echo "HANDOFF FAIL A0's $$file not found; run make final first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(B0_RESULTS) HANDOFF_FINAL=$(B0_FINAL) \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+	taskset -c $(PNR_CPUS) $(PYTHON) eco/b0_plan.py --def $(PNR_FINAL)/$(TOP).def \
+		--out $(HANDOFF_WORK)/b0_connections.txt --map $(HANDOFF_DIR)/spare_map.csv
+	diff eco/b0_connections.txt $(HANDOFF_WORK)/b0_connections.txt
+	$(call HANDOFF_RUN,spare_map,$(call CHECK_SPARE_MAP,$(HANDOFF_DIR)/spare_map.csv))
+	taskset -c $(PNR_CPUS) $(PYTHON) scripts/gds_xor.py $(PNR_FINAL)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds --top $(TOP) \
+		--report $(HANDOFF_DIR)/base_layer_xor.txt > $(HANDOFF_WORK)/check_xor.log 2>&1 \
+		|| { tail -3 $(HANDOFF_WORK)/check_xor.log; exit 1; }
+	tail -2 $(HANDOFF_DIR)/base_layer_xor.txt
+	cd $(HANDOFF_DIR) && sha256sum $(TOP)* spare_map.csv base_layer_xor.txt > SHA256SUMS
+
+# A0's negatives on B0's views, then the map and the XOR on damaged copies
+b0-handoff-negative:
+	$(MAKE) --no-print-directory handoff-negative HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+	$(call DAMAGE,spare_row,$(HANDOFF_DIR)/spare_map.csv,spare_row.csv)
+	$(call HANDOFF_EXPECT,spare_row,$(call CHECK_SPARE_MAP,$(NEGATIVE)/spare_row.csv),1 spare cells without a row)
+	$(call DAMAGE,spare_state,$(HANDOFF_DIR)/spare_map.csv,spare_state.csv)
+	$(call HANDOFF_EXPECT,spare_state,$(call CHECK_SPARE_MAP,$(NEGATIVE)/spare_state.csv),free with)
+	$(call DAMAGE,spare_driver,$(HANDOFF_DIR)/spare_map.csv,spare_driver.csv)
+	$(call HANDOFF_EXPECT,spare_driver,$(call CHECK_SPARE_MAP,$(NEGATIVE)/spare_driver.csv),not on the net of u_spare[0].u_group.u_spare_flop/Q)
+	taskset -c $(PNR_CPUS) $(PYTHON) tests/cases/bad_xor/plant.py $(HANDOFF_DIR)/$(TOP).gds $(NEGATIVE)/activ_added.gds $(TOP)
+	$(call HANDOFF_EXPECT,xor_activ,taskset -c $(PNR_CPUS) $(PYTHON) scripts/gds_xor.py $(PNR_FINAL)/$(TOP).gds \
+		$(NEGATIVE)/activ_added.gds --top $(TOP) --report $(NEGATIVE)/xor.txt,XOR FAIL (1 base layers differ))
+	rm -f $(NEGATIVE)/*.gds
 
 b0-signoff: $(B0_FINAL)/$(TOP).gds b0-synth
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0
