@@ -125,7 +125,8 @@ The change is a script on A0's database and is rebuilt by ``make``:
    writes B0's database, DEF, netlist, SPEF and GDS.
 #. ``eco/b0_rtl.patch`` is applied to a copy of the RTL and
    ``eco/b0_bench.patch`` to a copy of the testbench. B0's routed netlist
-   is proved equal to the patched RTL from reset, and the patched RTL is
+   is proved equal to the patched RTL by a complete proof (verification
+   description, section "Equivalence with the RTL"), and the patched RTL is
    synthesized for sign-off's own comparison.
 #. ``signoff/cov_raster_b0.toml`` signs B0 off against A0's limits, with a
    ``[frozen]`` table that holds ports, pins, outline, placement, base

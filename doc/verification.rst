@@ -737,6 +737,141 @@ only with ``cov_tvalid`` high. They take the row clock gates of
      - PDR
      - Unfinished after 20 minutes
 
+Equivalence with the RTL
+------------------------
+
+Two comparisons hold the netlists to the RTL. The equivalence run is a proof
+of the whole block, and the ``rtl`` check of the sign-off compares the routed
+netlist with the RTL register by register.
+
+Equivalence run
+~~~~~~~~~~~~~~~
+
+The equivalence run is a complete proof, not a bounded check, so it has no
+depth. It pairs no registers by name and takes the intermediate netlists of
+synthesis as hints. The run passes only when a separate proof checker has
+accepted the proof that it writes. No reset is applied. For every start state
+of the netlist there is a start state of the RTL that gives the same outputs
+and macro inputs in every later cycle, so every run that begins with a reset
+is covered as well.
+
+The proof holds under these assumptions:
+
+- ``scan_en`` is held at 0. Scan shift is covered by its own simulation.
+- Where the RTL leaves a value unknown (a constant with x bits, an index past
+  the end of an array), the netlist may take either value.
+- The ten macros are compared at their pins only.
+- Pulses on clocks and resets that the RTL cannot make are looked for on a
+  best-effort basis only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 26 12 12
+
+   * - Netlist
+     - Reference
+     - Entry
+     - Result
+     - Wall (s)
+   * - Synthesized A0
+     - RTL
+     - ``make equiv``
+     - equivalent
+     - 26
+   * - Routed A0, ``scan_out`` removed
+     - RTL
+     - ``make equiv EQ_NETLIST=... EQ_REMOVE_PORTS=scan_out``
+     - equivalent
+     - 50
+   * - Routed B0, ``scan_out`` removed
+     - patched RTL
+     - the equivalence step of ``make b0-equiv``
+     - equivalent
+     - 164
+
+The figures come from one run of each on one core, outside ``make``, on the
+RTL and synthesis of commit 6e620d2, which this layout keeps. For B0 the intermediate
+netlists of A0's synthesis guide the match only in part, because B0's status
+bit 8 has no partner in them, and the proof was completed without them there.
+
+Register comparison of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check pairs the registers of the routed netlist with those of the
+RTL by name, and proves each next state equal from matching start states.
+Synthesis keeps every register under its RTL name and polarity. In the walker
+it merged, inverted and re-encoded none, and it removed only bits 3 to 0 of
+``f_middle`` in each lane. Nothing reads them, and the row step adds 16 times
+``f_dxdy``, so they never carry into bit 4. The check accepts these removals.
+
+Four registers of the edge queue are one-bit unpacked arrays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - Register
+     - Flops
+     - Written from
+     - Read by
+   * - ``q_rows``
+     - 8
+     - ``s1_rows``
+     - Fetch of both lanes
+   * - ``q_dir``
+     - 8
+     - ``s1_data[61]``
+     - ``f_dir`` of both lanes
+   * - ``q_bank``
+     - 8
+     - ``s1_bank``
+     - ``f_bank`` of both lanes
+   * - ``q_flag``
+     - 8
+     - Marker sent or mask entry written
+     - Queue head, fetch, sequencer channel, mask write
+
+Synthesis names each of their flops after its entry, so ``q_bank[0]`` holds
+entry 0. The sign-off reads each of these arrays as one vector with entry 0 in
+its top bit, so ``q_bank[0]`` stands for entry 0 in the netlist and for entry
+7 in the RTL, and ``q_bank[1]`` for entries 1 and 6. The ``[[retimed]]`` entry
+of both sign-off configurations therefore lists these four arrays and nothing
+else of the walker. Declared as packed vectors, the arrays need no entry: a
+trial build of the RTL with that declaration alone passed the ``rtl`` check
+against the same A0 layout with no ``[[retimed]]`` entry. The RTL was not
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - ``[[retimed]]``
+     - Stepping
+     - ``rtl`` check
+   * - None
+     - A0
+     - Fail: 298 of 8,497 next states differ, all in the walker (the 32 array flops and the registers that they feed), and 110 are undecided
+   * - ``u_walker.*``
+     - A0
+     - Pass: 8,502 of 8,505 next states proved, no difference in 64 random runs of 20,000 cycles
+   * - None
+     - B0
+     - Fail: 299 of 8,502 next states differ, the same registers as in A0 and ``mask_addr[0]``
+   * - The four arrays
+     - A0
+     - Pass: 8,499 of 8,503 next states proved, no difference in 64 random runs of 20,000 cycles
+   * - The four arrays
+     - B0
+     - Pass: 8,504 of 8,508 next states proved, no difference in 64 random runs of 20,000 cycles
+   * - ``q_rows``, ``q_dir``, ``q_flag``
+     - A0
+     - Fail: 10 of 8,503 next states differ, exactly ``q_bank[0]`` to ``q_bank[7]`` and ``f_bank`` of both lanes
+
+In the passing runs with the four arrays, bits 1 and 2 of ``w_runs`` in both
+lanes are left undecided by the proof and rest on the random runs. Which bits
+stay undecided changes from run to run. The figures come from runs of the
+``rtl`` check alone on the routed A0 and B0 netlists of the sign-off build.
+
 Limits
 ------
 
