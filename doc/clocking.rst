@@ -56,27 +56,37 @@ pins at the slow corner, and a write register beside the macro reaches its
 pin only about 0.3 ns after its clock edge. The macro clock pins are
 therefore clocked about 0.8 ns before the registers at the slow corner
 (about 0.4 ns at the fast corner), and hold repair adds delay cells for the
-remainder. The same lead adds about 0.8 ns to the read paths out of the
-macros and takes it from the paths into them, which keep over 3 ns of
-margin.
+remainder. The same lead adds to the read paths out of the macros and takes
+from the paths into them, which keep over 1.5 ns of margin.
 
-The tree builder ignores ``set_clock_latency`` on pins, so the early arrival
-is built from the structure of the tree:
+The lead is the difference between the depths of two trees. The register
+tree reaches its flip-flops through seven to nine buffers. The SRAM branch
+is built by hand with exactly three, so the macros lead by four to six
+buffer stages whatever the tree builder makes of the register tree:
 
 1. Before the tree is built, the 36 macro clock pins are moved from ``clk``
    to a net of their own, ``sram_clk`` (``flow/sram_clock_detach.tcl``).
 2. The register tree is built on ``clk`` alone.
-3. A root buffer (``sram_clk_root``, ``sg13g2_buf_8``) is placed 20 um
-   above the ``clk`` pin, driven by the port net, and a tree
-   of its own is built on ``sram_clk`` (``flow/post_cts.tcl``). It has five
-   levels and 26 buffers, so it reaches every macro in about 0.7 ns, while
-   the register tree needs about 1.7 ns.
+3. ``flow/post_cts.tcl`` then builds the branch from the macros' pin
+   positions. The root (``sram_clk_root``, ``sg13g2_buf_16``) stands 20 um
+   above the ``clk`` pin and is driven by the port net. It drives two row
+   trunks (``sg13g2_buf_16``) in the middle gap, at the height of the
+   north and south channels, and a mask trunk (``sg13g2_buf_8``) between
+   the root and the mask macros. Each trunk drives the leaves
+   (``sg13g2_buf_8``) at the centre of the pins that they serve, one for
+   the eight pins of the two macros across each channel and one for the
+   four pins of the mask macros.
 
-No delay is added to either tree to set the lead. It follows from the depth
-of the two trees, so it is measured after every layout with
-``make clock-report``, which fails where the lead is under 0.7 ns at the
-slow corner or under 0.3 ns at the fast corner, or where the layout has no
-clock tree yet.
+The tree builder's own branch, used up to run record 10, had six buffers
+from the port. Its latency stayed near 0.95 ns while the register tree's
+moved with the placement, and the lead fell from 0.809 ns on the first
+layout to 0.624 ns on that of run record 10, under the clock report's
+0.7 ns (run record 12).
+
+The lead is measured after every layout with ``make clock-report``, which
+fails where it is under 0.7 ns at the slow corner or under 0.3 ns at the
+fast corner, or where the layout has no clock tree yet. ``make signoff``
+runs it on the final database of each stepping.
 
 Timing repair after the tree
 ----------------------------

@@ -259,7 +259,7 @@ Power grid
      - 2.0 um stripes, VDD and VSS alternating at a 20 um pitch, over each macro only
      - Crosses the macros' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), joined to them and to TopMetal1
    * - TopMetal1
-     - 4.0 um straps, 4.0 um apart, pairs at a 75.6 um pitch
+     - 4.0 um straps, 4.0 um apart, pairs at a 92.64 um pitch, one pair centred in the middle gap
      - The block's supply pins
    * - TopMetal2
      - none
@@ -272,8 +272,20 @@ to TopMetal1 directly, and Metal5 carries supply only over the macros. At a
 ``VDDARRAY!`` pins above 53 um are both crossed. ``check_power_grid`` finds
 both nets connected after the grid and after placement.
 
+Each strap meets every rail of its net through a via stack from Metal1,
+whose 4.0 um pads on Metal2 and Metal4 close the vertical tracks under the
+strap over the whole height of the rows. The middle gap (164.42 um) carries
+every vertical wire between the band and the macro rows that does not use
+a strip, so it keeps exactly one pair, which its own rows need, and the
+pitch puts the neighbouring pairs over the macros, where no rails run. With
+the pair (12 um) centred in the gap and one strap spacing left clear of
+it, the pitch is at least 164.42 / 2 + 6 + 4 = 92.21 um, or 92.64 um on the
+0.48 um site grid. ``flow/floorplan.py`` derives the pitch and the offset
+from the gap and writes them for ``flow/pdn.tcl``. At the earlier pitch of
+75.6 um two pairs stood in the gap (run record 12).
+
 The static drop is set by the rails, because each TopMetal1 strap is a
-supply pin along its whole length. A point of a rail lies at most 37.8 um
+supply pin along its whole length. A point of a rail lies at most 46.3 um
 from a strap of its own net, and a 0.44 um Metal1 rail (about
 0.31 ohm/um) carrying a row's current over that length drops well under a
 millivolt. The flow's final stage, which feeds the grid at its TopMetal1
@@ -452,8 +464,23 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5. The global router's capacity on
-each layer is reduced to leave the detailed router room for pin access and
-vias:
+each layer is reduced by the share of its tracks that the detailed router
+needs for pin access and that the global router does not see. The router
+removes the tracks under the supply straps' via stacks itself: with 18%
+fewer straps (pitch 75.6 to 92.64 um) its Metal4 resources rose by 19%
+(run record 12), so the grid's blockage takes no further reduction.
+
+Pin access is taken from the placed layout. The densest region, the west
+strip, holds 0.1125 signal pins per um2 of its area (the band 0.105, the
+gaps 0.096, the channels 0.085 to 0.091). A row of 3.78 um therefore has
+0.425 pins per um of its length, against 2.08 vertical Metal2 tracks per
+um (pitch 0.48 um). Each pin is reached by a via from Metal1 and a Metal2
+stub that leaves it to a row edge, which hold its track for about a row, so
+pin access takes 0.425 / 2.08 = 0.20 of Metal2. A pin that continues on
+Metal3 adds a via pad and its spacing, about 0.5 um of one horizontal track
+(pitch 0.42 um), which is 0.1125 x 0.5 x 0.42 = 0.024 of Metal3. Metal4 and
+Metal5 hold no pins and take vias only where a wire turns. These three keep
+the kit's own reduction of 0.05.
 
 .. list-table::
    :header-rows: 1
@@ -463,28 +490,30 @@ vias:
      - Reduction
      - Direction
    * - Metal2
-     - 0.35
+     - 0.20
      - vertical
    * - Metal3
-     - 0.50
+     - 0.05
      - horizontal
    * - Metal4
-     - 0.00
+     - 0.05
      - vertical
    * - Metal5
-     - 0.15
+     - 0.05
      - horizontal
 
-Every vertical wire between the band and the macro rows passes the west
-strip, the middle gap or the east strip, since Metal1 to Metal4 are closed
-over the macros. With 0.65 on Metal2 and 0.15 on Metal4 the global route
-overflowed by 2,982 tracks, nearly all on vertical edges in the middle gap
-beside the inner macros (the egress sits in the north half of the gap). The
-cells in the gap are sparse (density 0.50), so the vertical layers keep
-more of their tracks. A cut of capacity is the only adjustment the router
-takes per region, so the gap cannot be given more tracks than the rest of
-the block. At the values above the global route leaves 4 tracks of overflow
-on 4 edges of the north gap, which the detailed router cleared.
+With one strap pair in the middle gap and these reductions the global
+route has no overflow, and the detailed route no violation (run record
+12). Placement reads a flat reduction of 0.3 on every layer, which spreads
+cells a little more than routing needs.
+
+The placer is left to place the egress and the BIST controller. The egress
+lies in the north half of the middle gap and the BIST controller in its
+south half, between the macros that they serve. Fenced by the east pins
+and by the BIST pins in the west strip, each raised the global route's
+demand by about 6% and left 9 and 8 tracks of overflow, because their
+wires to the band and to the east macros then cross the block (run record
+12).
 
 Repair before routing sees estimated wires only. After detailed routing,
 ``flow/route_eco.tcl`` extracts the wires and gives the driver of any macro

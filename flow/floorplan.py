@@ -37,6 +37,8 @@ MASK_HALO = 10.0
 MASK_SPACING = 30.0
 MASK_GAP_CLEARANCE = 40.0
 NARROW_SLOT = 20.0
+STRAP_WIDTH = 4.0
+STRAP_SPACING = 4.0
 
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -71,6 +73,10 @@ PIN_CORNER_CLEARANCE = 15.0
 
 def snap(value, step):
     return round(round(value / step) * step, 3)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 3)
 
 
 def snap_down(value, step):
@@ -515,6 +521,8 @@ def write_settings_tcl(path, geo):
         "set reset_sync_pattern {%s}" % RESET_SYNC,
         "set units {%s}" % " ".join("{%s {%s} {%s}}" % (u["name"], u["pattern"], " ".join(
             "{%s}" % " ".join(map(str, r)) for r in u["rects"])) for u in geo["units"]),
+        "set strap_pitch %s" % geo["straps"]["pitch"],
+        "set strap_offset %s" % geo["straps"]["offset"],
         "set die {%s}" % " ".join(map(str, geo["die"])),
         "set core {%s}" % " ".join(map(str, geo["core"])),
     ]
@@ -540,6 +548,20 @@ def units(geo):
     return result
 
 
+def straps(geo):
+    """TopMetal1 strap pairs with one pair centred in the middle gap and its neighbours over the macros.
+
+    Each strap meets the rails of its net through a via stack from Metal1, which takes the vertical Metal2 and
+    Metal4 tracks under it over the whole height of the rows, so the gap keeps one pair, which its own rows need.
+    """
+    gap = geo["regions"]["gap_south"]
+    span = 2 * STRAP_WIDTH + STRAP_SPACING
+    pitch = snap_up((gap[2] - gap[0]) / 2 + span / 2 + STRAP_SPACING, SITE_WIDTH)
+    first = (gap[0] + gap[2]) / 2 - span / 2 + STRAP_WIDTH / 2
+    offset = round((first - geo["core"][0]) % pitch, 3)
+    return {"pitch": pitch, "offset": offset, "width": STRAP_WIDTH, "spacing": STRAP_SPACING}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -561,6 +583,7 @@ def main():
     rule = rule_size(cells_um2, macro_um2)
     geo = geometry(size, counter, mask, counters, masks)
     geo["units"] = units(geo)
+    geo["straps"] = straps(geo)
 
     pins = []
     for pattern, edge, region in PORT_SIDES:
@@ -626,6 +649,7 @@ def main():
         "regions": geo["regions"],
         "macros": geo["macros"],
         "units": geo["units"],
+        "straps": geo["straps"],
         "pins": [{"pattern": p, "edge": e, "region": r, "ports": n} for p, e, r, n in pins],
         "scan": {"chains": SCAN_CHAINS, "flops": SCAN_FLOPS, "reset_sync": RESET_SYNC},
         "spares": {"pattern": SPARE_GROUP, "reach_um": SPARE_REACH, "share": SPARE_SHARE, "groups": points,

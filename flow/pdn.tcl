@@ -10,10 +10,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and topmetal1 straps, which are the block's supply pins
+# rails and topmetal1 straps, which are the block's supply pins; the floorplan sets the straps' pitch and offset
+source $::env(FLOORPLAN_DIR)/settings.tcl
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # metal5 across the srams' metal4 supply pins

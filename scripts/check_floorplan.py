@@ -217,14 +217,14 @@ def check_units(report, cells, masters, plan):
     missing = []
     rows = []
     for unit in plan["units"]:
-        region = plan["regions"][unit["region"]]
         members = [name for name in cells
                    if re.search(unit["pattern"], plain(name)) and scan_flop(cells[name]["master"])]
-        outside = [name for name in members if not inside(centre(cell_box(cells[name], masters)), region)]
+        outside = [name for name in members
+                   if not any(inside(centre(cell_box(cells[name], masters)), box) for box in unit["rects"])]
         rows.append(f"{unit['name']} {len(members) - len(outside)}/{len(members)}")
         if not members or outside:
             missing.append(unit["name"])
-    report.item("datapaths in channels", not missing, "registers inside: " + ", ".join(rows))
+    report.item("units in their fences", not missing, "registers inside: " + ", ".join(rows))
 
 
 def repeater_output(master):
