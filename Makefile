@@ -10,6 +10,19 @@ RTL_FILES := $(shell cat rtl/files.f)
 
 all: place
 
+# stages depend on the contents of their sources, not on their dates, so that a build folder kept from an
+# earlier checkout redoes only the stages whose sources changed
+STAMPS = $(BUILD)/stamps
+content = $(STAMPS)/$(1).sha256
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
