@@ -13,7 +13,8 @@ B0_PATCHES := eco/b0_rtl.patch $(wildcard eco/b0_bench.patch)
 # the frozen sources with the B0 patches applied, in a copy
 b0-src: $(B0_SRC)/.patched
 
-$(B0_SRC)/.patched: $(B0_PATCHES) $(RTL_FILES) rtl/files.f tb/$(TOP)_tb.sv $(wildcard formal/*)
+SOURCES_b0_src = $(B0_PATCHES) $(RTL_FILES) rtl/files.f tb/$(TOP)_tb.sv $(wildcard formal/*)
+$(B0_SRC)/.patched: $(call content,b0_src)
 	rm -rf $(B0_SRC)
 	mkdir -p $(B0_SRC)
 	cp -r rtl tb formal $(B0_SRC)/
@@ -29,8 +30,8 @@ b0-plan-check: $(PNR_FINAL)/$(TOP).def
 # the metal change on A0's routed database, then the flow's own final stage on it
 b0-route: $(B0_RESULTS)/6_1_fill.odb
 
-$(B0_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_1_fill.odb eco/b0_route.tcl eco/b0_connections.txt flow/route_layers.tcl \
-		flow/fastroute.tcl
+SOURCES_b0_route = eco/b0_route.tcl eco/b0_connections.txt flow/route_layers.tcl flow/fastroute.tcl
+$(B0_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_1_fill.odb $(call content,b0_route)
 	$(MAKE) --no-print-directory b0-plan-check
 	mkdir -p $(B0_RESULTS) $(B0_REPORTS) $(B0_LOGS)
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/5_route.sdc $(B0_RESULTS)/
@@ -53,7 +54,8 @@ $(B0_FINAL)/$(TOP).gds: $(B0_RESULTS)/6_1_fill.odb
 # synthesis of the patched RTL: the netlist that sign-off compares B0's layout with
 b0-synth: $(B0_DIR)/synth/$(TOP).v
 
-$(B0_DIR)/synth/$(TOP).v: $(B0_SRC)/.patched tools/synth.tcl $(SDC_FILE)
+SOURCES_b0_synth = tools/synth.tcl $(SDC_FILE)
+$(B0_DIR)/synth/$(TOP).v: $(B0_SRC)/.patched $(call content,b0_synth)
 	mkdir -p $(B0_DIR)/synth
 	MODE=func gatesyn tools/synth.tcl $(TOP) $(B0_DIR)/synth $(SDC_FILE) "$(TILE_ROWS)" $(B0_RTL_FILES) \
 		> $(B0_DIR)/synth/synth.log 2>&1 || { tail -20 $(B0_DIR)/synth/synth.log; exit 1; }

@@ -29,12 +29,14 @@ STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 
 .PHONY: place-netlist floorplan cts clock-report b0-clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
 
-$(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py
+SOURCES_floorplan_generator = flow/floorplan.py
+$(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) $(call content,floorplan_generator)
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS) --out $(PNR_FLOORPLAN)
 
 # the netlist enters the flow as its synthesis result, so that the flow never runs its own synthesis
-$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOORPLAN)/floorplan.mk
+SOURCES_constraints = $(PNR_SDC)
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(call content,constraints) $(PNR_FLOORPLAN)/floorplan.mk
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
@@ -42,13 +44,15 @@ $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOORPLAN)/floorplan
 
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN)/floorplan.mk $(PNR_FLOORPLAN_FILES)
+SOURCES_floorplan = $(PNR_FLOORPLAN_FILES)
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN)/floorplan.mk $(call content,floorplan)
 	$(ORFS) do-floorplan
 	$(call STAGE_DEF,2_floorplan)
 
 place: $(PNR_RESULTS)/3_place.odb
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pdn_check.tcl
+SOURCES_place = flow/scan_stitch.tcl flow/pdn_check.tcl
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call content,place)
 	$(ORFS) do-place
 	$(call STAGE_DEF,3_place)
 	$(MAKE) --no-print-directory place-timing place-image
@@ -115,7 +119,8 @@ check-negative:
 
 cts: $(PNR_RESULTS)/4_cts.odb
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/sram_clock_detach.tcl flow/post_cts.tcl
+SOURCES_cts = flow/sram_clock_detach.tcl flow/post_cts.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,cts)
 	$(ORFS) do-cts
 	$(call STAGE_DEF,4_cts)
 
@@ -145,14 +150,16 @@ b0-clock-report:
 grt: $(PNR_RESULTS)/5_1_grt.odb
 
 # global route alone, so that overflow and timing are judged before the long detailed route
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/route_layers.tcl
+SOURCES_grt = flow/route_layers.tcl
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,grt)
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
 	grep -E 'GRT-0(096|101|103)|overflow' $(PNR_LOGS)/5_1_grt.log | tail -5
 
 route: $(PNR_RESULTS)/5_route.odb
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/route_eco.tcl
+SOURCES_route = flow/route_eco.tcl
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call content,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
 

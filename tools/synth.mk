@@ -12,7 +12,8 @@ SYNTH_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # an SDC line that synthesis can't run is only a warning there, so the log is checked
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(SDC_FILE) rtl/files.f $(RTL_FILES)
+SOURCES_synth = tools/synth.tcl $(SDC_FILE) rtl/files.f $(RTL_FILES)
+$(SYNTH_DIR)/$(TOP).v: $(call content,synth)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	MODE=func gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) "$(TILE_ROWS)" $(RTL_FILES) \
