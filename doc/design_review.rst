@@ -37,7 +37,7 @@ design as it then stood.
      - A write-stage flop next to a counter macro misses the data-in hold of about 1.0 ns at the slow corner unless the macro clock is about 0.8 ns early
      - serious
      - SRAM clock branch about 0.8 ns early at slow and 0.4 ns at fast, checked at both corners; delay cells for the rest, with room in the channels
-     - Hold at slow and fast on every macro input in the sign-off timing run; clock-tree run record with the arrival of the SRAM branch against the registers'
+     - Hold at slow and fast on every macro input in the sign-off timing run; clock-tree run records with the arrival of the SRAM branch against the registers'; ``make clock-report`` on both steppings' final layouts in ``make signoff`` (run record 12)
    * - R5
      - About 7,500 flip-flops need about 0.69 mm2 of cells, not 0.55 mm2, so the first outline fills the band to about 100%
      - serious

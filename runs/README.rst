@@ -141,3 +141,43 @@ standard-cell area without fill.
      -
      - 0 (DRC 0)
      - 930,785
+   * - A0 SRAM branch of four stages (record 12)
+     - final
+     -
+     -
+     -
+     - 27
+     - 0
+     -
+   * - A0 straps at 92.64 um, run 10's reductions (record 12)
+     - global route
+     -
+     -
+     -
+     - 43
+     -
+     -
+   * - A0 with the egress and BIST fenced (record 12)
+     - global route
+     -
+     -
+     -
+     - 9 to 1,630
+     -
+     -
+   * - A0 final: three-stage SRAM branch, one strap pair in the gap, derived reductions (record 12)
+     - SIGNOFF PASS
+     - +0.659
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC 0)
+     - 922,163
+   * - B0 rebuilt on it (record 12)
+     - SIGNOFF PASS
+     - +0.652
+     - 0
+     - +0.077
+     - 0
+     - 0 (DRC 0)
+     - 922,163
