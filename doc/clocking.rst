@@ -120,40 +120,36 @@ arrivals.
      - Lead over the registers (ns)
    * - 8,704 register clock pins
      - slow
-     - 1.361 / 1.421 / 1.493
-     - 1.504 / 1.571 / 1.651
+     - 1.406 / 1.477 / 1.546
+     - 1.554 / 1.632 / 1.708
      -
    * - 36 macro clock pins
      - slow
-     - 0.848 / 0.857 / 0.867
-     - 0.937 / 0.947 / 0.958
-     - 0.624
+     - 0.629 / 0.647 / 0.663
+     - 0.696 / 0.715 / 0.733
+     - 0.917
    * - 8,704 register clock pins
      - fast
-     - 0.595 / 0.625 / 0.659
-     - 0.658 / 0.691 / 0.728
+     - 0.615 / 0.647 / 0.677
+     - 0.680 / 0.715 / 0.748
      -
    * - 36 macro clock pins
      - fast
-     - 0.369 / 0.373 / 0.378
-     - 0.407 / 0.412 / 0.418
-     - 0.279
+     - 0.272 / 0.291 / 0.310
+     - 0.301 / 0.322 / 0.342
+     - 0.393
 
-These figures are those of the final layout of run record 10. The lead
-falls short of the plan's 0.8 ns at the slow corner and of the report's
-thresholds (0.7 ns slow, 0.3 ns fast), so ``make clock-report`` fails on
-it. The register tree of this layout is 0.17 ns faster than that of the
-first layout, whose lead was 0.809 and 0.348 ns, while the SRAM branch,
-which the tree builder balances on its own, kept its latency. Hold repair
-made up the difference with delay on the macro inputs, and every macro
-input meets hold at both corners in the sign-off (below).
+These figures are those of the final A0 layout of run record 12. B0 keeps
+the tree, and its report gives a lead of 0.913 ns slow and 0.391 ns fast.
+The macros' own arrivals spread over 37 ps at the slow corner, because every
+pin is three buffers from the port. The fast lead stays just under the
+plan's 0.4 ns and above the report's 0.3 ns.
 
-On the first layout, after the clock tree stage, with placement estimates in place of
-extraction, the lead was 0.802 ns at the slow corner and 0.356 ns at the
-fast corner.
+With the lead at 0.917 ns, hold repair put 25 cells on macro inputs, 196 in
+the whole block. The tree builder's branch of run record 10 (lead
+0.624 ns) needed 343 and 520.
 
-Sign-off of the routed layout (the layout checks of the sign-off command on
-the final DEF) found:
+Sign-off of the routed layout found:
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +159,18 @@ the final DEF) found:
      - Slow
      - Fast
    * - Worst hold at a macro input, functional mode (ns)
-     - +0.124 (``B_DIN[28]``)
-     - +0.049 (``B_DIN[28]``)
+     - +0.200 (``B_DIN[15]``)
+     - +0.081 (``B_DIN[2]``)
    * - Macro hold requirement at that pin (ns)
-     - 0.945
-     - 0.365
+     - 0.865
+     - 0.342
    * - Macro ``B_CLK`` arrival on that path (ns)
-     - 1.014
-     - 0.439
+     - 0.803
+     - 0.371
    * - Mean register arrival, sign-off's figure (ns)
-     - 1.600
-     - 0.699
+     - 1.659
+     - 0.721
 
-The sign-off's clocks check passed, with a register skew of 129 ps, a
-port-register skew of 64 ps and a clock pin slew of 63 ps. These figures
-come from the whole sign-off of run record 10.
+The sign-off's clocks check passed, with a register skew of 157 ps, a
+port-register skew of 61 ps and a clock pin slew of 66 ps. These figures
+come from the whole sign-off of run record 12.

@@ -288,10 +288,10 @@ The static drop is set by the rails, because each TopMetal1 strap is a
 supply pin along its whole length. A point of a rail lies at most 46.3 um
 from a strap of its own net, and a 0.44 um Metal1 rail (about
 0.31 ohm/um) carrying a row's current over that length drops well under a
-millivolt. The flow's final stage, which feeds the grid at its TopMetal1
-pins and assumes the default switching activity (103 mW at the slow
-corner), found a worst drop of 3.6 mV on VDD and 5.2 mV on VSS, under 0.5%
-of the slow corner's 1.08 V, against the specification's limit of 3%. Metal5
+millivolt. The flow's final stage of run record 12, which feeds the grid at its
+TopMetal1 pins and assumes the default switching activity (104 mW), found a
+worst drop of 7.3 mV on VDD and 6.9 mV on VSS, about 0.6% of 1.20 V,
+against the specification's limit of 3%. Metal5
 straps over the cells, which would run beside the rails on the same axis,
 would lower this little and would take Metal5 tracks from the signals that
 cross the macros, so the grid has none. The sign-off figure at the
@@ -433,15 +433,15 @@ Placed layout
 .. figure:: floorplan_place.png
    :width: 100%
 
-   The synthesized netlist with 208 spare groups (37,916 cells) after
-   ``make place``: floorplan, scan swap and stitching, global placement,
-   repair and detailed placement, drawn by ``make place-image`` at 3 um a
-   pixel. Pins are red on the south edge and green on the west and east
-   edges.
+   The synthesized netlist with 208 spare groups (46,769 instances with
+   taps, ties and repair buffers) after ``make place``: floorplan, scan
+   swap and stitching, global placement, repair and detailed placement,
+   drawn by ``make place-image`` at 3 um a pixel. Pins are red on the south
+   edge and green on the west and east edges.
 
 The same run, timed at the slow corner alone with ideal clocks and the
 functional mode of the constraints, met 7.518 ns with a worst setup slack of
-+0.355 ns and no failing endpoint.
++0.707 ns and no failing endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -450,14 +450,14 @@ functional mode of the constraints, met 7.518 ns with a worst setup slack of
    * - Slack (ns)
      - Path
      - Where it runs
-   * - +0.355
+   * - +0.707
      - ``read_q`` of a half-1, buffer-1 ``cov_rmw`` to ``u_resolve.pop_odd``
-     - South-east channel to the band, 911 um
-   * - +0.412
+     - South-east channel to the band, 893 um
+   * - +0.749
      - ``cov_tready`` to the egress output registers
-     - East pins to the north half of the middle gap, 960 to 1,190 um
+     - East pins to the north half of the middle gap, 1,184 um
 
-Hold misses by up to 0.670 ns before the clock tree, which the early SRAM
+Hold misses by up to 0.639 ns before the clock tree, which the early SRAM
 branch and hold repair close (see the clocking description).
 
 Routing
@@ -467,8 +467,9 @@ Signals are routed on Metal2 to Metal5. The global router's capacity on
 each layer is reduced by the share of its tracks that the detailed router
 needs for pin access and that the global router does not see. The router
 removes the tracks under the supply straps' via stacks itself: with 18%
-fewer straps (pitch 75.6 to 92.64 um) its Metal4 resources rose by 19%
-(run record 12), so the grid's blockage takes no further reduction.
+fewer straps (pitch 75.6 to 92.64 um) its Metal4 resources rose by 3.2%,
+about what the tracks under the removed stacks account for (run record 12),
+so the grid's blockage takes no further reduction.
 
 Pin access is taken from the placed layout. The densest region, the west
 strip, holds 0.1125 signal pins per um2 of its area (the band 0.105, the
@@ -520,8 +521,9 @@ Repair before routing sees estimated wires only. After detailed routing,
 input over 0.50 ns of slew (the macros allow 0.595 ns at the slow corner,
 and sign-off's extraction with coupling reads about 8% higher) its drive-4
 twin. Only the resized cells may move while they are legalized, and their
-nets are routed again. On the current layout it resizes one hold buffer,
-whose wire to a counter macro's data pin the router had lengthened.
+nets are routed again. On the layout of run record 12 it resizes none. On
+that of run record 10 it resized one hold buffer, whose wire to a counter
+macro's data pin the router had lengthened.
 
 Routed layout
 -------------
@@ -532,7 +534,7 @@ Routed layout
    The routed layout after ``make final``, drawn by ``make layout-image``
    at 5 um a pixel, supply nets hidden.
 
-The figures below are those of the whole sign-off of run record 10.
+The figures below are those of the whole sign-off of run record 12.
 
 .. list-table::
    :header-rows: 1
@@ -541,12 +543,12 @@ The figures below are those of the whole sign-off of run record 10.
    * - Figure
      - Value
    * - Cells, fill included
-     - 116,572 (48,986 without fill)
+     - 113,971 (47,782 without fill)
    * - Standard-cell area
-     - 930,785 um2
+     - 922,163 um2
    * - Utilization, cells and macros over the core
-     - 70.9%
+     - 70.6%
    * - Signal wire
-     - 3,625,388 um, 402,609 vias
+     - 3,554,056 um, 396,481 vias
    * - Router violations
      - 0

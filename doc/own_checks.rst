@@ -87,7 +87,7 @@ line of its own is ``SCAN PASS`` and the log holds no ``SCAN FAIL`` line.
 Results
 ~~~~~~~
 
-``make scan-sim`` on the final netlist of run record 10:
+``make scan-sim`` on the final netlist of run record 12:
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +249,11 @@ via arrays, turned vias, cut patterns, polygons).
 Results
 ~~~~~~~
 
-On the whole sign-off runs of run records 10 and 11, the worst segment
-uses 0.238 of its limit in both steppings, a Metal1 rail of VSS at
-(996.977, 600.920) um. The vias next to the TopMetal1 pins follow at 0.016.
+On the whole sign-off runs of run record 12, the worst segment uses 0.308
+of its limit in both steppings, a Metal1 rail of VDD at (1326.108, 204.455)
+um, up from 0.238 on those of run records 10 and 11, because the wider
+strap pitch lengthens the rails' runs to a strap. The vias next to the
+TopMetal1 pins follow at 0.025.
 The check reads a run in about 15 s.
 
 Fault checks
@@ -298,7 +300,7 @@ TopMetal2 and their vias, in every datatype) may differ. Any other layer
 that differs, including one found in only one file, fails the check. The
 report, ``build/eco/xor.txt``, lists each layer with its polygon counts in
 both files and the XOR count, and goes into B0's views as
-``base_layer_xor.txt``. On the layouts of run record 11 every base layer is
+``base_layer_xor.txt``. On the layouts of run record 12 every base layer is
 equal and 8 metal and via layers differ. It takes about 4 minutes.
 
 ``make b0-xor-negative`` adds one Activ rectangle to a copy of B0's GDS

@@ -67,14 +67,14 @@ drives the leaves at the centre of the pins that they serve.
      - 272
    * - Three stages with the grid and routing below (final)
      - 3
-     - 0.720
-     - 0.913 / 0.391
+     - 0.715
+     - 0.917 / 0.393
      - 25
      - 196
 
 The lead now rests on a difference of four to six buffer stages, about
 0.2 ns more than the clock report asks for at the slow corner. The fast
-lead (0.391 ns) stays just under the plan's 0.4 ns and above the report's
+lead (0.393 ns) stays just under the plan's 0.4 ns and above the report's
 0.3 ns. B0 keeps this tree, and ``make b0-clock-report`` measures the same
 lead on its database. The clock report now runs in ``make signoff`` for both
 steppings.
@@ -235,7 +235,7 @@ project's own checks passed on both, the clock report included.
      - 0.31
    * - Macro clock lead, slow / fast (ns)
      - 0.624 / 0.279
-     - 0.913 / 0.391
+     - 0.917 / 0.393
      - 0.913 / 0.391
 
 The static drop rose with the strap pitch, since a rail now runs up to
