@@ -60,10 +60,10 @@ ci: model-test formal function-check place place-check check-floorplan check-spa
 # the whole sign-off from a clean checkout, A0 and then its B0 metal change, each followed by the project's
 # own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
-OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report
-B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report b0-xor b0-equiv
+OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict
+B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv
 B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv SIM_DIR=$(B0_DIR)/sim \
-	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def \
+	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def ANTENNA_GDS=$(B0_FINAL)/$(TOP).gds \
 	SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_b0 CHECK_DIR=$(B0_DIR)/checks
 
 define own_checks

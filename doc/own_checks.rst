@@ -4,8 +4,9 @@ Own checks
 The project's own checks cover targets that the sign-off command does not
 measure: a shift simulation through every scan chain of a gate netlist, a
 DC current density check of the power grid from the currents that the
-sign-off run writes, the layer XOR of B0 against A0, and a proof of the
-ingress's flow control. Each fails when it cannot run. A missing input, a line
+sign-off run writes, an antenna check that counts a protection diode only
+where it is already on the net, the layer XOR of B0 against A0, and a proof
+of the ingress's flow control. Each fails when it cannot run. A missing input, a line
 that cannot be read, or a simulator that exits without its closing line is a
 failure, never a pass.
 
@@ -28,6 +29,12 @@ failure, never a pass.
    * - ``em-negative``
      - none
      - The hand-made sample must pass and each damaged copy of it must fail
+   * - ``antenna-strict``
+     - ``ANTENNA_GDS`` (A0's final GDS)
+     - The kit's antenna deck on the GDS, with diodes counted only on the net below each metal
+   * - ``antenna-negative``
+     - ``ANTENNA_GDS``
+     - The same with every limit at 2% of the kit's, which must find violations
 
 Work goes to ``build/checks``. ``tools/README.rst`` names the simulator.
 
@@ -306,6 +313,42 @@ equal and 8 metal and via layers differ. It takes about 4 minutes.
 ``make b0-xor-negative`` adds one Activ rectangle to a copy of B0's GDS
 (``tests/cases/bad_xor/plant.py``), and the check must fail on it. It
 failed with ``XOR FAIL (1 base layers differ)``.
+
+Strict antenna check
+--------------------
+
+The kit's antenna deck takes a gate as protected when a diode joins its net
+on any layer, so a gate whose diode only a higher metal reaches passes it,
+and the sign-off's antenna check reads the router's view of the same rule.
+``scripts/antenna_strict.py`` writes a copy of the kit's deck into the build
+folder with two changes: the ratio of each metal and via layer ignores the
+net's diodes unless a diode larger than 0.16 um2 is already on the net, and
+no net counts as protected by a diode elsewhere. It then runs the copy in
+KLayout on the final GDS and counts the items of every rule in the report.
+A missing deck or GDS, a KLayout error, a report with no rule, or a change
+of the deck's text that the edits do not find fails the check. ``make
+signoff`` runs it on A0's and B0's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - Rules
+     - Result
+   * - A0, final GDS of run record 12
+     - 31
+     - no violation (18 minutes)
+   * - B0, final GDS of run record 12
+     - 31
+     - no violation
+   * - A0, every limit at 2% of the kit's (``make antenna-negative``)
+     - 31
+     - 1,387,376 violations on 15 rules, as it must
+
+The deck's limits stand as the kit gives them (a ratio of 200 for each metal
+without a diode). The edited rule is stricter than the kit's, so a gate that
+it flags may still pass the kit's deck and the foundry's.
 
 Ingress proof
 -------------
