@@ -65,3 +65,21 @@ em-negative:
 			|| { echo "em_check failed $$case for another reason: $$(grep -m1 'EM FAIL' $$log)"; exit 1; }; \
 		echo "em_check failed $$case as it must: $$(grep -m1 'EM FAIL' $$log)"; \
 	done
+
+ANTENNA_GDS ?= $(BUILD)/pnr/final/$(TOP).gds
+
+.PHONY: antenna-strict antenna-negative
+
+# the kit's antenna deck with a diode counted only where it is already on the net (KLayout, about 18 minutes)
+antenna-strict:
+	taskset -c $(CHECK_CPUS) $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(TOP) \
+		--out $(CHECK_DIR)/antenna
+
+# every limit at 2% of the kit's must find violations on the same layout
+antenna-negative:
+	@log=$(CHECK_DIR)/antenna_negative.log; mkdir -p $(CHECK_DIR); \
+	if taskset -c $(CHECK_CPUS) $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(TOP) \
+		--out $(CHECK_DIR)/antenna_negative --limit-scale 0.02 > $$log 2>&1; \
+	then echo "antenna_strict passed with every limit at 2%"; exit 1; fi; \
+	grep -q 'ANTENNA FAIL [0-9]* violations' $$log || { echo "antenna_strict failed for another reason:"; tail -3 $$log; exit 1; }; \
+	echo "antenna_strict failed as it must: $$(grep 'ANTENNA FAIL' $$log)"
