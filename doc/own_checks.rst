@@ -319,7 +319,7 @@ Strict antenna check
 
 The kit's antenna deck takes a gate as protected when a diode joins its net
 on any layer, so a gate whose diode only a higher metal reaches passes it,
-and the sign-off's antenna check reads the router's view of the same rule.
+and the sign-off command's antenna check does not flag such a gate either.
 ``scripts/antenna_strict.py`` writes a copy of the kit's deck into the build
 folder with two changes: the ratio of each metal and via layer ignores the
 net's diodes unless a diode larger than 0.16 um2 is already on the net, and
