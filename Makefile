@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model-test cases formal function-check early-check signoff clean
+.PHONY: all ci model-test cases formal mutant-proofs b0-mutant-proofs function-check early-check signoff clean
 
 all: place
 
@@ -42,6 +42,18 @@ formal:
 	rm -rf $(BUILD)/formal
 	mkdir -p $(BUILD)/formal
 	sby -f --prefix $(BUILD)/formal/ingress_flow formal/ingress_flow.sby
+
+# miters of the surviving mutants against the design; a task that must fail is marked so in its .sby file
+mutant-proofs:
+	rm -rf $(BUILD)/formal/mutant_98 $(BUILD)/formal/mutant_98_* $(BUILD)/formal/mutant_29 $(BUILD)/formal/mutant_29_*
+	mkdir -p $(BUILD)/formal
+	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_98 formal/mutant_98.sby
+	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_29 formal/mutant_29.sby
+
+b0-mutant-proofs: $(B0_SRC)/.patched
+	rm -rf $(B0_DIR)/formal/mutant_10_b0 $(B0_DIR)/formal/mutant_10_b0_*
+	mkdir -p $(B0_DIR)/formal
+	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_10_b0 formal/mutant_10_b0.sby
 
 # bench, coverage and mutants on the RTL, judged by the sign-off command
 function-check:

@@ -657,15 +657,22 @@ defines, so no run can catch them.
    * - 11
      - The functional enable of lane 1's mask macro ignores ``sram_hold``
      - Caught by the ``bist`` run, whose mask write with ``scan_mode`` high reaches lane 1's table
-   * - 29
+   * - 30
      - ``r_bank`` of ``cov_resolve`` has no reset
-     - No port differs after a reset that spans a clock edge
+     - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
    * - 98
      - ``cov_resolve`` issues its left-cover read for a status beat as well
-     - Only ``cov_tdata`` differs, in cycles with ``cov_tvalid`` low
+     - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
    * - 106
      - The sequencer takes a close into buffer 0 without waiting for ``bank_ready[0]``
      - Equivalent, proved by induction
+
+The draw replaces a mutant that its own proof removes with one drawn after
+the others, so a number can move between runs. In the draw of run record
+12, A0's mutant 10 (the egress FIFO without reset) was proved equivalent
+and replaced, and the mutant without the reset of ``r_bank``, number 29 in
+earlier draws, is number 30. Its proof files keep the earlier number
+(``formal/mutant_29.*``).
 
 Mutant 11 acts only while ``sram_hold`` is high. That holds during BIST and
 in the cycles next to it, after which the table is undefined, and while
@@ -683,59 +690,121 @@ earlier than that cycle. The next close into b can therefore be taken one
 cycle later at the earliest, when ``bank_ready[b]`` is already set, so the
 term never decides. Runs of back-to-back empty tiles do not change this.
 
-Mutant 98 loads the left-cover data and the clear address of
-``cov_left_cover`` again when a status beat passes the read stage. The read
-stage holds one beat, so a status beat is never there in the cycle before a
-tile row's first word, and that row's own read loads both again before the
-prefix stage and the clear use them. The extra value reaches only the
-coverage sums that the prefix stage forms in idle cycles, and the egress
-loads those into ``cov_tdata`` while ``cov_tvalid`` is low. The interface
-description gives ``cov_tdata`` no value then, so the testbench does not
-compare it. This is an argument, not a proof.
+Mutant 98 loads the left-cover data and the clear address of ``cov_left_cover`` again when a
+status beat passes the read stage. The first word of every tile row loads both again at its own
+read, one cycle before the prefix stage and the clear use them, so a tile never sees the extra
+value. It reaches only the coverage sums that the prefix stage forms outside a coverage beat, and
+the egress loads those into ``cov_tdata`` while ``cov_tvalid`` is low. Mutant 30 loads ``r_bank``
+at every clock edge, so a reset that spans an edge loads it with ``res_bank``, which is 0 in reset.
+With ``scan_mode`` high the reset synchronizer is bypassed, and a reset pulse that spans no edge
+leaves the old ``r_bank`` in place. The next edge copies it into ``p_bank``, which chooses the
+counter words of an invalid prefix stage, and again only ``cov_tdata`` differs, while
+``cov_tvalid`` is low. The interface description gives ``cov_tdata`` no value then, and the
+testbench does not compare it.
 
-Mutant 29 loads ``r_bank`` from ``res_bank`` in every cycle, and
-``res_bank`` is 0 throughout a reset, so at each clock edge inside a reset
-both designs load 0. The internal reset lasts until two edges after
-``rst_n`` rises, so it always spans an edge. Between its start and the first
-edge, ``r_bank`` feeds only the left-cover read, which needs ``r_valid``, and
-``p_bank``, both held in reset. With ``scan_mode`` high the synchronizer is
-bypassed, and a reset pulse with no clock edge in it could carry an old
-``r_bank`` into the cycle after it. That would reach ``cov_tdata`` while
-``cov_tvalid`` is low, as for mutant 98, and nothing else. This is also an argument, not a proof.
+Both statements are proved with Yosys and SBY (``make mutant-proofs``). Each miter holds the
+design and the mutant side by side and compares, in every cycle, every signal that leaves the
+blocks under check for the rest of the top, and ``cov_tdata`` only while ``cov_tvalid`` is high.
+The mutant is made at run time from the committed RTL by a patch in ``formal/``, and the module
+name of the copy is changed so that both can be read together. The miters hold the blocks at
+the default ``TILE_ROWS`` of 12.
 
-The formal checks below ran with Yosys and SBY on copies of the RTL outside
-the repository. The copies drop the RTL's assertions, model the
-asynchronous resets with ``async2sync`` and start in reset. Every other
-input of the blocks under check is free, which covers anything the rest of
-the top can drive. The miters compare every signal that leaves the three
-blocks for the rest of the top, and ``cov_tdata`` either in every cycle or
-only with ``cov_tvalid`` high. They take the row clock gates of
-``cov_left_cover`` as load enables and hold ``scan_en`` at 0.
+Every input of the blocks is free in every cycle, including ``rst_n`` of the blocks (the
+synchronized reset), ``scan_en`` and the counter read data, which covers anything the rest of
+the top can drive. The only assumption on an input is that the reset is asserted until the
+first clock edge, as at power-up. The model differs from the RTL in three points:
+
+- The row clock gates of ``cov_left_cover`` are taken as load enables (gate enable or
+  ``scan_en``), which is what the gate cell does at each rising edge. A ``sed`` in the
+  ``.sby`` file makes this change and checks that it took.
+- A left-cover read of a row past the last one has no defined value in the RTL. The model
+  gives it any value, chosen anew in every cycle and separately for each copy.
+- The blocks' own assertions are removed, because they assume the rest of the top.
+
+Asynchronous resets are modelled in one of two ways. A cycle model (SBY's default,
+``async2sync``) covers resets that span a clock edge. A model with the clock as a free input
+(``multiclock on``) also covers a reset asserted and released between two edges, which is
+what the scan-mode bypass allows. Mutant 98 needs only the cycle model, because every
+flip-flop of the three blocks has a reset in both copies. After a pulse between two edges both
+copies are in their reset state, and the cycle model reaches the same state in the cycle that
+follows a reset held across an edge. Mutant 30 removes one of those resets, so its pulse case
+is proved in the free-clock model.
+
+The free-clock model of all three blocks did not finish, so the pulse case of mutant 30 is
+proved in two parts. The miter of ``cov_resolve`` and ``cov_egress`` takes the left-cover read
+data as an input shared by both copies. It compares ``lc_rd_en``, ``lc_rd_row`` and ``lc_clr``
+in every cycle, and ``lc_rd_bank`` while ``lc_rd_en`` is high, and it shows that a read row is
+always below ``TILE_ROWS``. A second miter of two copies of ``cov_left_cover`` then shows that
+the read data and ``lc_busy`` stay equal when the copies receive the same inputs except for
+``lc_rd_bank`` while ``lc_rd_en`` is low, with the read row taken from the first proof. The two
+parts together give the miter of all three blocks.
+
+Every proof is a k-induction of the SMT solver on assertions that strengthen the comparison.
+They state which registers of the copies are equal, and under which condition the others are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 42 24 24
+   :widths: 28 72
+
+   * - Mutant
+     - Strengthening assertions
+   * - 98
+     - Every register of ``cov_resolve`` is equal except the coverage sums, which are equal with a coverage beat in the egress stage. The left-cover counts and change register are equal, and the read data and clear address are equal while the prefix stage holds the first word of a row. The FIFO, its pointers and count, and the output register except ``cov_tdata`` are equal. A tile's row (``row``, the issued address and ``r_row``) is below ``TILE_ROWS``
+   * - 30
+     - As for 98, except that ``r_bank`` and ``p_bank`` are equal only with a valid beat in their stage, and the left-cover read data and clear address are equal in every cycle
+   * - 30, left cover alone
+     - Every register of the two copies is equal
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
 
    * - Mutant
      - Check
      - Method
      - Result
-   * - 106
-     - ``cov_sequencer`` and ``cov_resolve``: a close can be taken only when ``bank_ready[next_bank]`` is set, for either buffer
-     - k-induction, seven invariants on the close and resolve state
-     - Proved
    * - 98
-     - Miter of ``cov_resolve``, ``cov_left_cover`` and ``cov_egress`` against the mutant, ``TILE_ROWS`` of 2, ``cov_tdata`` in every cycle
-     - Bounded
-     - Differs in cycle 7, with ``cov_tvalid`` low
+     - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
+     - k-induction, depth 1
+     - Proved in 11 min 40 s
    * - 98
-     - As above with ``TILE_ROWS`` of 12, ``cov_tdata`` only with ``cov_tvalid`` high
-     - PDR
-     - Unfinished after 20 minutes
-   * - 29
-     - As above with ``TILE_ROWS`` of 12, ``cov_tdata`` in every cycle
-     - PDR
-     - Unfinished after 20 minutes
+     - As above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
+     - Bounded, 12 cycles
+     - Differs in cycle 7, with ``cov_tvalid`` low (4 min 22 s)
+   * - 30
+     - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
+     - k-induction, depth 1
+     - Proved in 13 min 43 s
+   * - 30
+     - ``cov_resolve`` and ``cov_egress``, free clock
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 18 s
+   * - 30
+     - Two copies of ``cov_left_cover``, ``lc_rd_bank`` free while ``lc_rd_en`` is low, free clock
+     - k-induction, depth 4
+     - Proved in 10 min 42 s
+   * - 30
+     - As above with ``lc_rd_bank`` free in every cycle and ``TILE_ROWS`` of 2, which must fail
+     - Bounded, 6 steps
+     - The clear address differs in step 2 (3 s)
+   * - 30
+     - ``cov_resolve`` and ``cov_egress``, free clock, ``cov_tdata`` compared in every cycle, which must fail
+     - Bounded, 16 steps
+     - Differs in step 11 after a reset pulse that spans no edge, with ``cov_tvalid`` low (44 s)
+   * - 30
+     - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, free clock
+     - k-induction, depth 4
+     - Stopped unfinished after 17 minutes
+
+The checks that must fail use ABC's bounded check. The one of mutant 98 runs at ``TILE_ROWS`` of
+2, because at 12 neither ABC nor the SMT solver got past cycle 5 in 30 minutes. In the failing
+trace of mutant 30, ``rst_n`` falls in the step of a rising edge and rises before the next one,
+``p_bank`` of the mutant takes the ``r_bank`` of the tile before the
+pulse, and ``cov_tdata`` differs two edges later with ``cov_tvalid`` low.
+
+The earlier attempts, a bounded check of mutant 98 at ``TILE_ROWS`` of 2 and property-directed
+reachability of mutants 98 and 30 at 12 without strengthening assertions, are replaced by these
+proofs. The PDR runs stopped unfinished after 20 minutes.
 
 Equivalence with the RTL
 ------------------------
@@ -888,9 +957,10 @@ Limits
   simulation, not by this testbench.
 - The two-state simulator cannot see unknown values, so the unknown-value
   check acts only in the four-state runs.
-- Three mutants of the sign-off draw survive every run. None of them changes
-  a port value that the interface description defines (see `Surviving
-  mutants`_).
+- Three mutants of each stepping's draw survive every run. None of them
+  changes a port value that the interface description defines. Each is
+  proved so on its own stepping's sources, except B0's mutants 98 and 106,
+  which are proved on A0's (see `Surviving mutants`_).
 
 B0 stepping
 -----------
@@ -1157,12 +1227,40 @@ simulator and the sign-off's models loaded it. ``make sim`` therefore reads
 ``tb/models/sg13g2_sdfrbpq_1.v``, a functional model of the cell, ahead of
 the kit's. A0 uses no output of these flip-flops.
 
-The whole B0 sign-off (run record 11) caught 29 of 30 and 18 of 20 mutants.
-Its draw differs from A0's because the patched RTL differs. Mutants 98 and
-106 survive as in A0 (see `Surviving mutants`_). Mutant 10 takes the reset
-off the data of the egress's skid FIFO. An entry is read only after it has
-been written, because the read needs a non-zero count, so no port differs.
-This is an argument, not a proof.
+The whole B0 sign-off (run records 11 and 12) caught 29 of 30 and 18 of 20
+mutants. Its draw differs from A0's because the patched RTL differs.
+Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_). Their
+proofs ran on A0's sources only. B0 leaves ``cov_resolve`` and
+``cov_sequencer`` unchanged, but its egress has the saturation flag's port,
+so the miter of mutant 98 does not take B0's egress as it stands, and
+neither proof was run on B0's sources. Mutant 10 takes the reset off the data of the egress's skid FIFO. An entry is read only after
+it has been written, because the read needs a non-zero count, so no port differs. This is
+proved by ``make b0-mutant-proofs`` on the B0 copy of the sources, with a miter of
+``cov_egress`` alone that compares all its outputs, ``cov_tdata`` only while ``cov_tvalid`` is
+high. Every input is free, so the proof holds even when the FIFO is pushed past its eight
+entries. The strengthening assertions count the entries written since the reset, up to eight,
+and state that the copies' pointers and count are equal, that the write pointer is the read
+pointer plus the count, and that the written entries are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Check
+     - Method
+     - Result
+   * - Cycle model
+     - k-induction, depth 1
+     - Proved in 1 s
+   * - Free clock, resets between edges as well
+     - k-induction, depth 4
+     - Proved in 2 s
+   * - Both copies altered to load the FIFO's head when it is empty as well, which must fail
+     - Bounded, 8 cycles
+     - Differs in cycle 2 (2 s)
+
+A0's own sign-off draw numbers the same change as its mutant 10 and proves it equivalent itself,
+so it does not survive there.
 
 Fault checks
 ~~~~~~~~~~~~
