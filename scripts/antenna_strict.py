@@ -65,7 +65,9 @@ def main():
         sys.exit(f"ANTENNA FAIL kit deck {kit_deck} not found")
     if not Path(args.gds).is_file():
         sys.exit(f"ANTENNA FAIL {args.gds} not found")
-    out = Path(args.out)
+    # the deck resolves a relative report path from the GDS's folder
+    gds = Path(args.gds).resolve()
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = out / "antenna_strict.drc"
     report = out / "antenna_strict.lyrdb"
@@ -73,14 +75,14 @@ def main():
     strict_deck(kit_deck, deck, args.limit_scale)
 
     with open(out / "antenna_strict.log", "w") as log:
-        result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}",
+        result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}",
                                  "-rd", f"topcell={args.top}", "-rd", f"report={report}"],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not report.is_file():
         sys.exit(f"ANTENNA FAIL KLayout ended with {result.returncode}; see {out / 'antenna_strict.log'}")
 
     categories, counts = items(report)
-    print(f"{len(categories)} antenna rules checked on {args.gds}")
+    print(f"{len(categories)} antenna rules checked on {gds}")
     for name in categories:
         if counts.get(name):
             print(f"  {name:20s} {counts[name]}")
