@@ -11,15 +11,19 @@ are those of the interface description.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final
-layout of ``make final``, which it reads as it stands and never rebuilds. It
-stops unless the flow's final DEF equals the one in ``build/pnr/final/``, so
-that the database it reads is the layout it delivers. It took 15 s on eight
-cores.
+``make handoff`` writes A0's views into ``build/handoff/`` and
+``make b0-handoff`` writes B0's into ``build/handoff_b0/``. Each reads the
+final layout of its stepping as it stands and never rebuilds it, and it stops
+unless the flow's final DEF equals the one in the final folder. The
+parasitics are the sign-off run's own extraction, so the target also stops
+when that run is missing (``build/signoff/cov_raster`` for A0,
+``build/signoff/cov_raster_b0`` for B0) or did not read this DEF.
+``make release`` builds both steppings' views after ``make signoff`` (see
+the release notes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 26 40 34
 
    * - File
      - Contents
@@ -27,99 +31,143 @@ cores.
    * - ``cov_raster.gds``
      - Layout, with the SRAM macros' own GDS merged in
      - The flow's final stage
+   * - ``cov_raster.odb``
+     - Routed database, as the router wrote it
+     - The flow's final stage
    * - ``cov_raster.def``
-     - Routed layout with fill
+     - Routed layout with fill, the same layout in an open format
      - The flow's final stage
    * - ``cov_raster.v``
-     - Final netlist, without fill and other physical-only cells
+     - Netlist without supply pins, and without fill and other physical-only cells
      - The flow's final stage
-   * - ``cov_raster.spef``
-     - Parasitics of every net, nominal wires
-     - The flow's final stage, one extraction with the kit's rules
-   * - ``cov_raster.sdc``
-     - Constraints of the functional mode (``func``), as signed off
-     - The constraints, read on the routed layout and written out flat
-   * - ``cov_raster_shift.sdc``
-     - Constraints of the shift mode (``shift``), as signed off
-     - As above
+   * - ``cov_raster_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and a supply connection on every cell and macro
+     - Written from the routed database
+   * - ``cov_raster_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of every routed net, one extraction corner each
+     - The sign-off run's extraction, copied unchanged
+   * - ``cov_raster_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models of the functional mode, one corner each
+     - The routed database with its corner's SPEF, one corner a session
    * - ``cov_raster.lef``
      - Abstract: size, pins with antenna data, one obstruction per layer
      - The routed database
-   * - ``cov_raster_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing models of the functional mode, one corner each
-     - The routed database with the SPEF, one corner a session
-   * - ``cov_raster.odb``
-     - Routed database, as the router wrote it (the DEF holds the same layout in an open format)
-     - The flow's final stage
+   * - ``cov_raster_func.sdc``, ``cov_raster_shift.sdc``
+     - Constraints of the functional and the shift mode, as signed off
+     - The constraints, read on the routed layout and written out flat
+   * - ``spare_map.csv`` (B0)
+     - Every spare cell of A0 with its group, master, place and state, and for the 33 that B0 uses their
+       function, inputs and loads
+     - The B0 plan on A0's final DEF
+   * - ``base_layer_xor.txt`` (B0)
+     - Layer XOR of B0's GDS against A0's
+     - The layer XOR
    * - ``SHA256SUMS``
      - Checksums of the files above
      -
 
-The GDS and the DEF are the files that the whole sign-off judged (run record
-"Whole sign-off"), and their checksums equal the ones in that run's report.
-
-The flow extracts once, at nominal wire capacitance, so there is one SPEF,
-and all three timing models use it. The sign-off extracts each corner on its
-own (the slow corner with about 1.12 times the nominal capacitance), so the
-slow model is a little faster than the block's signed-off timing.
-
-The constraints files are those that the sign-off reads from
-``constraints/cov_raster.sdc``, with the mode selected and the clock tree
-built. The port budgets in them count from the clock pin of one register,
-``u_left_cover.g_bank[0].g_row[2].count_q[1]$_DFF_PN0_/CLK``, whose arrival
-stays nearest the mean of the block's registers over all three corners. The
-sign-off chooses this register afresh in each corner's session. The files
-serve to time the block flat, with the netlist and the SPEF.
+The sign-off extracts each corner on its own with the kit's rules, the slow
+corner at 1.12 times the nominal capacitance and the fast corner at 0.88
+times. The three SPEF files are those of the sign-off run, byte for byte, and
+the corner stands in each file's name. A net with a single pin (an unused
+output, 1,736 nets in A0 and 1,646 in B0) has no wire and no entry.
 
 Each timing model is written in a session of its own with only its corner's
-libraries loaded, because a session with several corners gives every model
-the slow corner's clock-to-output. The constraints are read without their
-``set_driving_cell`` lines, which name the slow library and would add its
-``sg13g2_buf_2`` to every arc at every corner. The arcs carry no
-on-chip-variation derate, so the chip applies its own.
+libraries and its corner's SPEF loaded, because a session with several
+corners gives every model the slow corner's clock-to-output. The
+constraints are read without their ``set_driving_cell`` lines, which name
+the slow library and would add its ``sg13g2_buf_2`` to every arc at every
+corner. The arcs carry no on-chip-variation derate, so the chip applies its
+own. Every library behind the three models, standard cells and both SRAM
+macros, exists at its corner, so the typical model is no estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 24 20 20 20
 
    * - Model
      - Library
      - Standard cells
      - SRAM macros
+     - Extraction
    * - slow
      - ``cov_raster_slow``
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - 1.12 x nominal C
    * - typ
      - ``cov_raster_typ``
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - nominal
    * - fast
      - ``cov_raster_fast``
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+     - 0.88 x nominal C
 
 The cell is ``cov_raster`` in each library. Every input and output with a
 functional budget has setup and hold, or clock-to-output, arcs against
 ``clk``. ``rst_n`` has a setup arc only, and ``scan_en`` and ``scan_mode``
 have none, because the functional mode holds them at 0.
 
+The constraints files are those that the sign-off reads from
+``constraints/cov_raster.sdc``, with the mode selected, the clock tree built
+and all three corners' parasitics loaded. The port budgets in them count from
+the clock pin of one register, whose arrival stays nearest the mean of the
+block's registers over the three corners. The sign-off chooses
+this register afresh in each corner's session. The files serve to time the block flat, with the netlist
+and the SPEF.
+
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` fails unless these hold:
+Every view is read back before the checksums are written, and
+``make handoff`` fails unless each check passes:
 
-- the abstract's size equals the planned die, every signal pin lies on the
-  edge, layer and span that the floorplan planned (at its centre), ``VDD``
-  and ``VSS`` have shapes on TopMetal1 only, Metal1 to TopMetal1 are each
-  obstructed and TopMetal2 is not
-- each Liberty model, read back in OpenSTA, gives every port with a
-  functional budget its arcs against ``clk``
-- the typ and fast models have the same ports and arc counts as the slow one,
-  and a smaller clock-to-output at ``cov_tvalid``
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Check
+   * - Netlists
+     - Both parse and hold the same instances of the same masters with the same signal connections.
+       ``VDD`` and ``VSS`` reach every instance of ``cov_raster_pg.v`` and none of ``cov_raster.v``.
+       OpenSTA links both, with no warning but the supply pins of the second.
+   * - DEF
+     - The same cells as the netlist (fill and antenna cells aside), the same nets and ports, every
+       cell placed, and the planned die
+   * - Database
+     - The same cell, net and port counts as the netlist, and the planned die
+   * - GDS
+     - One top cell, ``cov_raster``, whose extent is the die. Only layers of the kit, Metal1 to
+       TopMetal1 present and TopMetal2 and TopVia2 empty. Each SRAM macro placed as planned (8 and 2) with
+       its own active and poly shapes, and no placed cell empty.
+   * - SPEF
+     - Every net of two or more pins has parasitics at each corner. Each file is the sign-off run's
+       extraction of the corner it is named for, that run read this layout's DEF, and the total capacitance
+       falls from slow to typ to fast.
+   * - Constraints
+     - OpenSTA reads each file against ``cov_raster.v`` with no unmatched object. The functional file has
+       ``core_clk`` at 7.518 ns and the shift file ``scan_clk`` at 40 ns, and case analysis holds
+       ``scan_en`` and ``scan_mode`` at 0 and at 1.
+   * - Abstract
+     - Size equal to the die. Every signal pin on the edge, layer and span that the floorplan planned
+       (at its centre). ``VDD`` and ``VSS`` on TopMetal1 only, Metal1 to TopMetal1 each obstructed and
+       TopMetal2 not.
+   * - Timing models
+     - Each gives every port with a functional budget its arcs against ``clk``. The typ and fast models
+       have the same ports and arc counts as the slow one, and a smaller clock-to-output at ``cov_tvalid``.
+   * - Spare-cell map (B0)
+     - A row for every spare cell of the layout, with its master and place. Each used cell's listed inputs
+       sit on its drivers' nets in B0's DEF and its loads on its output, and every other data input is
+       tied, as are all inputs of the free cells.
+   * - Layer XOR (B0)
+     - Every layer below Metal1 equal to A0's
 
 The clock-to-output is measured with an ideal edge at ``clk`` and the east
-load of 25 fF. In the ``make handoff`` run:
+load of 25 fF:
 
 .. list-table::
    :header-rows: 1
@@ -129,20 +177,67 @@ load of 25 fF. In the ``make handoff`` run:
      - slow
      - typ
      - fast
-   * - ``clk`` to ``cov_tvalid`` (ns)
-     - 2.710
-     - 1.733
-     - 1.166
-   * - Ports with arcs, of 204
+   * - ``clk`` to ``cov_tvalid``, A0 (ns)
+     - 2.740
+     - 1.721
+     - 1.139
+   * - ``clk`` to ``cov_tvalid``, B0 (ns)
+     - 2.741
+     - 1.721
+     - 1.139
+   * - SPEF total capacitance, A0 (pF)
+     - 638.3
+     - 569.9
+     - 501.5
+   * - SPEF total capacitance, B0 (pF)
+     - 643.4
+     - 574.5
+     - 505.5
+   * - Ports with arcs, of 204 (both)
      - 200
      - 200
      - 200
 
-``make handoff-check`` repeats the checks on the written views.
-``make handoff-negative`` requires each check to fail on a damaged copy. In
-its run every copy failed for its own fault: an abstract 3.78 um too tall, an
-abstract with ``edge_tvalid`` on Metal4, an abstract with an obstruction on
-TopMetal2, the slow model given as the fast one, and a missing model.
+These figures come from ``make release`` in the release run (run record
+14).
+
+``make handoff-check`` repeats the checks on written views.
+``make handoff-negative`` (and ``make b0-handoff-negative`` for B0) requires
+each check to fail on a damaged copy of a good view, for the fault put into
+it. In their runs on the release's views (run record 14) every copy failed
+for its own fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Damaged copies
+   * - Netlists
+     - An instance left out of ``cov_raster.v``, ``VDD`` taken off one cell of ``cov_raster_pg.v``,
+       ``VDD`` added to one cell of ``cov_raster.v`` (parser and OpenSTA), an inverter pin renamed
+       (OpenSTA)
+   * - DEF
+     - A cell removed, a net removed, the die 3.78 um taller
+   * - Database
+     - A cell removed, the die 3.78 um taller
+   * - GDS
+     - A second top cell, a Metal1 shape beyond the die, a TopMetal2 shape, the 1P macro's layout
+       replaced by its outline
+   * - SPEF
+     - A routed net left out of the typ file, another design name in the fast file, the slow and typ
+       files swapped
+   * - Constraints
+     - A load on a port that does not exist, the shift file without its case analysis, the shift file
+       checked as the functional one
+   * - Abstract
+     - 3.78 um too tall, ``edge_tvalid`` on Metal4, an obstruction on TopMetal2
+   * - Timing models
+     - The slow model given as the fast one, a missing model
+   * - Spare-cell map (B0)
+     - A row removed, a used cell marked free, a used input given another driver
+   * - Layer XOR (B0)
+     - B0's GDS with one added Activ rectangle
 
 Size and layers
 ---------------
@@ -174,7 +269,8 @@ Pins
 Signal pins are 0.20 x 0.72 um on Metal2 on the south edge and
 0.72 x 0.20 um on Metal3 on the west and east edges. Each signal pin carries
 its antenna data (gate or diffusion area and the block's partial areas and
-ratios) for the chip's antenna check.
+ratios) for the chip's antenna check. The edge binner abuts the west edge,
+and the paint stage sits across a channel from the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -194,12 +290,12 @@ ratios) for the chip's antenna check.
      - east
      - Metal3
      - y 385.28 to 881.02
-     - y 841.26 to 880.74
+     - y 847.98 to 880.74
    * - ``clk``, ``rst_n``
      - south
      - Metal2
      - x 971.63 to 1,136.05
-     - x 972.00 (``clk``), 1,052.64 (``rst_n``)
+     - x 972.00 (``clk``), 1,058.40 (``rst_n``)
    * - ``bist_*``
      - south
      - Metal2
@@ -209,30 +305,35 @@ ratios) for the chip's antenna check.
      - south
      - Metal2
      - x 1,838.88 to 1,997.16
-     - x 1,838.88 to 1,988.64
+     - x 1,838.88 to 1,989.60
 
-The pin centres are read from the abstract of the ``make handoff`` run. The
-edge binner abuts the west edge, and the paint stage sits across a channel
-from the east edge.
+Every pin with its direction, side, layer and centre is listed below. The
+table (``doc/pins.csv``) is written by ``scripts/pin_table.py`` from the
+summary that ``make release`` leaves, and it is the same for A0 and B0.
+
+.. csv-table::
+   :file: pins.csv
+   :header-rows: 1
+   :widths: 34 14 12 12 14 14
 
 Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no other domain.
 The SRAM arrays' supply (``VDDARRAY!``) is tied to ``VDD`` inside. Both nets
-are pins on TopMetal1, with 28 shapes each: 27 straps 4.0 um wide over the
-core's height (y 10.7 to 1,255.6 um), and one 133 um piece between the mask
-macros. The straps stand in pairs at a 75.6 um pitch, ``VSS`` first at
-x = 21.68 um and ``VDD`` 8.0 um east of it. The chip joins them from
-TopMetal2.
+are pins on TopMetal1, with 22 straps each, 4.0 um wide, over the core's
+height. The straps stand in pairs at a 92.64 um pitch, ``VSS`` first at
+x = 30.80 um (centre) and ``VDD`` 8.0 um east of it, and one pair stands at
+the centre of the middle gap (x 1,049.84 and 1,057.84 um). The chip joins
+them from TopMetal2.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 3% of static drop on each rail of the block. The
-whole sign-off measured the block's own drop at the power of its workload
-(81.0 mW at the typical corner, 1.20 V, about 68 mA), with the supplies held
-ideal at the TopMetal1 pins:
+whole sign-off of run record 12 measured the block's own drop at the power
+of its workload (80.8 mW at the typical corner, 1.20 V, about 67 mA), with
+the supplies held ideal at the TopMetal1 pins:
 
 .. list-table::
    :header-rows: 1
@@ -243,27 +344,33 @@ ideal at the TopMetal1 pins:
      - Share of 1.20 V
      - Where
    * - ``VDD``
-     - 1.04 mV
-     - 0.09%
-     - x 603.6, y 203.8 um
+     - 1.62 mV
+     - 0.135%
+     - x 1,281.1, y 204.6 um
    * - ``VSS``
-     - 0.71 mV
-     - 0.06%
-     - x 1,576.1, y 1,069.4 um
+     - 1.01 mV
+     - 0.084%
+     - x 948.8, y 207.5 um
 
-The chip's own drop, from its bumps to the block's TopMetal1 pins, adds to
-these figures.
+The block thus takes 0.14 of the 3% that the specification allows each
+rail, and the chip's own drop, from its bumps to the block's TopMetal1
+pins, adds to these figures. B0 reads 0.136% on ``VDD``.
 
 Clock
 -----
 
 ``clk`` is the only clock port, and it drives two trees inside the block.
 The register tree reaches 8,704 flip-flops, those of gated registers through
-24 clock gates. The SRAM branch reaches the 36 clock pins of the ten macros
-through a root buffer of its own, 20 um north of the pin, and arrives ahead
-of the registers so that the macros' input hold is met (see the clocking
-description). No clock leaves the block, and no clock is generated inside
-it.
+24 clock gates, through seven to nine buffers. The SRAM branch reaches the 36
+clock pins of the ten macros through exactly three buffers of its own, the
+first 20 um north of the pin, and arrives ahead of the registers so that the
+macros' input hold is met (see the clocking description). No clock leaves
+the block, and no clock is generated inside it.
+
+The insertion delay that the chip balances against is the mean clock
+arrival at the block's registers, because every port budget counts from it.
+The chip's clock tree should reach ``clk`` that much earlier than the
+registers that exchange data with the block, at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -273,39 +380,40 @@ it.
      - slow
      - typ
      - fast
-   * - Mean register clock arrival
-     - 1.758
-     - 1.120
-     - 0.755
+   * - Mean register clock arrival, the latency to use at the chip
+     - 1.659
+     - 1.064
+     - 0.721
    * - Macro clock pins, late mean arrival
-     - 0.931
+     - 0.715
      -
-     - 0.403
+     - 0.322
    * - Register skew (ps)
-     - 159
+     - 157
      -
      -
    * - Skew of the port registers from the mean (ps)
-     - 68
-     - 62
-     - 53
+     - 61
+     - 38
+     - 30
    * - Clock pin slew, largest (ps)
      -
-     - 64
+     - 66
      -
 
-The register figures come from the whole sign-off run (run record "Whole
-sign-off"), with ``clk`` driven by an ``sg13g2_buf_2`` and the 5% derates of
-the constraints. The macro arrivals come from
+The register figures come from the whole sign-off of run record 12, with
+``clk`` driven by an ``sg13g2_buf_2`` and the 5% derates of the
+constraints. B0's differ by less than 3 ps. The macro arrivals come from
 ``make clock-report CLOCK_STAGE=6_final`` on the same layout. In the shift
-mode the port registers of the scan chains lie within 78 ps of the mean at
+mode the port registers of the scan chains lie within 62 ps of the mean at
 the slow corner.
 
 In the timing models the clock tree arcs of ``clk`` span both trees. Their
-minimum is the SRAM branch and their maximum the register tree (0.711 ns and
-1.571 ns in the slow model at zero input transition, ``make handoff``). The
-port budgets count from the registers, so the chip balances its own
-registers against the maximum.
+minimum is the SRAM branch and their maximum the register tree, at zero
+input transition in A0's release models: 0.511 and 1.536 ns slow, 0.336 and
+0.995 ns typ, 0.236 and 0.704 ns fast (B0 within 8 ps). The port budgets count
+from the registers, so the chip balances its own registers against the
+sign-off's mean arrival above.
 
 Port timing
 -----------
@@ -378,14 +486,57 @@ A0 and B0 share every base layer, so a chip taped out with A0 takes B0 as a
 metal change. B0 differs at the ports in two points (interface description,
 "B0 stepping"): the binner's B0 must keep a ready latency of three cycles,
 which its added registers give, and status bit 8 reports counter
-saturation. ``make b0-handoff`` writes B0's views into
-``build/handoff_b0/`` exactly as ``make handoff`` does for A0, and adds
-``spare_map.csv``: every spare cell of A0 with its group, master and place,
-and the inputs that B0 connects, and ``base_layer_xor.txt``, the layer XOR
-of B0's GDS against A0's. After B0, 187 of the 208 spare groups are
-untouched and the other 21 keep five to eight of their nine cells. The XOR of B0's GDS
-against A0's (``make b0-xor``) lists every layer, and every layer below
-Metal1 is equal.
+saturation. ``make b0-handoff`` writes B0's views exactly as ``make
+handoff`` does for A0, and adds ``spare_map.csv`` and
+``base_layer_xor.txt``, the layer XOR of B0's GDS against A0's. The XOR
+lists every layer, and every layer below Metal1 is equal.
+
+Spare cells after B0
+~~~~~~~~~~~~~~~~~~~~
+
+A0 holds 208 spare groups of nine cells each, every cell within 75 um of a
+group (the floorplan description gives their placement). B0 uses 33 cells
+in 21 groups, so 187 groups are untouched and 1,839 of the 1,872 cells are
+free for a later metal change. ``spare_map.csv`` lists every cell with its
+group, instance, master, place and state, and for the cells that B0 uses
+their function, inputs and loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Master
+     - In A0
+     - Free after B0
+   * - Scan flip-flop (clocked, on a chain)
+     - ``sg13g2_sdfrbpq_1``
+     - 208
+     - 203
+   * - 4-input NOR
+     - ``sg13g2_nor4_1``
+     - 208
+     - 190
+   * - 4-input NAND
+     - ``sg13g2_nand4_1``
+     - 208
+     - 204
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 208
+     - 205
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 208
+     - 206
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 208
+     - 207
+   * - AND-OR-invert, 2-input NAND, 2-input NOR
+     - ``sg13g2_a21oi_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 208 each
+     - 208 each
 
 Reset
 -----
@@ -461,8 +612,9 @@ the reset synchronizer, and every functional SRAM enable is held low so that
 shifting writes nothing into the macros. The mask table is undefined after a
 shift and must be loaded again before functional use.
 
-The worst hold of the shift mode is +0.091 ns, at the fast corner between
-two spare flops of one chain (whole sign-off of run record 10). The scan
+The worst hold of the shift mode is +0.088 ns, at the fast corner from
+``scan_in[1]`` to the first flop of its chain (whole sign-off of run record
+12). The scan
 inputs are held to the budget's minimum input delay of 0.0 ns, so the chip
 must not let ``scan_in`` change before the mean register clock arrival.
 
@@ -498,16 +650,17 @@ BIST before functional use.
 Not covered
 -----------
 
-- The whole sign-off has not yet passed in one run (see the README's open
-  items). Every layout check of its last run passed on the layout that these
-  views come from.
-- The SPEF and the timing models are at nominal wire capacitance, and no
-  model was compared with the sign-off's flat timing of the block.
+- Metal fill and the density rules after fill. The block has no fill of its
+  own and leaves it to the chip, whose fill covers the block's area too, so
+  the kit's density check was not run on the block.
+- The timing models hold no on-chip-variation derate and no power data. The
+  block's power at its workload is the 80.8 mW given above.
 - The timing models cover the functional mode only. Shift timing of the
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.
-- The timing models hold no power data. The block's power at its workload
-  is the 81.0 mW given above.
-- The views have not yet been read into a chip, so neither the chip's
+- No timing model was compared with the sign-off's flat timing of the
+  block, and the views have not been read into a chip, so neither the chip's
   antenna check at the block's pins nor its timing against the models has
   been run.
+- Capture at the core period with ``scan_mode`` high is not a timed mode
+  (see Modes).

@@ -181,3 +181,11 @@ standard-cell area without fill.
      - 0
      - 0 (DRC 0)
      - 922,163
+   * - Release run, fresh clone of 19f6bd9 (record 14)
+     - SIGNOFF PASS both; make signoff exit 2 (one own check could not run)
+     - +0.659
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC 0)
+     - 922,163

@@ -1,0 +1,140 @@
+Release 1.0
+===========
+
+Release 1.0 hands ``cov_raster`` to chip integration in two steppings: A0,
+and B0, its metal-only change. Each is delivered as the final layout that
+its whole sign-off passed, with the views that the chip loads. The release
+is tagged ``v1.0``. Its design, flow and test files are those of commit
+6f225be. The release run of run record 14 cloned commit 19f6bd9 and ran
+``make signoff``, in which both steppings passed sign-off and every own
+check passed but one that could not write its report (fixed in 6f225be and
+then passed), and ``make release``, which exited 0.
+
+Deliverables
+------------
+
+The hand-off sheet asks for the items below. Each is built by the make
+target named, from committed files only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Deliverable
+     - Target
+     - State in release 1.0
+   * - A0 GDS, macros merged
+     - ``make final``, ``make release``
+     - Built, signed off (SIGNOFF PASS, 29 checks), read back by the GDS check
+   * - B0 GDS
+     - ``make b0-final``, ``make release``
+     - Built, signed off (SIGNOFF PASS, 30 checks), read back by the GDS check
+   * - A0 and B0 netlists, with and without supply pins
+     - ``make release``
+     - Written from each routed database, read back by the parser and the timer
+   * - A0 and B0 routed databases
+     - ``make release``
+     - Copied from the flow's final stage, read back against the netlist and the die
+   * - Spare-cell map
+     - ``make b0-handoff``, ``make release``
+     - Every cell of the 208 groups, used or free, and what B0 made of the 33 it uses; read back against B0's DEF
+   * - Base-layer XOR of B0 against A0
+     - ``make b0-xor``, ``make release``
+     - Empty below Metal1 (34 layers compared, 8 metal and via layers differ)
+   * - LEF abstract
+     - ``make release``
+     - Both steppings, checked against the floorplan
+   * - Liberty, slow, typ and fast
+     - ``make release``
+     - Both steppings, one corner a session from that corner's sign-off extraction
+   * - SPEF, slow, typ and fast
+     - ``make release``
+     - The sign-off run's own extraction of each corner
+   * - SDC, functional and shift modes
+     - ``make release``
+     - Both steppings, read against the netlist with no unmatched object
+   * - Sign-off of both revisions
+     - ``make signoff``
+     - SIGNOFF PASS for A0 and B0, every own check passing, ``signoff/pending`` empty
+
+Contents
+--------
+
+``make release`` runs after ``make signoff`` and builds no layout. It stops
+before writing anything unless both final layouts and both sign-off runs
+(``build/signoff/cov_raster`` and ``build/signoff/cov_raster_b0``) are
+present and both runs ended in SIGNOFF PASS. It then runs ``make handoff``
+into ``build/release/a0`` and ``make b0-handoff`` into ``build/release/b0``,
+so that every view passes its read-back check (integration description,
+section "Checks of the views").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - File
+     - A0
+     - B0
+     - Use
+   * - ``cov_raster.gds``
+     - yes
+     - yes
+     - Tape-out, with the macros merged
+   * - ``cov_raster.odb``
+     - yes
+     - yes
+     - The routed database
+   * - ``cov_raster.def``
+     - yes
+     - yes
+     - Placement and routing for the chip's own extraction and checks
+   * - ``cov_raster.v``
+     - yes
+     - yes
+     - Timing and equivalence at the chip
+   * - ``cov_raster_pg.v``
+     - yes
+     - yes
+     - Layout-versus-schematic and power analysis at the chip
+   * - ``cov_raster_{slow,typ,fast}.spef``
+     - yes
+     - yes
+     - Flat timing of the block inside the chip, one corner each
+   * - ``cov_raster_{slow,typ,fast}.lib``
+     - yes
+     - yes
+     - Timing of the chip with the block as one cell
+   * - ``cov_raster.lef``
+     - yes
+     - yes
+     - Floorplan and routing of the chip
+   * - ``cov_raster_func.sdc``, ``cov_raster_shift.sdc``
+     - yes
+     - yes
+     - Flat timing of the block in each mode
+   * - ``spare_map.csv``
+     -
+     - yes
+     - Spare cells left for a later metal change
+   * - ``base_layer_xor.txt``
+     -
+     - yes
+     - Evidence that B0 changes no base layer
+   * - ``SHA256SUMS``
+     - yes
+     - yes
+     - Checksums of the stepping's files
+
+``build/release/SHA256SUMS`` lists every file of both steppings by its path
+below ``build/release``. ``scripts/check_release.py`` then requires the
+checksum file to list exactly the files of both steppings, every file to
+match its checksum, and each stepping's DEF to be the one that its sign-off
+run read, and it writes ``build/release/summary.json`` with the figures that
+the integration description quotes (clock insertion per corner, supplies,
+and every signal pin with its direction, side, layer and centre).
+
+Open in this release
+--------------------
+
+The README lists what stays open. None of it stops the sign-off of either
+stepping.
