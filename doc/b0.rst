@@ -100,7 +100,7 @@ Wiring
    Metal2 (blue), Metal3 (red), Metal4 (green) and Metal5 (orange) shapes
    that differ between A0 and B0, widened for visibility, over A0's outline
    and macros. Drawn by ``make b0-image`` (``scripts/xor_image.py``) from
-   the layouts of run record 11.
+   the layouts of run record 12.
 
 The four channel ORs run along the counter channels, their registers send
 one net each down or up the middle gap to the flag beside the egress, and
