@@ -198,13 +198,13 @@ load of 25 fF:
      - 200
      - 200
 
-These figures come from ``make release`` in the release run (run record
-14).
+These figures come from ``make release`` in the release runs of run records
+14 and 15, which wrote the same values.
 
 ``make handoff-check`` repeats the checks on written views.
 ``make handoff-negative`` (and ``make b0-handoff-negative`` for B0) requires
 each check to fail on a damaged copy of a good view, for the fault put into
-it. In their runs on the release's views (run record 14) every copy failed
+it. In their runs on the release's views (run records 14 and 15) every copy failed
 for its own fault:
 
 .. list-table::

@@ -4,11 +4,12 @@ Release 1.0
 Release 1.0 hands ``cov_raster`` to chip integration in two steppings: A0,
 and B0, its metal-only change. Each is delivered as the final layout that
 its whole sign-off passed, with the views that the chip loads. The release
-is tagged ``v1.0``. Its design, flow and test files are those of commit
-6f225be. The release run of run record 14 cloned commit 19f6bd9 and ran
-``make signoff``, in which both steppings passed sign-off and every own
-check passed but one that could not write its report (fixed in 6f225be and
-then passed), and ``make release``, which exited 0.
+is tagged ``v1.0``. The release run of run record 15 cloned commit
+0e729ba, which differs from the tagged commit in documents and run records
+only, and ran ``make signoff`` to exit 0, with SIGNOFF PASS for both
+steppings and every own check passing, and then ``make release``, which
+exited 0. The sign-off command also gave SIGNOFF PASS with ``--release``
+for each stepping on the same layouts.
 
 Deliverables
 ------------
@@ -55,7 +56,7 @@ target named, from committed files only.
      - Both steppings, read against the netlist with no unmatched object
    * - Sign-off of both revisions
      - ``make signoff``
-     - SIGNOFF PASS for A0 and B0, every own check passing, ``signoff/pending`` empty
+     - SIGNOFF PASS for A0 and B0, also with ``--release``, every own check passing, ``signoff/pending`` empty
 
 Contents
 --------

@@ -665,7 +665,7 @@ defines, so no run can catch them.
      - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
    * - 106
      - The sequencer takes a close into buffer 0 without waiting for ``bank_ready[0]``
-     - Equivalent, proved by induction
+     - Equivalent, argued below; no proof is among the committed files
 
 The draw replaces a mutant that its own proof removes with one drawn after
 the others, so a number can move between runs. In the draw of run record
@@ -958,9 +958,10 @@ Limits
 - The two-state simulator cannot see unknown values, so the unknown-value
   check acts only in the four-state runs.
 - Three mutants of each stepping's draw survive every run. None of them
-  changes a port value that the interface description defines. Each is
-  proved so on its own stepping's sources, except B0's mutants 98 and 106,
-  which are proved on A0's (see `Surviving mutants`_).
+  changes a port value that the interface description defines. A0's 30
+  and 98 and B0's 10 are proved so on their own stepping's sources. Mutant
+  106 is argued, and B0's 98 is proved on A0's sources only (see
+  `Surviving mutants`_).
 
 B0 stepping
 -----------
@@ -1229,11 +1230,12 @@ the kit's. A0 uses no output of these flip-flops.
 
 The whole B0 sign-off (run records 11 and 12) caught 29 of 30 and 18 of 20
 mutants. Its draw differs from A0's because the patched RTL differs.
-Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_). Their
-proofs ran on A0's sources only. B0 leaves ``cov_resolve`` and
+Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_). Mutant
+98's proof ran on A0's sources only, and 106 is argued. B0 leaves ``cov_resolve`` and
 ``cov_sequencer`` unchanged, but its egress has the saturation flag's port,
 so the miter of mutant 98 does not take B0's egress as it stands, and
-neither proof was run on B0's sources. Mutant 10 takes the reset off the data of the egress's skid FIFO. An entry is read only after
+the proof was not run on B0's sources.
+Mutant 10 takes the reset off the data of the egress's skid FIFO. An entry is read only after
 it has been written, because the read needs a non-zero count, so no port differs. This is
 proved by ``make b0-mutant-proofs`` on the B0 copy of the sources, with a miter of
 ``cov_egress`` alone that compares all its outputs, ``cov_tdata`` only while ``cov_tvalid`` is

@@ -189,3 +189,11 @@ standard-cell area without fill.
      - 0
      - 0 (DRC 0)
      - 922,163
+   * - Release run, fresh clone of 0e729ba (record 15)
+     - SIGNOFF PASS both, also with ``--release``; make signoff exit 0
+     - +0.659
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC 0)
+     - 922,163
