@@ -45,15 +45,21 @@ formal:
 
 # miters of the surviving mutants against the design; a task that must fail is marked so in its .sby file
 mutant-proofs:
-	rm -rf $(BUILD)/formal/mutant_98 $(BUILD)/formal/mutant_98_* $(BUILD)/formal/mutant_29 $(BUILD)/formal/mutant_29_*
+	rm -rf $(BUILD)/formal/mutant_98 $(BUILD)/formal/mutant_98_* $(BUILD)/formal/mutant_29 $(BUILD)/formal/mutant_29_* \
+		$(BUILD)/formal/mutant_106 $(BUILD)/formal/mutant_106_*
 	mkdir -p $(BUILD)/formal
 	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_98 formal/mutant_98.sby
+	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_98_pulse formal/mutant_98_pulse.sby
 	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_29 formal/mutant_29.sby
+	sby -f -j 2 --sequential --prefix $(BUILD)/formal/mutant_106 formal/mutant_106.sby
 
 b0-mutant-proofs: $(B0_SRC)/.patched
-	rm -rf $(B0_DIR)/formal/mutant_10_b0 $(B0_DIR)/formal/mutant_10_b0_*
+	rm -rf $(B0_DIR)/formal/mutant_10_b0 $(B0_DIR)/formal/mutant_10_b0_* $(B0_DIR)/formal/mutant_98_b0 \
+		$(B0_DIR)/formal/mutant_98_b0_* $(B0_DIR)/formal/mutant_106 $(B0_DIR)/formal/mutant_106_*
 	mkdir -p $(B0_DIR)/formal
 	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_10_b0 formal/mutant_10_b0.sby
+	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_98_b0 formal/mutant_98_b0.sby
+	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_106 formal/mutant_106.sby
 
 # bench, coverage and mutants on the RTL, judged by the sign-off command
 function-check:
