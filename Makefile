@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model-test cases formal mutant-proofs b0-mutant-proofs function-check early-check signoff clean
+.PHONY: all ci model-test cases formal mutant-proofs b0-mutant-proofs function-check early-check signoff clean b0-exact b0-exact-negative
 
 all: place
 
@@ -79,10 +79,46 @@ ci: model-test formal function-check place place-check check-floorplan check-spa
 # own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
 OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict
-B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv
-B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv SIM_DIR=$(B0_DIR)/sim \
+B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv b0-exact
+B0_BENCH := $(B0_SRC)/tb/$(TOP)_tb.sv $(B0_SRC)/tb/$(TOP)_tb_probes.sv
+B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB="$(B0_BENCH)" SIM_DIR=$(B0_DIR)/sim \
 	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def ANTENNA_GDS=$(B0_FINAL)/$(TOP).gds \
 	SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_b0 CHECK_DIR=$(B0_DIR)/checks
+
+# status bit 8 of every B0 status beat against the read that the counter macros' pins fix; the probes reach
+# inside the block, so this runs apart from the sign-off's bench
+EXACT_LOG = $(1)/verilator/runs/test=saturation.log
+EXACT_SEEN = grep -qE '^status bit 8 exact: [0-9]+ counter updates, [1-9][0-9]* saturating' $(1) \
+	&& grep -qE '^status bit 8 exact: [1-9][0-9]* status beats checked' $(1)
+
+b0-exact: $(B0_SRC)/.patched
+	$(MAKE) --no-print-directory sim SIM_RTL="$(B0_RTL_FILES)" SIM_TB="$(B0_BENCH)" SIM_DIR=$(B0_DIR)/exact \
+		SIM_PLUSARGS=+exact
+	@grep '^status bit 8 exact' $(call EXACT_LOG,$(B0_DIR)/exact)
+	@$(call EXACT_SEEN,$(call EXACT_LOG,$(B0_DIR)/exact)) \
+		|| { echo "EXACT FAIL the saturation run checked no saturating update"; exit 1; }
+
+# the flag one register later passes the windows and must fail the exact check; +exact without probes must fail
+EXACT_NEGATIVE = $(B0_DIR)/exact_negative
+b0-exact-negative: $(B0_SRC)/.patched
+	rm -rf $(EXACT_NEGATIVE)
+	mkdir -p $(EXACT_NEGATIVE)
+	cp -r $(B0_SRC) $(EXACT_NEGATIVE)/src
+	patch -p1 --no-backup-if-mismatch -d $(EXACT_NEGATIVE)/src < tests/faults/b0_flag_late.patch
+	$(MAKE) --no-print-directory sim SIM_RTL="$(addprefix $(EXACT_NEGATIVE)/src/,$(RTL_FILES))" \
+		SIM_TB=$(EXACT_NEGATIVE)/src/tb/$(TOP)_tb.sv SIM_DIR=$(EXACT_NEGATIVE)/windows SIM_RUNS=test=saturation
+	@echo "flag one register later: the saturation windows pass it"
+	@if $(MAKE) --no-print-directory sim SIM_RTL="$(addprefix $(EXACT_NEGATIVE)/src/,$(RTL_FILES))" \
+		SIM_TB="$(addprefix $(EXACT_NEGATIVE)/src/tb/,$(TOP)_tb.sv $(TOP)_tb_probes.sv)" SIM_DIR=$(EXACT_NEGATIVE)/exact \
+		SIM_RUNS=test=saturation SIM_PLUSARGS=+exact > $(EXACT_NEGATIVE)/exact.log 2>&1; then \
+		echo "EXACT FAIL the exact check passed the flag one register later"; exit 1; fi
+	@grep -F 'reached the flag before its word was formed' $(call EXACT_LOG,$(EXACT_NEGATIVE)/exact) \
+		|| { echo "EXACT FAIL the late flag failed for another reason"; tail -3 $(EXACT_NEGATIVE)/exact.log; exit 1; }
+	@if $(MAKE) --no-print-directory sim SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv \
+		SIM_DIR=$(EXACT_NEGATIVE)/unbound SIM_RUNS=test=saturation SIM_PLUSARGS=+exact > $(EXACT_NEGATIVE)/unbound.log 2>&1; then \
+		echo "EXACT FAIL +exact passed with no probe bound"; exit 1; fi
+	@grep -F 'asked for with +exact, but no probe is bound' $(call EXACT_LOG,$(EXACT_NEGATIVE)/unbound) \
+		|| { echo "EXACT FAIL the unbound run failed for another reason"; exit 1; }
 
 define own_checks
 	for check in $(1); do \

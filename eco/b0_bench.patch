@@ -1,6 +1,44 @@
 --- a/tb/cov_raster_tb.sv
 +++ b/tb/cov_raster_tb.sv
-@@ -17,8 +17,10 @@
+@@ -1,5 +1,37 @@
+ `timescale 1ns/1ps
+ 
++// counter channels and status beats of the RTL, from the probes that cov_raster_tb_probes.sv binds into it
++package cov_raster_tb_probes;
++
++  typedef struct packed {
++    logic        reset_n;
++    logic        hold;
++    logic        bist;
++    logic        update;
++    logic [7:0]  update_addr;
++    logic [7:0]  update_mask;
++    logic        update_down;
++    logic        read;
++    logic [7:0]  read_addr;
++    logic        write;
++    logic [7:0]  write_addr;
++    logic [31:0] write_data;
++    logic [31:0] write_mask;
++  } channel_t;
++
++  string channel_names [$];
++  channel_t channels [$];
++  int egress_probes = 0;
++  logic status_formed = 1'b0;
++
++  function automatic int add_channel(input string name);
++    channel_names.push_back(name);
++    channels.push_back('0);
++    return channels.size() - 1;
++  endfunction
++
++endpackage
++
+ module cov_raster_tb;
+ 
+   localparam int TILE_ROWS = 12;
+@@ -17,8 +49,10 @@
    localparam int CYCLE_LIMIT = 3000000;
    localparam int QUIET_CYCLES = 64;
    localparam int PAUSE = 255;
@@ -12,7 +50,7 @@
  
    logic        clk = 1'b0;
    logic        rst_n;
-@@ -79,7 +81,7 @@
+@@ -79,7 +113,7 @@
  
    // run state
    string test_name = "";
@@ -21,7 +59,7 @@
    string phase = "start";
    int unsigned seed = 1;
    int unsigned rng_state = 32'h1234_5678;
-@@ -135,6 +137,32 @@
+@@ -135,6 +169,69 @@
    int sweep_slopes [9] = '{32'h0000_0123, 32'h0000_8000, 32'h0001_0000, 32'h0002_0000, 32'h0008_0000,
                             32'h001F_0000, 32'h0064_0000, 32'h00FF_FD71, 32'h00FF_FFFF};
  
@@ -50,11 +88,48 @@
 +  bit west_marked = 1'b0;
 +  bit west_mark = 1'b0;
 +  bit status_bits [$];
++  int samples_saturated = 0;
++
++  // status bit 8 predicted from the counter writes and the cycles in which the status words are formed
++  localparam int CHANNELS = 8;
++  localparam int RMW_WRITE_LAG = 4;
++
++  typedef struct {
++    int cycle;
++    logic [7:0] addr;
++    logic [7:0] mask;
++    logic down;
++  } rmw_t;
++
++  typedef struct {
++    int formed;
++    bit decided;
++    bit set;
++    int first;
++    int previous;
++    int next;
++  } status_word_t;
++
++  bit exact_on = 1'b0;
++  bit exact_decided = 1'b1;
++  logic [31:0] contents [CHANNELS][256];
++  bit contents_known [CHANNELS][256];
++  rmw_t rmw_flight [CHANNELS][$];
++  int flag_cycles [$];
++  status_word_t status_words [$];
++  int last_flag_cycle = -1;
++  int exact_updates = 0;
++  int exact_saturating = 0;
++  int exact_samples = 0;
++  int exact_lost = 0;
++  int exact_undecided = 0;
++  int exact_checked = 0;
++  int exact_unchecked = 0;
 +
    // reset and sweep tracking
    int reset_samples = 0;
    bit sweep_open = 1'b0;
-@@ -302,6 +330,8 @@
+@@ -302,6 +399,8 @@
      tile_count = 0;
      tile_open = 1'b0;
      east_held = 1'b0;
@@ -63,7 +138,7 @@
    endtask
  
    task automatic west_push(input int idle, input bit violation, input logic [63:0] record);
-@@ -378,9 +408,10 @@
+@@ -378,9 +477,10 @@
      expect_count = int'(east_words[0][31:0]);
      for (int i = 1; i <= west_total; i++) begin
        beat = west_words[i];
@@ -75,7 +150,7 @@
      for (int i = 1; i <= expect_count; i++) begin
        word = east_words[i];
        if ($isunknown(word) || word[39:34] != 0)
-@@ -463,9 +494,12 @@
+@@ -463,9 +563,14 @@
        prev_hold = 1'b0;
        read_head = read_tail;
        rdata_known = 1'b0;
@@ -84,11 +159,13 @@
      end
  
 +    track_west();
++    if (exact_on)
++      exact_sample(now);
 +
      // clear sweep
      if (sweep_open) begin
        if (bist_en === 1'b1)
-@@ -480,9 +514,18 @@
+@@ -480,9 +585,18 @@
                           SWEEP_CYCLES));
          sweep_end = now;
          sweep_open = 1'b0;
@@ -107,7 +184,16 @@
      // ready low in BIST
      bist_high = (bist_en === 1'b1) ? bist_high + 1 : 0;
      if (bist_high > BIST_READY_LAG && edge_tready !== 1'b0)
-@@ -540,6 +583,11 @@
+@@ -529,6 +643,8 @@
+   task automatic check_beat(input int now);
+     logic [71:0] want;
+     logic [31:0] mask;
++    if (exact_on && cov_tuser === 1'b1)
++      check_status_exact(cov_tdata[8]);
+     if (rx_count >= expect_count)
+       fail($sformatf("unexpected beat %0d: tdata %h tlast %b tuser %b", rx_count, cov_tdata, cov_tlast,
+                      cov_tuser));
+@@ -540,6 +656,11 @@
      rx_count++;
      progress_cycle = cycle;
  
@@ -119,7 +205,7 @@
      if (cov_tuser === 1'b0) begin
        if (!tile_open) begin
          if (tile_count >= MAX_TILES)
-@@ -558,9 +606,183 @@
+@@ -558,9 +679,365 @@
      end
    endtask
  
@@ -133,6 +219,12 @@
 +    unreported.delete();
 +    reads_sent = reads_seen;
 +    reads_at_close = reads_seen;
++    for (int channel = 0; channel < CHANNELS; channel++)
++      rmw_flight[channel].delete();
++    flag_cycles.delete();
++    status_words.delete();
++    last_flag_cycle = -1;
++    exact_decided = 1'b1;
 +  endtask
 +
 +  // one edge through the mask table into the counters; undecided when a row needs what the bench cannot know
@@ -189,9 +281,10 @@
 +          sample = $countones(mask ^ (mask - 16'd1)) - 1;
 +          mask &= mask - 16'd1;
 +          slot = 512 * row + 16 * p + sample;
-+          if (counters[slot] == limit)
++          if (counters[slot] == limit) begin
 +            saturated = 1'b1;
-+          else
++            samples_saturated++;
++          end else
 +            counters[slot] += record[61] ? -1 : 1;
 +        end
 +      end
@@ -296,6 +389,181 @@
 +    end
 +  endtask
 +
++  // exact bit 8: the probes are all there on the RTL, and none on a netlist
++  task automatic exact_attach();
++    int channels;
++    channels = cov_raster_tb_probes::channels.size();
++    if (channels == 0 && cov_raster_tb_probes::egress_probes == 0) begin
++      if ($test$plusargs("exact"))
++        fail("status bit 8 exact: asked for with +exact, but no probe is bound to the counter channels and the egress");
++      $display("status bit 8 exact: not run, no probes are bound to the counter channels and the egress");
++      return;
++    end
++    if (channels != CHANNELS || cov_raster_tb_probes::egress_probes != 1)
++      fail($sformatf("%0d counter channels and %0d egress probed, the exact check of bit 8 needs %0d and 1",
++                     channels, cov_raster_tb_probes::egress_probes, CHANNELS));
++    exact_on = 1'b1;
++  endtask
++
++  function automatic string channel_name(input int channel);
++    string name;
++    name = cov_raster_tb_probes::channel_names[channel];
++    for (int i = name.len() - 1; i > 0; i--)
++      if (name[i] == ".")
++        return name.substr(0, i - 1);
++    return name;
++  endfunction
++
++  task automatic exact_sample(input int now);
++    cov_raster_tb_probes::channel_t probe;
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      probe = cov_raster_tb_probes::channels[channel];
++      if (probe.reset_n !== 1'b1) begin
++        rmw_flight[channel].delete();
++        continue;
++      end
++      if (probe.bist !== 1'b0)
++        for (int word = 0; word < 256; word++)
++          contents_known[channel][word] = 1'b0;
++      rmw_read(channel, now, probe);
++      rmw_write(channel, now, probe);
++      if (probe.update === 1'b1) begin
++        rmw_flight[channel].push_back('{cycle: now, addr: probe.update_addr, mask: probe.update_mask,
++                                        down: probe.update_down});
++        exact_updates++;
++      end
++    end
++    if (cov_raster_tb_probes::status_formed === 1'b1)
++      status_formed(now);
++  endtask
++
++  // the read of an update follows it at once, unless the macros are held
++  task automatic rmw_read(input int channel, input int now, input cov_raster_tb_probes::channel_t probe);
++    rmw_t rmw;
++    if (rmw_flight[channel].size() == 0 || rmw_flight[channel][$].cycle != now - 1 || probe.hold === 1'b1)
++      return;
++    rmw = rmw_flight[channel][$];
++    if (probe.read !== 1'b1 || probe.read_addr !== rmw.addr)
++      fail($sformatf("%s: the update of word %0d from cycle %0d is not read in cycle %0d (read %b, address %0d)",
++                     channel_name(channel), rmw.addr, rmw.cycle, now, probe.read, probe.read_addr));
++  endtask
++
++  // the word before an update is the last one written to its address, because writes still on their way to
++  // the macro reach the update by forwarding, not through the read port
++  task automatic rmw_write(input int channel, input int now, input cov_raster_tb_probes::channel_t probe);
++    rmw_t rmw;
++    logic [31:0] prior;
++    logic [31:0] written;
++    logic [31:0] stepped;
++    logic [3:0] count;
++    bit known;
++    int saturated;
++
++    if (probe.write === 1'b1) begin
++      prior = contents[channel][probe.write_addr];
++      known = contents_known[channel][probe.write_addr];
++      written = (prior & ~probe.write_mask) | (probe.write_data & probe.write_mask);
++      contents[channel][probe.write_addr] = written;
++      contents_known[channel][probe.write_addr] = (known || probe.write_mask === '1) && !$isunknown(written);
++    end
++
++    if (rmw_flight[channel].size() == 0 || rmw_flight[channel][0].cycle != now - RMW_WRITE_LAG)
++      return;
++    rmw = rmw_flight[channel].pop_front();
++
++    // a held channel computes from unknown data, so its saturations are unknown until the next reset
++    if (probe.write !== 1'b1 && probe.hold === 1'b1) begin
++      contents_known[channel][rmw.addr] = 1'b0;
++      exact_lost++;
++      exact_decided = 1'b0;
++      return;
++    end
++    if (probe.write !== 1'b1 || probe.write_addr !== rmw.addr)
++      fail($sformatf("%s: the update of word %0d from cycle %0d is not written in cycle %0d (write %b, address %0d)",
++                     channel_name(channel), rmw.addr, rmw.cycle, now, probe.write, probe.write_addr));
++    if (!known) begin
++      exact_undecided++;
++      exact_decided = 1'b0;
++      return;
++    end
++
++    saturated = 0;
++    stepped = prior;
++    for (int sample = 0; sample < 8; sample++) begin
++      if (!rmw.mask[sample])
++        continue;
++      count = prior[4 * sample +: 4];
++      if (count == (rmw.down ? 4'b1000 : 4'b0111))
++        saturated++;
++      else
++        stepped[4 * sample +: 4] = rmw.down ? count - 4'd1 : count + 4'd1;
++    end
++    if (written !== stepped)
++      fail($sformatf("%s: word %0d written %h in cycle %0d, the update of cycle %0d (mask %h, %s) on %h gives %h",
++                     channel_name(channel), rmw.addr, written, now, rmw.cycle, rmw.mask, rmw.down ? "-1" : "+1",
++                     prior, stepped));
++    if (saturated > 0) begin
++      flag_cycles.push_back(now);
++      exact_saturating++;
++      exact_samples += saturated;
++    end
++  endtask
++
++  // a saturation written in the cycle in which the word is formed is kept for the next read
++  task automatic status_formed(input int now);
++    status_word_t word;
++    word = '{formed: now, decided: exact_decided, set: 1'b0, first: -1, previous: last_flag_cycle, next: -1};
++    while (flag_cycles.size() > 0 && flag_cycles[0] < now) begin
++      if (!word.set)
++        word.first = flag_cycles[0];
++      word.set = 1'b1;
++      last_flag_cycle = flag_cycles.pop_front();
++    end
++    if (flag_cycles.size() > 0)
++      word.next = flag_cycles[0];
++    status_words.push_back(word);
++  endtask
++
++  task automatic check_status_exact(input logic reported);
++    status_word_t word;
++    string since;
++    if (status_words.size() == 0)
++      fail($sformatf("status read %0d left with no status beat seen entering the egress", reads_seen));
++    word = status_words.pop_front();
++    if (!word.decided) begin
++      exact_unchecked++;
++      return;
++    end
++    if (word.set && reported !== 1'b1)
++      fail({$sformatf("status read %0d clears bit 8, but the saturation written in cycle %0d ", reads_seen,
++                      word.first),
++            $sformatf("reached the flag before its word was formed in cycle %0d", word.formed)});
++    if (!word.set && reported !== 1'b0) begin
++      since = (word.previous < 0) ? "since the reset" : $sformatf("after the one written in cycle %0d", word.previous);
++      if (word.next >= 0)
++        since = {since, $sformatf(", and the next is written in cycle %0d", word.next)};
++      fail({$sformatf("status read %0d sets bit 8 in the word formed in cycle %0d, ", reads_seen, word.formed),
++            "but no saturation reached the flag ", since});
++    end
++    exact_checked++;
++  endtask
++
++  // the probes and the testbench's own counters must have seen the same saturated samples
++  task automatic exact_summary();
++    if (!exact_on)
++      return;
++    $display("status bit 8 exact: %0d counter updates, %0d saturating, %0d saturated samples (%0d by the counters)",
++             exact_updates, exact_saturating, exact_samples, samples_saturated);
++    $display("status bit 8 exact: %0d status beats checked, %0d not, %0d updates lost, %0d undecided",
++             exact_checked, exact_unchecked, exact_lost, exact_undecided);
++    if (exact_lost != 0 || exact_undecided != 0 || saturations_undecided != 0)
++      fail($sformatf("saturation counts not comparable: %0d updates lost or undecided, %0d edges undecided",
++                     exact_lost + exact_undecided, saturations_undecided));
++    if (exact_samples != samples_saturated)
++      fail($sformatf("the probes saw %0d saturated samples, the testbench's counters %0d", exact_samples,
++                     samples_saturated));
++  endtask
++
    // west sender
    task automatic drive_west();
      logic [79:0] word;
@@ -303,7 +571,7 @@
      if (inject) begin
        edge_tvalid <= 1'b1;
        edge_tdata <= inject_record;
-@@ -582,6 +804,8 @@
+@@ -582,6 +1059,8 @@
      end
      edge_tvalid <= 1'b1;
      edge_tdata <= word[63:0];
@@ -312,7 +580,7 @@
      if (first_beat_cycle < 0)
        first_beat_cycle = cycle;
      if (word[63:62] == 2'd0 && first_edge_cycle < 0)
-@@ -1090,6 +1314,187 @@
+@@ -1090,6 +1569,187 @@
        fail($sformatf("%0d beats arrived while edge_tready was low, the sender's lag is %0d", beats, lag));
    endtask
  
@@ -500,7 +768,7 @@
    task automatic run_review();
      int latency;
      int tile;
-@@ -1307,7 +1712,7 @@
+@@ -1307,7 +1967,7 @@
      release_reset();
      wait_sweep();
      finish_stream();
@@ -509,7 +777,15 @@
        fail($sformatf("first beat sent in cycle %0d, edge_tready rose in cycle %0d", first_beat_cycle, sweep_end));
  
      // reset_b
-@@ -1479,10 +1884,14 @@
+@@ -1467,6 +2127,7 @@
+ 
+     // power-on reset
+     ticks(5);
++    exact_attach();
+     release_reset();
+     wait_sweep();
+ 
+@@ -1479,10 +2140,15 @@
        "review": run_review();
        "xcheck": run_xcheck();
        "status_order": run_status_order();
@@ -522,6 +798,97 @@
 +    $display("status bit 8: %0d reads checked, %0d saturations found, %0d reads reported one, %0d undecided",
 +             reads_seen, saturations_found, saturations_reported, saturations_undecided);
 +    $display("status bit 8: %0d case edges compared with their saturation marks", marks_checked);
++    exact_summary();
      $display("FIGURE cycles %0d", cycle);
      $display("BENCH PASS");
      $finish;
+--- /dev/null
++++ b/tb/cov_raster_tb_probes.sv
+@@ -0,0 +1,87 @@
++`timescale 1ns/1ps
++
++module cov_raster_tb_channel_probe #(
++  parameter int BUFFER = 0
++) (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        sram_hold,
++  input logic        upd_valid,
++  input logic        upd_bank,
++  input logic [7:0]  upd_addr,
++  input logic [7:0]  upd_mask,
++  input logic        upd_dir,
++  input logic        read_enable,
++  input logic        read_select,
++  input logic [7:0]  read_addr,
++  input logic        write_enable,
++  input logic        write_select,
++  input logic [7:0]  write_addr,
++  input logic [31:0] write_data,
++  input logic [31:0] write_mask,
++  input logic        bist_enable
++);
++
++  int id;
++
++  initial id = cov_raster_tb_probes::add_channel($sformatf("%m"));
++
++  // sampled at the falling edge, so that the testbench reads the cycle that has just ended at the rising one
++  always @(negedge clk)
++    cov_raster_tb_probes::channels[id] = '{
++      reset_n: rst_n,
++      hold: sram_hold,
++      bist: bist_enable,
++      update: upd_valid && upd_bank == BUFFER[0] && upd_mask != 8'h00,
++      update_addr: upd_addr,
++      update_mask: upd_mask,
++      update_down: upd_dir,
++      read: read_enable && read_select,
++      read_addr: read_addr,
++      write: write_enable && write_select,
++      write_addr: write_addr,
++      write_data: write_data,
++      write_mask: write_mask
++    };
++
++endmodule
++
++module cov_raster_tb_egress_probe (
++  input logic clk,
++  input logic beat_valid,
++  input logic beat_status
++);
++
++  initial cov_raster_tb_probes::egress_probes++;
++
++  always @(negedge clk)
++    cov_raster_tb_probes::status_formed = beat_valid && beat_status;
++
++endmodule
++
++// a netlist has neither module, so nothing binds there
++bind cov_rmw cov_raster_tb_channel_probe #(.BUFFER(BUFFER)) u_exact_probe (
++  .clk          (clk),
++  .rst_n        (rst_n),
++  .sram_hold    (sram_hold),
++  .upd_valid    (upd_valid),
++  .upd_bank     (upd_bank),
++  .upd_addr     (upd_addr),
++  .upd_mask     (upd_mask),
++  .upd_dir      (upd_dir),
++  .read_enable  (u_sram.u_macro.A_MEN),
++  .read_select  (u_sram.u_macro.A_REN),
++  .read_addr    (u_sram.u_macro.A_ADDR),
++  .write_enable (u_sram.u_macro.B_MEN),
++  .write_select (u_sram.u_macro.B_WEN),
++  .write_addr   (u_sram.u_macro.B_ADDR),
++  .write_data   (u_sram.u_macro.B_DIN),
++  .write_mask   (u_sram.u_macro.B_BM),
++  .bist_enable  (u_sram.u_macro.B_BIST_EN)
++);
++
++bind cov_egress cov_raster_tb_egress_probe u_exact_probe (
++  .clk         (clk),
++  .beat_valid  (beat_valid),
++  .beat_status (beat_status)
++);
