@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model-test cases formal mutant-proofs b0-mutant-proofs function-check early-check signoff clean b0-exact b0-exact-negative
+.PHONY: all ci model-test cases formal mutant-proofs b0-mutant-proofs function-check early-check signoff release-verdict clean b0-exact b0-exact-negative
 
 all: place
 
@@ -98,22 +98,30 @@ b0-exact: $(B0_SRC)/.patched
 	@$(call EXACT_SEEN,$(call EXACT_LOG,$(B0_DIR)/exact)) \
 		|| { echo "EXACT FAIL the saturation run checked no saturating update"; exit 1; }
 
-# the flag one register later passes the windows and must fail the exact check; +exact without probes must fail
+# each RTL fault of tests/faults must fail the exact check with its own message; the late flag must pass the
+# saturation windows, and +exact without probes must fail
 EXACT_NEGATIVE = $(B0_DIR)/exact_negative
+EXACT_FAULTS = b0_flag_late b0_flag_drop b0_flag_clear b0_counter_six
+EXACT_COPY = $(addprefix $(EXACT_NEGATIVE)/$(1)/src/,$(RTL_FILES))
+
 b0-exact-negative: $(B0_SRC)/.patched
 	rm -rf $(EXACT_NEGATIVE)
-	mkdir -p $(EXACT_NEGATIVE)
-	cp -r $(B0_SRC) $(EXACT_NEGATIVE)/src
-	patch -p1 --no-backup-if-mismatch -d $(EXACT_NEGATIVE)/src < tests/faults/b0_flag_late.patch
-	$(MAKE) --no-print-directory sim SIM_RTL="$(addprefix $(EXACT_NEGATIVE)/src/,$(RTL_FILES))" \
-		SIM_TB=$(EXACT_NEGATIVE)/src/tb/$(TOP)_tb.sv SIM_DIR=$(EXACT_NEGATIVE)/windows SIM_RUNS=test=saturation
-	@echo "flag one register later: the saturation windows pass it"
-	@if $(MAKE) --no-print-directory sim SIM_RTL="$(addprefix $(EXACT_NEGATIVE)/src/,$(RTL_FILES))" \
-		SIM_TB="$(addprefix $(EXACT_NEGATIVE)/src/tb/,$(TOP)_tb.sv $(TOP)_tb_probes.sv)" SIM_DIR=$(EXACT_NEGATIVE)/exact \
-		SIM_RUNS=test=saturation SIM_PLUSARGS=+exact > $(EXACT_NEGATIVE)/exact.log 2>&1; then \
-		echo "EXACT FAIL the exact check passed the flag one register later"; exit 1; fi
-	@grep -F 'reached the flag before its word was formed' $(call EXACT_LOG,$(EXACT_NEGATIVE)/exact) \
-		|| { echo "EXACT FAIL the late flag failed for another reason"; tail -3 $(EXACT_NEGATIVE)/exact.log; exit 1; }
+	@for fault in $(EXACT_FAULTS); do \
+		mkdir -p $(EXACT_NEGATIVE)/$$fault; cp -r $(B0_SRC) $(EXACT_NEGATIVE)/$$fault/src; \
+		patch -s -p1 --no-backup-if-mismatch -d $(EXACT_NEGATIVE)/$$fault/src < tests/faults/$$fault.patch || exit 1; \
+		if $(MAKE) --no-print-directory sim SIM_RTL="$(call EXACT_COPY,$$fault)" \
+			SIM_TB="$(addprefix $(EXACT_NEGATIVE)/$$fault/src/tb/,$(TOP)_tb.sv $(TOP)_tb_probes.sv)" \
+			SIM_DIR=$(EXACT_NEGATIVE)/$$fault/exact SIM_RUNS=test=saturation SIM_PLUSARGS=+exact \
+			> $(EXACT_NEGATIVE)/$$fault/exact.log 2>&1; then \
+			echo "EXACT FAIL the exact check passed $$fault"; exit 1; fi; \
+		grep -qF "$$(cat tests/faults/$$fault.expected)" $(call EXACT_LOG,$(EXACT_NEGATIVE)/$$fault/exact) \
+			|| { echo "EXACT FAIL $$fault failed for another reason:"; grep -m1 'BENCH FAIL' $(call EXACT_LOG,$(EXACT_NEGATIVE)/$$fault/exact); exit 1; }; \
+		echo "$$fault: failed as it must, $$(cat tests/faults/$$fault.expected)"; \
+	done
+	$(MAKE) --no-print-directory sim SIM_RTL="$(call EXACT_COPY,b0_flag_late)" \
+		SIM_TB=$(EXACT_NEGATIVE)/b0_flag_late/src/tb/$(TOP)_tb.sv SIM_DIR=$(EXACT_NEGATIVE)/b0_flag_late/windows \
+		SIM_RUNS=test=saturation
+	@echo "b0_flag_late: the saturation windows pass it"
 	@if $(MAKE) --no-print-directory sim SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv \
 		SIM_DIR=$(EXACT_NEGATIVE)/unbound SIM_RUNS=test=saturation SIM_PLUSARGS=+exact > $(EXACT_NEGATIVE)/unbound.log 2>&1; then \
 		echo "EXACT FAIL +exact passed with no probe bound"; exit 1; fi
@@ -141,6 +149,11 @@ signoff: final b0-final b0-synth
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0 || status=1; \
 	$(call own_checks,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-); \
 	exit $$status
+
+# the sign-off's release bars on both steppings' layouts: nothing may be open
+release-verdict: final b0-final b0-synth
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_a0
+	signoff run signoff/$(TOP)_b0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_b0
 
 clean:
 	rm -rf $(BUILD)/*
