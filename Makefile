@@ -55,10 +55,11 @@ mutant-proofs:
 
 b0-mutant-proofs: $(B0_SRC)/.patched
 	rm -rf $(B0_DIR)/formal/mutant_10_b0 $(B0_DIR)/formal/mutant_10_b0_* $(B0_DIR)/formal/mutant_98_b0 \
-		$(B0_DIR)/formal/mutant_98_b0_* $(B0_DIR)/formal/mutant_106 $(B0_DIR)/formal/mutant_106_*
+		$(B0_DIR)/formal/mutant_98_b0_* $(B0_DIR)/formal/mutant_98_pulse_b0* $(B0_DIR)/formal/mutant_106 $(B0_DIR)/formal/mutant_106_*
 	mkdir -p $(B0_DIR)/formal
 	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_10_b0 formal/mutant_10_b0.sby
 	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_98_b0 formal/mutant_98_b0.sby
+	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_98_pulse_b0 formal/mutant_98_pulse_b0.sby
 	cd $(B0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(B0_DIR))/formal/mutant_106 formal/mutant_106.sby
 
 # bench, coverage and mutants on the RTL, judged by the sign-off command
