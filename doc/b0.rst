@@ -135,5 +135,6 @@ The change is a script on A0's database and is rebuilt by ``make``:
    fails when a layer below Metal1 differs.
 
 The make targets are ``b0-route``, ``b0-final``, ``b0-synth``,
-``b0-equiv``, ``b0-formal``, ``b0-xor``, ``b0-handoff`` and ``b0-signoff``.
+``b0-equiv``, ``b0-formal``, ``b0-xor``, ``b0-handoff``, ``b0-exact`` and
+``b0-signoff``.
 ``make signoff`` runs both steppings.

@@ -35,6 +35,12 @@ failure, never a pass.
    * - ``antenna-negative``
      - ``ANTENNA_GDS``
      - The same with every limit at 2% of the kit's, which must find violations
+   * - ``b0-exact``
+     - none
+     - B0's twelve bench runs on the patched RTL with the probes of status bit 8 (verification description, section "Exact saturation check")
+   * - ``b0-exact-negative``
+     - none
+     - The ``saturation`` run on copies with each RTL fault of ``tests/faults``, each of which must fail with its own message; the flag one register late must pass the saturation windows
 
 Work goes to ``build/checks``. ``tools/README.rst`` names the simulator.
 

@@ -9,7 +9,8 @@ is tagged ``v1.0``. The release run of run record 15 cloned commit
 only, and ran ``make signoff`` to exit 0, with SIGNOFF PASS for both
 steppings and every own check passing, and then ``make release``, which
 exited 0. The sign-off command also gave SIGNOFF PASS with ``--release``
-for each stepping on the same layouts.
+for each stepping on the same layouts (the commands of ``make
+release-verdict``, a target added after the release).
 
 Deliverables
 ------------

@@ -665,7 +665,7 @@ defines, so no run can catch them.
      - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
    * - 106
      - The sequencer takes a close into buffer 0 without waiting for ``bank_ready[0]``
-     - Equivalent, argued below; no proof is among the committed files
+     - Equivalent, proved by induction on ``cov_sequencer`` and ``cov_resolve``
 
 The draw replaces a mutant that its own proof removes with one drawn after
 the others, so a number can move between runs. In the draw of run record
@@ -689,6 +689,12 @@ sets ``bank_ready[b]`` at that cycle's edge, and the pending close starts no
 earlier than that cycle. The next close into b can therefore be taken one
 cycle later at the earliest, when ``bank_ready[b]`` is already set, so the
 term never decides. Runs of back-to-back empty tiles do not change this.
+The argument needs the resolve's end-of-tile report, so the sequencer alone
+does not decide it. With ``tile_ready``, ``tile_done`` and
+``tile_done_bank`` as free inputs, the mutant takes a close into buffer 0
+two cycles after the clear sweep ends, before any report of buffer 0's
+tile. The proof therefore holds ``cov_sequencer`` and ``cov_resolve``
+together.
 
 Mutant 98 loads the left-cover data and the clear address of ``cov_left_cover`` again when a
 status beat passes the read stage. The first word of every tile row loads both again at its own
@@ -702,9 +708,11 @@ counter words of an invalid prefix stage, and again only ``cov_tdata`` differs, 
 ``cov_tvalid`` is low. The interface description gives ``cov_tdata`` no value then, and the
 testbench does not compare it.
 
-Both statements are proved with Yosys and SBY (``make mutant-proofs``). Each miter holds the
+These statements are proved with Yosys and SBY (``make mutant-proofs``). Each miter holds the
 design and the mutant side by side and compares, in every cycle, every signal that leaves the
 blocks under check for the rest of the top, and ``cov_tdata`` only while ``cov_tvalid`` is high.
+The miter of mutant 106 holds ``cov_sequencer`` and ``cov_resolve`` and compares every output of
+both blocks in every cycle, the signals between the two blocks included.
 The mutant is made at run time from the committed RTL by a patch in ``formal/``, and the module
 name of the copy is changed so that both can be read together. The miters hold the blocks at
 the default ``TILE_ROWS`` of 12.
@@ -721,14 +729,21 @@ first clock edge, as at power-up. The model differs from the RTL in three points
   gives it any value, chosen anew in every cycle and separately for each copy.
 - The blocks' own assertions are removed, because they assume the rest of the top.
 
+Only the third point applies to mutant 106, whose miter holds no left cover. Its free inputs
+include ``credit_return``, so the proof holds for any order of credit returns, including ones
+that the egress never makes.
+
 Asynchronous resets are modelled in one of two ways. A cycle model (SBY's default,
 ``async2sync``) covers resets that span a clock edge. A model with the clock as a free input
 (``multiclock on``) also covers a reset asserted and released between two edges, which is
-what the scan-mode bypass allows. Mutant 98 needs only the cycle model, because every
-flip-flop of the three blocks has a reset in both copies. After a pulse between two edges both
-copies are in their reset state, and the cycle model reaches the same state in the cycle that
-follows a reset held across an edge. Mutant 30 removes one of those resets, so its pulse case
-is proved in the free-clock model.
+what the scan-mode bypass allows. Every flip-flop of the three blocks of mutant 98 has a reset
+in both copies. After a pulse between two edges both copies are in their reset state, and the
+cycle model reaches the same state in the cycle that follows a reset held across an edge, so
+the cycle model covers the pulse. The free-clock model is proved as well, in two parts as for
+mutant 30. The same holds for mutant 106, which changes one term of ``seq_ready`` and no
+flip-flop, and every flip-flop of ``cov_sequencer`` and ``cov_resolve`` has a reset. Its miter is
+small enough that the free-clock model is proved in one piece. Mutant 30 removes one of the
+resets of the three blocks, so its pulse case rests on the free-clock model.
 
 The free-clock model of all three blocks did not finish, so the pulse case of mutant 30 is
 proved in two parts. The miter of ``cov_resolve`` and ``cov_egress`` takes the left-cover read
@@ -738,6 +753,18 @@ always below ``TILE_ROWS``. A second miter of two copies of ``cov_left_cover`` t
 the read data and ``lc_busy`` stay equal when the copies receive the same inputs except for
 ``lc_rd_bank`` while ``lc_rd_en`` is low, with the read row taken from the first proof. The two
 parts together give the miter of all three blocks.
+
+Mutant 98's free-clock proof is split the same way, with the difference that the mutant
+reads the left cover in more cycles than the design. The miter of ``cov_resolve`` and
+``cov_egress`` takes one left-cover read data input per copy, equal in the cycle after a read of
+the design. It shows that the mutant reads whenever the design does, that ``lc_rd_bank``,
+``lc_rd_row`` and ``lc_clr`` are equal in every cycle, that a read of the design is below
+``TILE_ROWS``, and that ``lc_clr`` follows a read of the design at the last edge. A second
+miter of two copies of ``cov_left_cover``, the second of which may read in any further cycle,
+shows that ``lc_busy``, the counts and the change register are equal in every cycle, and the
+read data and clear address are equal after a read of the design. The control outputs of the
+resolve do not depend on the read data, so the first proof's assumption on the data does not
+restrict what the second proof takes from it.
 
 Every proof is a k-induction of the SMT solver on assertions that strengthen the comparison.
 They state which registers of the copies are equal, and under which condition the others are.
@@ -754,6 +781,10 @@ They state which registers of the copies are equal, and under which condition th
      - As for 98, except that ``r_bank`` and ``p_bank`` are equal only with a valid beat in their stage, and the left-cover read data and clear address are equal in every cycle
    * - 30, left cover alone
      - Every register of the two copies is equal
+   * - 98, free clock
+     - As for 98 without the left cover, with the read data taken as equal after a read of the design. The prefix stage holds the first word of a tile row only after a read of the design at the last edge. The two copies of ``cov_left_cover`` have equal counts and change register, and equal read data and clear address after a read of the design
+   * - 106
+     - Every register of the two copies is equal. In the design copy, before the clear sweep ends no close is pending, ``next_bank`` is 0 and ``cov_resolve`` is idle with no read issued. A pending close is for the other buffer than ``next_bank``, and a tile's last read comes with ``res_read`` while the resolve is idle. After the sweep, the buffer of the last tile started is ready, or is the bank of the tile under way, or is reported done in this cycle, and with no close pending ``bank_ready[next_bank]`` is set
 
 .. list-table::
    :header-rows: 1
@@ -766,35 +797,66 @@ They state which registers of the copies are equal, and under which condition th
    * - 98
      - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
      - k-induction, depth 1
-     - Proved in 11 min 40 s
+     - Proved in 11 min 35 s
    * - 98
      - As above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
      - Bounded, 12 cycles
-     - Differs in cycle 7, with ``cov_tvalid`` low (4 min 22 s)
+     - Differs in cycle 7, with ``cov_tvalid`` low (3 min 27 s)
+   * - 98
+     - ``cov_resolve`` and ``cov_egress``, free clock, read data equal after a read of the design
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 22 s
+   * - 98
+     - Two copies of ``cov_left_cover``, the mutant's reading in any further cycle, free clock
+     - k-induction, depth 4
+     - Proved in 7 min 13 s
+   * - 98
+     - As above with ``lc_clr`` free and ``TILE_ROWS`` of 2, which must fail
+     - Bounded, 8 steps
+     - The counts differ in step 5 (3 s)
+   * - 98
+     - ``cov_resolve`` and ``cov_egress``, free clock, read data of the copies free in every cycle, which must fail
+     - Bounded, 12 steps
+     - The coverage sums differ with a coverage beat in step 9 (22 s)
    * - 30
      - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
      - k-induction, depth 1
-     - Proved in 13 min 43 s
+     - Proved in 12 min 8 s
    * - 30
      - ``cov_resolve`` and ``cov_egress``, free clock
      - k-induction, depth 4 (two clock cycles)
-     - Proved in 18 s
+     - Proved in 17 s
    * - 30
      - Two copies of ``cov_left_cover``, ``lc_rd_bank`` free while ``lc_rd_en`` is low, free clock
      - k-induction, depth 4
-     - Proved in 10 min 42 s
+     - Proved in 9 min 17 s
    * - 30
      - As above with ``lc_rd_bank`` free in every cycle and ``TILE_ROWS`` of 2, which must fail
      - Bounded, 6 steps
-     - The clear address differs in step 2 (3 s)
+     - The clear address differs in step 2 (2 s)
    * - 30
      - ``cov_resolve`` and ``cov_egress``, free clock, ``cov_tdata`` compared in every cycle, which must fail
      - Bounded, 16 steps
-     - Differs in step 11 after a reset pulse that spans no edge, with ``cov_tvalid`` low (44 s)
+     - Differs in step 11 after a reset pulse that spans no edge, with ``cov_tvalid`` low (33 s)
    * - 30
      - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, free clock
      - k-induction, depth 4
-     - Stopped unfinished after 17 minutes
+     - Stopped unfinished after 17 minutes (an earlier run, not part of ``make mutant-proofs``)
+   * - 106
+     - ``cov_sequencer`` and ``cov_resolve``, cycle model
+     - k-induction, depth 1
+     - Proved in 4 s
+   * - 106
+     - As above, free clock
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 5 s
+   * - 106
+     - ``cov_sequencer`` alone with ``tile_ready``, ``tile_done`` and ``tile_done_bank`` free, which must fail
+     - Bounded, 270 cycles
+     - ``seq_ready`` differs in cycle 260, a close into buffer 0 with ``bank_ready`` at 00 (27 s)
+
+The times are those of ``make mutant-proofs`` in run record 16 (exit 0 in
+46 minutes on two CPUs).
 
 The checks that must fail use ABC's bounded check. The one of mutant 98 runs at ``TILE_ROWS`` of
 2, because at 12 neither ABC nor the SMT solver got past cycle 5 in 30 minutes. In the failing
@@ -804,7 +866,10 @@ pulse, and ``cov_tdata`` differs two edges later with ``cov_tvalid`` low.
 
 The earlier attempts, a bounded check of mutant 98 at ``TILE_ROWS`` of 2 and property-directed
 reachability of mutants 98 and 30 at 12 without strengthening assertions, are replaced by these
-proofs. The PDR runs stopped unfinished after 20 minutes.
+proofs. The PDR runs stopped unfinished after 20 minutes. A bounded check of mutant 106's miter
+with the end-of-tile report delayed by one cycle in both copies, which makes the guard decide at
+the end of the first tile (near cycle 455), stopped unfinished at its 30-minute limit and is not
+kept, so the task that must fail for mutant 106 is the sequencer alone.
 
 Equivalence with the RTL
 ------------------------
@@ -958,10 +1023,9 @@ Limits
 - The two-state simulator cannot see unknown values, so the unknown-value
   check acts only in the four-state runs.
 - Three mutants of each stepping's draw survive every run. None of them
-  changes a port value that the interface description defines. A0's 30
-  and 98 and B0's 10 are proved so on their own stepping's sources. Mutant
-  106 is argued, and B0's 98 is proved on A0's sources only (see
-  `Surviving mutants`_).
+  changes a port value that the interface description defines, and each
+  is proved so on its own stepping's sources (see `Surviving mutants`_ and
+  `B0 stepping`_).
 
 B0 stepping
 -----------
@@ -987,7 +1051,7 @@ below and is otherwise unchanged.
    * - Reset run
      - The first beat after the sweep must go in the third cycle after ``edge_tready`` rises, the first that the ready latency allows
    * - Status bit 8
-     - Checked on every status beat of every run against the saturations that the testbench finds in the records (see `Saturation windows`_)
+     - Checked on every status beat of every run against the saturations that the testbench finds in the records (see `Saturation windows`_), and in ``make b0-exact`` against the block's own timing (see `Exact saturation check`_)
    * - ``saturation`` run
      - The case, then the directed steps and the read-gap sweep below
 
@@ -1125,6 +1189,187 @@ later against A, so at the first gap that A misses, the flag event falls in
 the cycle in which A's word is captured, and the interface description keeps
 it for B.
 
+Exact saturation check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The windows cannot tell which read of a window must report a saturation,
+because the ports do not show when it reached the flag. ``make b0-exact``
+closes that gap on the RTL. It runs the twelve B0 runs with
+``tb/cov_raster_tb_probes.sv``, which ``eco/b0_bench.patch`` adds to the
+B0 copy, and with ``+exact``. The file binds one probe into each
+``cov_rmw`` and one into ``cov_egress``. These are the only places where the
+testbench reads a name inside the block, so the sign-off's bench, which
+does not accept a bench that reaches inside the design, compiles the
+testbench without them. A probe samples at the falling clock edge and
+hands its values to the testbench through a package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Probe
+     - Signals
+     - Use
+   * - Counter channel, in each ``cov_rmw``
+     - ``upd_valid``, ``upd_bank``, ``upd_addr``, ``upd_mask``, ``upd_dir``
+     - The update that the channel takes
+   * -
+     - Counter macro ``A_MEN``, ``A_REN``, ``A_ADDR``
+     - The update's read
+   * -
+     - Counter macro ``B_MEN``, ``B_WEN``, ``B_ADDR``, ``B_DIN``, ``B_BM``, ``B_BIST_EN``
+     - The word written, and the macro's contents
+   * -
+     - ``rst_n``, ``sram_hold``
+     - Updates discarded by a reset, writes lost while the macros are held
+   * - Egress, in ``cov_egress``
+     - ``beat_valid`` and ``beat_status``
+     - The cycle in which a status word is formed
+
+The testbench follows the contents of every counter macro from the writes at
+its write port. An update that a channel takes in cycle c must be read at
+the macro in cycle c + 1 and written in cycle c + 4, and the word before it
+is the last word written to its address (the read port can return an older
+word, because writes still in the channel are forwarded inside it). A
+sample under the update's mask that holds 7 with +1, or -8 with -1,
+saturates. Every other sample under the mask must be written stepped by
+one, and every sample outside it unchanged.
+
+By the interface description (section "B0 stepping") a saturation reaches
+the flag two cycles after its read-modify-write, so the flag holds it from
+the cycle after the write. A status word formed in cycle s reports every
+saturation not yet reported whose word was written before cycle s. One
+written in cycle s is kept for the next status word. When the status beat
+leaves, its bit 8 is compared with this prediction, ahead of the expected
+stream and the windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Failure
+   * - Bit 8 predicted set, seen clear
+     - "status read N clears bit 8, but the saturation written in cycle W reached the flag before its word was formed in cycle S"
+   * - Bit 8 predicted clear, seen set
+     - "status read N sets bit 8 in the word formed in cycle S, but no saturation reached the flag after the one written in cycle P"
+   * - Update read or written in another cycle
+     - "the update of word A from cycle C is not read in cycle C + 1" or "is not written in cycle C + 4"
+   * - Word written against the update rule
+     - "word A written X in cycle W, the update of cycle C (mask M, +1) on Y gives Z"
+   * - Probes
+     - Eight channel probes and one egress probe, or none. Any other number fails the run, and so does none with ``+exact``
+   * - Counts at the end of the run
+     - "the probes saw N saturated samples, the testbench's counters M"
+
+The counts compare the saturated samples that the probes find with those
+that the testbench's own counters find (see `Saturation windows`_). Both
+count a sample once for each edge that steps it. A saturating edge can
+saturate several samples in several words, so edges are not compared. A
+write lost while the macros are held, or an update of a word whose contents
+are unknown, leaves the flag unknown until the next reset, and fails the
+run at its end. ``make b0-exact`` also fails when the ``saturation`` run has
+checked no saturating update or no status beat.
+
+.. list-table:: ``make b0-exact`` on the B0 copy (run record 16)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Counter updates
+     - Saturating updates
+     - Saturated samples
+     - Status beats checked
+   * - ``saturation``
+     - 1,088
+     - 136
+     - 355
+     - 143
+   * - ``status_order``
+     - 348
+     - 0
+     - 0
+     - 13
+   * - ``backpressure +seed=3``
+     - 8,487
+     - 0
+     - 0
+     - 10
+   * - ``reset``
+     - 1,147
+     - 0
+     - 0
+     - 8
+   * - ``overflow``
+     - 4,704
+     - 0
+     - 0
+     - 6
+   * - ``bist``
+     - 318
+     - 0
+     - 0
+     - 2
+   * - ``workload``, ``review``
+     - 18,336, 2,566
+     - 0
+     - 0
+     - 1 each
+   * - ``fill_rules``, ``left_cover``, ``hazard``, ``mask_writes``
+     - 1,088, 64, 704, 800
+     - 0
+     - 0
+     - 0
+
+No run lost an update, had an undecided one or left a status beat
+unchecked. ``make b0-exact`` is one of B0's own checks in ``make signoff``.
+The B0 own check ``xcheck`` compiles the probes too.
+
+``make b0-exact-negative`` applies each RTL fault of ``tests/faults`` to a
+copy of the B0 sources, runs the ``saturation`` run with the probes and
+``+exact``, and requires the failure that the fault's ``.expected`` file
+gives. For the flag one register late it also requires that the windows
+pass, and it requires a run with ``+exact`` and no probe to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Failure of the exact check
+   * - ``b0_flag_late``: the channel registers reach the flag through one more register, so a saturation written in the cycle before a status word is formed goes to the next read. The windows pass it, and the report of the read-gap sweep moves from A to B at gap 174 instead of 175
+     - Gap 174: "status read 107 clears bit 8, but the saturation written in cycle 30754 reached the flag before its word was formed in cycle 30755"
+   * - ``b0_flag_drop``: lane 0 left out of the channel register of buffer 1, half 1 (the expected stream fails as well)
+     - "status read 6 clears bit 8, but the saturation written in cycle 3253 reached the flag before its word was formed in cycle 3450"
+   * - ``b0_flag_clear``: the flag cleared by a status read in the cycle of a saturation (the windows fail as well)
+     - Gap 175: "status read 110 clears bit 8, but the saturation written in cycle 31219 reached the flag"
+   * - ``b0_counter_six``: a counter saturating at 6 as well as at 7
+     - "word 50 written 66666666 in cycle 1324, the update of cycle 1320 (mask ff, +1) on 66666666 gives 77777777"
+
+The testbench's own rules were seen to fail on altered copies of the
+testbench with the unaltered RTL, each on all twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Change to the testbench
+     - First failure
+   * - A saturation written in the cycle of a word's forming taken by that word
+     - ``saturation``, gap 175, read 109
+   * - A saturation taken only from the second cycle after its write
+     - ``saturation``, gap 174, read 107: "sets bit 8 in the word formed in cycle 30755, but no saturation reached the flag after the one written in cycle 30289"
+   * - Write expected five cycles after the update, or read two cycles after it
+     - Every run
+   * - The counters count only the saturated samples of +1 edges
+     - ``saturation``, end of run: "the probes saw 355 saturated samples, the testbench's counters 218"
+   * - Nine channel probes required
+     - Every run, at the start
+
+These testbench copies were made and run by hand and are not kept. A
+status beat that leaves with no status word formed, and counts that cannot
+be compared because an update was lost, were not seen to fail.
+
 Results
 ~~~~~~~
 
@@ -1230,11 +1475,18 @@ the kit's. A0 uses no output of these flip-flops.
 
 The whole B0 sign-off (run records 11 and 12) caught 29 of 30 and 18 of 20
 mutants. Its draw differs from A0's because the patched RTL differs.
-Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_). Mutant
-98's proof ran on A0's sources only, and 106 is argued. B0 leaves ``cov_resolve`` and
-``cov_sequencer`` unchanged, but its egress has the saturation flag's port,
-so the miter of mutant 98 does not take B0's egress as it stands, and
-the proof was not run on B0's sources.
+Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_), and
+``make b0-mutant-proofs`` proves both again on the B0 copy of the sources.
+B0 leaves ``cov_sequencer``, ``cov_resolve`` and ``cov_left_cover``
+unchanged, so the miter of mutant 106 runs there as it is. B0's egress has
+the saturation flag as an extra input, which the rest of the top drives.
+The B0 run of mutant 98 adds it to A0's miter at run time as one free input
+shared by both egress copies, checks that the edit took, and compares the
+egress outputs as in A0. The first part of its free-clock proof, the miter
+of ``cov_resolve`` and ``cov_egress``, runs on B0's sources in the same way.
+The second part holds only ``cov_left_cover``, which B0 leaves unchanged, so
+A0's run of it stands for B0.
+
 Mutant 10 takes the reset off the data of the egress's skid FIFO. An entry is read only after
 it has been written, because the read needs a non-zero count, so no port differs. This is
 proved by ``make b0-mutant-proofs`` on the B0 copy of the sources, with a miter of
@@ -1251,15 +1503,39 @@ pointer plus the count, and that the written entries are equal.
    * - Check
      - Method
      - Result
-   * - Cycle model
+   * - 10, cycle model
      - k-induction, depth 1
      - Proved in 1 s
-   * - Free clock, resets between edges as well
+   * - 10, free clock, resets between edges as well
      - k-induction, depth 4
-     - Proved in 2 s
-   * - Both copies altered to load the FIFO's head when it is empty as well, which must fail
+     - Proved in 1 s
+   * - 10, both copies altered to load the FIFO's head when it is empty as well, which must fail
      - Bounded, 8 cycles
-     - Differs in cycle 2 (2 s)
+     - Differs in cycle 2 (1 s)
+   * - 98, ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
+     - k-induction, depth 1
+     - Proved in 10 min 31 s
+   * - 98, as above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
+     - Bounded, 12 cycles
+     - Differs in cycle 7, with ``cov_tvalid`` low (2 min 39 s)
+   * - 98, ``cov_resolve`` and ``cov_egress``, free clock, read data equal after a read of the design
+     - k-induction, depth 4
+     - Proved in 17 s
+   * - 98, as above with the read data of the copies free in every cycle, which must fail
+     - Bounded, 12 steps
+     - The coverage sums differ in step 9 (6 s)
+   * - 106, ``cov_sequencer`` and ``cov_resolve``, cycle model
+     - k-induction, depth 1
+     - Proved in 5 s
+   * - 106, as above, free clock
+     - k-induction, depth 4
+     - Proved in 7 s
+   * - 106, ``cov_sequencer`` alone with the resolve's report free, which must fail
+     - Bounded, 270 cycles
+     - ``seq_ready`` differs in cycle 260 (36 s)
+
+The times are those of ``make b0-mutant-proofs`` in run record 16 (exit 0
+in 15 minutes on two CPUs).
 
 A0's own sign-off draw numbers the same change as its mutant 10 and proves it equivalent itself,
 so it does not survive there.
@@ -1347,10 +1623,21 @@ files and a shortened sweep checked the remaining rules.
 Limits of the B0 checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The windows accept any split of the saturations among the reads of their
-  windows. The ports do not show when a saturation reached the flag, so a
-  read that misses a saturation which reached the flag before its word is
-  not caught as long as a later read of the window reports it.
+- The sign-off's bench, its gate-level runs and its mutants run without
+  the exact check, because the sign-off does not accept a bench that
+  reaches inside the design. There the windows remain the only check of
+  the flag's timing, and they accept any split of the saturations among the
+  reads of their windows. The exact check covers this on the RTL only
+  (``make b0-exact``).
+- The exact check's timing rule rests on the cycle of the macro write, the
+  two cycles of the interface description and the cycle in which the status
+  beat enters the egress. It was seen to agree with the block at the one
+  cycle that the read-gap sweep moves across (gap 175), and to fail there
+  when moved by a cycle either way. It names ``cov_rmw``, ``cov_egress`` and
+  their signals, so a renamed signal or module fails it.
+- The exact check follows the macro contents from the write port only. A
+  read port that returns a wrong word is caught by the update rule only
+  when the channel uses that word.
 - Only the step after a read and a close, and reads 1 and 3 of the case,
   place a saturation after a close that follows a read whose word may still
   be unformed, so an early report can only show there. The rule was seen to

@@ -197,3 +197,11 @@ standard-cell area without fill.
      - 0
      - 0 (DRC 0)
      - 922,163
+   * - After the release, fresh clone of 519719a (record 16)
+     - SIGNOFF PASS both; make signoff exit 0 with the exact check of bit 8
+     - +0.659
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC 0)
+     - 922,163
