@@ -9,12 +9,18 @@ if {$mode ni {func shift flow}} {
 }
 
 # clock
+# CORE_PERIOD is set by each stepping's configuration: 7.518 ns for A0 and B0, 6.25 ns for C0
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.518
+}
 if {$mode eq "shift"} {
     set clock scan_clk
     set period 40.0
 } else {
     set clock core_clk
-    set period 7.518
+    set period $core_period
 }
 create_clock -name $clock -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks $clock]
@@ -71,11 +77,12 @@ if {$mode ne "shift"} {
     set_output_delay {*}$outside -max 3.8 $east_out
     set_output_delay {*}$outside -min 0.0 $east_out
 
-    # south, sram bist access
+    # south, sram bist access, half the core period each side
+    set bist_budget [expr {$core_period / 2.0}]
     set bist_in [get_ports {bist_en bist_sel* bist_port bist_addr* bist_wdata* bist_wen bist_ren}]
-    set_input_delay {*}$outside -max 3.759 $bist_in
+    set_input_delay {*}$outside -max $bist_budget $bist_in
     set_input_delay {*}$outside -min 0.0 $bist_in
-    set_output_delay {*}$outside -max 3.759 [get_ports bist_rdata*]
+    set_output_delay {*}$outside -max $bist_budget [get_ports bist_rdata*]
     set_output_delay {*}$outside -min 0.0 [get_ports bist_rdata*]
     if {$mode eq "flow"} {
         # south, test controls, timed in the flow alone so that repair builds the scan enable tree
@@ -103,11 +110,11 @@ if {$mode eq "shift"} {
     set idle_in [get_ports scan_in*]
     set idle_out [get_ports scan_out*]
 }
-set_max_delay -ignore_clock_latency -from $idle_in 7.518
-set_max_delay -ignore_clock_latency -to $idle_out 7.518
+set_max_delay -ignore_clock_latency -from $idle_in $core_period
+set_max_delay -ignore_clock_latency -to $idle_out $core_period
 
 # reset
 # rst_n is asynchronous. It reaches the registers through the reset synchronizer, which resolves its release, or in shift through the
 # bypass, while the tester holds it high. Its wire is bounded to one core period, and hold and removal from it are not timed.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 7.518
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
