@@ -29,6 +29,7 @@ include tools/pnr.mk
 include tools/check.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/c0.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
