@@ -2,6 +2,7 @@
 """Floorplan of cov_raster, derived from the synthesized netlist."""
 
 import argparse
+import csv
 import json
 import math
 import re
@@ -69,6 +70,8 @@ PORT_SIDES = [
     (r"^scan_", "bottom", "east"),
 ]
 PIN_CORNER_CLEARANCE = 15.0
+# shapes of the placer's pins, width by height in um, by the edge they sit on
+PIN_SIZE = {"west": (0.72, 0.2), "east": (0.72, 0.2), "south": (0.2, 0.72), "north": (0.2, 0.72)}
 
 
 def snap(value, step):
@@ -487,6 +490,21 @@ def write_macros_tcl(path, geo):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def write_fixed_pins_tcl(path, table, ports):
+    """Every pin where an earlier stepping's layout has it, so that the chip takes this one in its place."""
+    rows = {row["Pin"]: row for row in csv.DictReader(open(table))}
+    if set(rows) != set(ports):
+        sys.exit("floorplan: pin table %s and netlist differ: %s only in the table, %s only in the netlist"
+                 % (table, sorted(set(rows) - set(ports)), sorted(set(ports) - set(rows))))
+    lines = []
+    for name in ports:
+        row = rows[name]
+        size = PIN_SIZE[row["Side"]]
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {row['Layer']} -location {{{row['x (um)']} {row['y (um)']}}} "
+                     f"-pin_size {{{size[0]} {size[1]}}}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def write_pins_tcl(path, geo):
     die = geo["die"]
     lines = []
@@ -568,6 +586,7 @@ def main():
     parser.add_argument("--top", default="cov_raster")
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and macro LEF files")
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 in place of the netlist's")
+    parser.add_argument("--pins", help="pin table (csv) of an earlier stepping, whose pins are kept in place")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
@@ -626,7 +645,10 @@ def main():
         f"export DIE_AREA = {' '.join(map(str, die))}\n"
         f"export CORE_AREA = {' '.join(map(str, core))}\n")
     write_macros_tcl(out / "macros.tcl", geo)
-    write_pins_tcl(out / "pins.tcl", geo)
+    if args.pins:
+        write_fixed_pins_tcl(out / "pins.tcl", args.pins, ports)
+    else:
+        write_pins_tcl(out / "pins.tcl", geo)
     write_spares_tcl(out / "spares.tcl", placements)
     write_settings_tcl(out / "settings.tcl", geo)
 
