@@ -14,13 +14,32 @@ PNR_MACRO_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR
 PNR_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-PNR_FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,spare_keep.tcl scan_swap.tcl make_tracks.tcl fastroute.tcl \
+PNR_CONFIG ?= flow/config.mk
+# a stepping's own flow files and floorplan inputs, on top of A0's
+PNR_EXTRA_SOURCES ?=
+FLOORPLAN_INPUTS ?=
+FLOORPLAN_ARGS ?=
+PNR_FLOORPLAN_FILES := flow/config.mk $(PNR_EXTRA_SOURCES) $(addprefix flow/,spare_keep.tcl scan_swap.tcl make_tracks.tcl fastroute.tcl \
 	channel_fences.tcl spare_place.tcl pdn.tcl pdn_check.tcl)
+
+# each layout keeps the content stamps of its stages beside it, so that steppings do not share them
+PNR_STAMPS = $(PNR_DIR)/stamps
+pnr_content = $(PNR_STAMPS)/$(1).sha256
+
+$(PNR_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a stepping's core period reaches every constraints session through the environment
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
 
 # laypnr runs the stock flow, pinned to its own cores. The constraints' flow mode leaves scan_en and
 # scan_mode free, so that repair buffers the scan enable and sees the shift paths.
 ORFS = MODE=flow taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(PNR_DIR)) \
+	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(abspath $(PNR_DIR)) \
 	FLOORPLAN_DIR=$(abspath $(PNR_FLOORPLAN)) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
 	SDC_FILE=$(abspath $(PNR_SDC)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
 LAYPNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit -no_init -threads $(PNR_THREADS)
@@ -29,14 +48,14 @@ STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 
 .PHONY: place-netlist floorplan cts clock-report b0-clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
 
-SOURCES_floorplan_generator = flow/floorplan.py
-$(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) $(call content,floorplan_generator)
-	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) \
+SOURCES_floorplan_generator = flow/floorplan.py $(FLOORPLAN_INPUTS)
+$(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) $(call pnr_content,floorplan_generator)
+	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(TOP) $(FLOORPLAN_ARGS) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS) --out $(PNR_FLOORPLAN)
 
 # the netlist enters the flow as its synthesis result, so that the flow never runs its own synthesis
 SOURCES_constraints = $(PNR_SDC)
-$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(call content,constraints) $(PNR_FLOORPLAN)/floorplan.mk
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(call pnr_content,constraints) $(PNR_FLOORPLAN)/floorplan.mk
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
@@ -45,14 +64,14 @@ $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(call content,constraints) $(PNR_FLO
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 
 SOURCES_floorplan = $(PNR_FLOORPLAN_FILES)
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN)/floorplan.mk $(call content,floorplan)
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN)/floorplan.mk $(call pnr_content,floorplan)
 	$(ORFS) do-floorplan
 	$(call STAGE_DEF,2_floorplan)
 
 place: $(PNR_RESULTS)/3_place.odb
 
 SOURCES_place = flow/scan_stitch.tcl flow/pdn_check.tcl
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call content,place)
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call pnr_content,place)
 	$(ORFS) do-place
 	$(call STAGE_DEF,3_place)
 	$(MAKE) --no-print-directory place-timing place-image
@@ -120,7 +139,7 @@ check-negative:
 cts: $(PNR_RESULTS)/4_cts.odb
 
 SOURCES_cts = flow/sram_clock_detach.tcl flow/post_cts.tcl
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,cts)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call pnr_content,cts)
 	$(ORFS) do-cts
 	$(call STAGE_DEF,4_cts)
 
@@ -151,7 +170,7 @@ grt: $(PNR_RESULTS)/5_1_grt.odb
 
 # global route alone, so that overflow and timing are judged before the long detailed route
 SOURCES_grt = flow/route_layers.tcl
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,grt)
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call pnr_content,grt)
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
 	grep -E 'GRT-0(096|101|103)|overflow' $(PNR_LOGS)/5_1_grt.log | tail -5
@@ -159,7 +178,7 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,grt)
 route: $(PNR_RESULTS)/5_route.odb
 
 SOURCES_route = flow/route_eco.tcl
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call content,route)
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call pnr_content,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
 
