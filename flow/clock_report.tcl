@@ -63,8 +63,20 @@ foreach {group pins} [list registers $registers macros $macros] {
 }
 set lead [expr {$figure(registers,late) - $figure(macros,late)}]
 puts $report [format "macros ahead of the registers (late means) %.3f ns, at least %.3f ns wanted" $lead $::env(MIN_LEAD)]
+# an upper bound, where a stepping gives one, keeps setup into the macro pins
+set max_lead ""
+if {[info exists ::env(MAX_LEAD)]} {
+  set max_lead $::env(MAX_LEAD)
+}
+if {$max_lead ne ""} {
+  puts $report [format "at most %.3f ns wanted" $max_lead]
+}
 close $report
 if {$lead < $::env(MIN_LEAD)} {
   puts "FAIL macro lead [format %.3f $lead] ns at the $::env(CORNER) corner, under $::env(MIN_LEAD) ns"
+  exit 1
+}
+if {$max_lead ne "" && $lead > $max_lead} {
+  puts "FAIL macro lead [format %.3f $lead] ns at the $::env(CORNER) corner, over $max_lead ns"
   exit 1
 }

@@ -70,6 +70,10 @@ PORT_SIDES = [
     (r"^scan_", "bottom", "east"),
 ]
 PIN_CORNER_CLEARANCE = 15.0
+# egress fence beside the east pins, clear of the edge so that port buffers can stand there
+EGRESS_WIDTH = 110.0
+EGRESS_HEIGHT = 400.0
+EGRESS_EDGE_GAP = 10.0
 # shapes of the placer's pins, width by height in um, by the edge they sit on
 PIN_SIZE = {"west": (0.72, 0.2), "east": (0.72, 0.2), "south": (0.2, 0.72), "north": (0.2, 0.72)}
 
@@ -566,6 +570,23 @@ def units(geo):
     return result
 
 
+def port_units(geo):
+    """The egress beside the east pins, so that cov_tready and the coverage outputs cross no die."""
+    core = geo["core"]
+    east = [pin for pin in geo["pin_table"] if pin["Side"] == "east"]
+    middle = sum(float(pin["y (um)"]) for pin in east) / len(east)
+    x1 = snap_down(core[2] - EGRESS_EDGE_GAP - core[0], SITE_WIDTH) + core[0]
+    x0 = snap_down(x1 - EGRESS_WIDTH - core[0], SITE_WIDTH) + core[0]
+    low = core[1] + snap_down(max(middle - EGRESS_HEIGHT / 2, core[1]) - core[1], ROW_HEIGHT)
+    high = min(low + snap_up(EGRESS_HEIGHT, ROW_HEIGHT), core[3])
+    return [{
+        "name": "egress",
+        "pattern": r"^u_egress[./]",
+        "region": "east",
+        "rects": [rect(x0, low, x1, high)],
+    }]
+
+
 def straps(geo):
     """TopMetal1 strap pairs with one pair centred in the middle gap and its neighbours over the macros.
 
@@ -587,6 +608,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and macro LEF files")
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 in place of the netlist's")
     parser.add_argument("--pins", help="pin table (csv) of an earlier stepping, whose pins are kept in place")
+    parser.add_argument("--open-channels", action="store_true",
+                        help="leave the read-modify-write datapaths unfenced, to the timing-driven placer")
+    parser.add_argument("--port-fences", action="store_true", help="fence the egress beside the east pins (needs --pins)")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
@@ -601,7 +625,12 @@ def main():
     size = outline(counter)
     rule = rule_size(cells_um2, macro_um2)
     geo = geometry(size, counter, mask, counters, masks)
-    geo["units"] = units(geo)
+    geo["units"] = [] if args.open_channels else units(geo)
+    if args.port_fences:
+        if not args.pins:
+            sys.exit("floorplan: --port-fences needs --pins")
+        geo["pin_table"] = list(csv.DictReader(open(args.pins)))
+        geo["units"] += port_units(geo)
     geo["straps"] = straps(geo)
 
     pins = []
