@@ -37,16 +37,22 @@ $(C0_DIR)/synth/$(TOP).v: $(C0_SRC)/.patched $(call content,c0_synth)
 	cat $(C0_DIR)/synth/$(TOP).counts.rpt
 
 # C0's layout: A0's flow and stage rules in a folder of its own, with C0's period, settings and A0's pins
+C0_FLOORPLAN_ARGS ?=
 C0_PNR_DIR := $(C0_DIR)/pnr
 C0_RESULTS := $(C0_PNR_DIR)/results/ihp-sg13g2/$(TOP)/base
 C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PERIOD=$(C0_PERIOD) \
-	PNR_CONFIG=c0/config.mk PNR_EXTRA_SOURCES=c0/config.mk FLOORPLAN_INPUTS=doc/pins.csv \
-	FLOORPLAN_ARGS="--pins doc/pins.csv"
+	PNR_CONFIG=c0/config.mk PNR_EXTRA_SOURCES=c0/config.mk FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
+	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels $(C0_FLOORPLAN_ARGS)"
 
-.PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final
+.PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final c0-clock-report
+C0_CLOCK_STAGE ?= 6_final
 
 c0-floorplan c0-place c0-cts c0-grt c0-route c0-final: c0-%: $(C0_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory $* $(C0_PNR_VARS)
 
 c0-place-check:
 	$(MAKE) --no-print-directory place-check place-netlist check-floorplan check-spares $(C0_PNR_VARS)
+
+# the lead window of C0: hold into the macros below, setup into their pins above
+c0-clock-report:
+	$(MAKE) --no-print-directory clock-report $(C0_PNR_VARS) CLOCK_STAGE=$(C0_CLOCK_STAGE) MAX_LEAD_SLOW=1.15

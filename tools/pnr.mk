@@ -147,13 +147,17 @@ PNR_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
 CLOCK_STAGE ?= 4_cts
+# upper bounds on the lead, for a stepping whose paths into the macro pins need one
+MAX_LEAD_SLOW ?=
+MAX_LEAD_FAST ?=
 
 # arrival at the registers and the macros, a corner at a time; a routed stage is read with its extracted parasitics.
 # It fails where the macros lead the registers by less than most of their input hold.
 clock-report:
 	for corner in slow fast; do \
-		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; lead=0.7; else libs="$(PNR_FAST_LIBS)"; lead=0.3; fi; \
-		MODE=func CORNER=$$corner MIN_LEAD=$$lead ODB_FILE=$(PNR_RESULTS)/$(CLOCK_STAGE).odb SDC_FILE=$(abspath $(PNR_SDC)) \
+		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; lead=0.7; most="$(MAX_LEAD_SLOW)"; \
+		else libs="$(PNR_FAST_LIBS)"; lead=0.3; most="$(MAX_LEAD_FAST)"; fi; \
+		MODE=func CORNER=$$corner MIN_LEAD=$$lead MAX_LEAD=$$most ODB_FILE=$(PNR_RESULTS)/$(CLOCK_STAGE).odb SDC_FILE=$(abspath $(PNR_SDC)) \
 			LIB_FILES="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(PNR_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt \
 			$(if $(wildcard $(PNR_RESULTS)/$(CLOCK_STAGE).spef),SPEF_FILE=$(PNR_RESULTS)/$(CLOCK_STAGE).spef) \
 			$(LAYPNR_RUN) flow/clock_report.tcl > $(PNR_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log 2>&1 \
