@@ -2,3 +2,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 # placement: the read-modify-write datapaths are not fenced, so the density target spreads the channel mouths
 export PLACE_DENSITY = 0.56
+
+# routing: the macro input slew repair of A0, then setup and hold on the extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/c0/route_hooks.tcl
