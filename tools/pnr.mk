@@ -181,7 +181,8 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call pnr_content,grt)
 
 route: $(PNR_RESULTS)/5_route.odb
 
-SOURCES_route = flow/route_eco.tcl
+PNR_ROUTE_EXTRA ?=
+SOURCES_route = flow/route_eco.tcl $(PNR_ROUTE_EXTRA)
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call pnr_content,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
