@@ -74,11 +74,11 @@ early-check: $(PNR_RESULTS)/3_place.def
 		--out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check
+ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
 
-# the whole sign-off from a clean checkout, A0 and then its B0 metal change, each followed by the project's
-# own checks; an own check may fail only where signoff/pending lists its name
+# the whole sign-off from a clean checkout, A0, its B0 metal change and the C0 stepping, each followed by the
+# project's own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
 OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict
 B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv b0-exact
@@ -102,6 +102,7 @@ b0-exact: $(B0_SRC)/.patched
 
 # each RTL fault of tests/faults must fail the exact check with its own message; the late flag must pass the
 # saturation windows, and +exact without probes must fail
+EXACT_SRC = $(B0_SRC)
 EXACT_NEGATIVE = $(B0_DIR)/exact_negative
 EXACT_FAULTS = b0_flag_late b0_flag_drop b0_flag_clear b0_counter_six
 EXACT_COPY = $(addprefix $(EXACT_NEGATIVE)/$(1)/src/,$(RTL_FILES))
@@ -109,7 +110,7 @@ EXACT_COPY = $(addprefix $(EXACT_NEGATIVE)/$(1)/src/,$(RTL_FILES))
 b0-exact-negative: $(B0_SRC)/.patched
 	rm -rf $(EXACT_NEGATIVE)
 	@for fault in $(EXACT_FAULTS); do \
-		mkdir -p $(EXACT_NEGATIVE)/$$fault; cp -r $(B0_SRC) $(EXACT_NEGATIVE)/$$fault/src; \
+		mkdir -p $(EXACT_NEGATIVE)/$$fault; cp -r $(EXACT_SRC) $(EXACT_NEGATIVE)/$$fault/src; \
 		patch -s -p1 --no-backup-if-mismatch -d $(EXACT_NEGATIVE)/$$fault/src < tests/faults/$$fault.patch || exit 1; \
 		if $(MAKE) --no-print-directory sim SIM_RTL="$(call EXACT_COPY,$$fault)" \
 			SIM_TB="$(addprefix $(EXACT_NEGATIVE)/$$fault/src/tb/,$(TOP)_tb.sv $(TOP)_tb_probes.sv)" \
@@ -120,11 +121,11 @@ b0-exact-negative: $(B0_SRC)/.patched
 			|| { echo "EXACT FAIL $$fault failed for another reason:"; grep -m1 'BENCH FAIL' $(call EXACT_LOG,$(EXACT_NEGATIVE)/$$fault/exact); exit 1; }; \
 		echo "$$fault: failed as it must, $$(cat tests/faults/$$fault.expected)"; \
 	done
-	$(MAKE) --no-print-directory sim SIM_RTL="$(call EXACT_COPY,b0_flag_late)" \
-		SIM_TB=$(EXACT_NEGATIVE)/b0_flag_late/src/tb/$(TOP)_tb.sv SIM_DIR=$(EXACT_NEGATIVE)/b0_flag_late/windows \
-		SIM_RUNS=test=saturation
-	@echo "b0_flag_late: the saturation windows pass it"
-	@if $(MAKE) --no-print-directory sim SIM_RTL="$(B0_RTL_FILES)" SIM_TB=$(B0_SRC)/tb/$(TOP)_tb.sv \
+	$(MAKE) --no-print-directory sim SIM_RTL="$(call EXACT_COPY,$(firstword $(EXACT_FAULTS)))" \
+		SIM_TB=$(EXACT_NEGATIVE)/$(firstword $(EXACT_FAULTS))/src/tb/$(TOP)_tb.sv \
+		SIM_DIR=$(EXACT_NEGATIVE)/$(firstword $(EXACT_FAULTS))/windows SIM_RUNS=test=saturation
+	@echo "$(firstword $(EXACT_FAULTS)): the saturation windows pass it"
+	@if $(MAKE) --no-print-directory sim SIM_RTL="$(addprefix $(EXACT_SRC)/,$(RTL_FILES))" SIM_TB=$(EXACT_SRC)/tb/$(TOP)_tb.sv \
 		SIM_DIR=$(EXACT_NEGATIVE)/unbound SIM_RUNS=test=saturation SIM_PLUSARGS=+exact > $(EXACT_NEGATIVE)/unbound.log 2>&1; then \
 		echo "EXACT FAIL +exact passed with no probe bound"; exit 1; fi
 	@grep -F 'asked for with +exact, but no probe is bound' $(call EXACT_LOG,$(EXACT_NEGATIVE)/unbound) \
@@ -133,7 +134,7 @@ b0-exact-negative: $(B0_SRC)/.patched
 define own_checks
 	for check in $(1); do \
 		key=$(3)$$check; \
-		case $$check in b0-*) key=$$check;; esac; \
+		case $$check in b0-*|c0-*) key=$$check;; esac; \
 		if $(MAKE) --no-print-directory $$check $(2); then \
 			echo "PASS  $$key"; \
 		elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
@@ -144,18 +145,21 @@ define own_checks
 	done
 endef
 
-signoff: final b0-final b0-synth
+signoff: final b0-final b0-synth c0-final c0-synth
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(call own_checks,$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP) CLOCK_STAGE=6_final,); \
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0 || status=1; \
 	$(call own_checks,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-); \
+	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_c0 || status=1; \
+	$(call own_checks,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-); \
 	exit $$status
 
-# the sign-off's release bars on both steppings' layouts: nothing may be open
-release-verdict: final b0-final b0-synth
+# the sign-off's release bars on every stepping's layout: nothing may be open
+release-verdict: final b0-final b0-synth c0-final c0-synth
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_a0
 	signoff run signoff/$(TOP)_b0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_b0
+	signoff run signoff/$(TOP)_c0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_c0
 
 clean:
 	rm -rf $(BUILD)/*
