@@ -608,6 +608,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and macro LEF files")
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2 in place of the netlist's")
     parser.add_argument("--pins", help="pin table (csv) of an earlier stepping, whose pins are kept in place")
+    parser.add_argument("--planned-target", action="store_true",
+                        help="hold the placement to the utilization that this netlist gives the frozen outline, for a "
+                             "stepping that takes an earlier one's outline")
     parser.add_argument("--open-channels", action="store_true",
                         help="leave the read-modify-write datapaths unfenced, to the timing-driven placer")
     parser.add_argument("--port-fences", action="store_true", help="fence the egress beside the east pins (needs --pins)")
@@ -689,7 +692,7 @@ def main():
         "placement_growth": PLACEMENT_GROWTH,
         "cell_area_um2": round(cells_um2, 1),
         "macro_area_um2": round(macro_um2, 1),
-        "utilization_target": UTILIZATION,
+        "utilization_target": round(cells_um2 / free_um2, 4) if args.planned_target else UTILIZATION,
         "utilization_planned": round(cells_um2 / free_um2, 4),
         "local_density_limit": LOCAL_DENSITY_LIMIT,
         "aspect": ASPECT,

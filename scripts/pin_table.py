@@ -20,14 +20,15 @@ def main():
     args = parser.parse_args()
 
     steppings = json.loads(Path(args.summary).read_text())["steppings"]
-    if set(steppings) != {"a0", "b0"}:
-        sys.exit(f"pin table: steppings {sorted(steppings)}, a0 and b0 expected")
+    if not {"a0", "b0"} <= set(steppings):
+        sys.exit(f"pin table: steppings {sorted(steppings)}, a0 and b0 expected among them")
     tables = {}
     for stepping, figures in steppings.items():
         tables[stepping] = sorted(((p["name"], p["direction"], p["side"], p["layer"], p["x_um"], p["y_um"])
                                    for p in figures["pins"]), key=lambda row: natural(row[0]))
-    if tables["a0"] != tables["b0"]:
-        sys.exit("pin table: A0 and B0 place their pins differently")
+    for stepping in sorted(tables):
+        if tables[stepping] != tables["a0"]:
+            sys.exit(f"pin table: {stepping.upper()} places its pins differently from A0")
     if not tables["a0"]:
         sys.exit("pin table: no pins in the summary")
 
@@ -36,7 +37,8 @@ def main():
         writer.writerow(["Pin", "Direction", "Side", "Layer", "x (um)", "y (um)"])
         for name, direction, side, layer, x, y in tables["a0"]:
             writer.writerow([name, direction, side, layer, f"{x:.2f}", f"{y:.2f}"])
-    print(f"pin table: {len(tables['a0'])} pins, the same in A0 and B0, written to {args.out}")
+    print(f"pin table: {len(tables['a0'])} pins, the same in {', '.join(sorted(s.upper() for s in tables))}, "
+          f"written to {args.out}")
 
 
 if __name__ == "__main__":

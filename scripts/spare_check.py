@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json from flow/floorplan.py")
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell LEF")
+    parser.add_argument("--saturation-loaded", action="store_true",
+                        help="the saturation nets feed the stepping's own flag logic")
     args = parser.parse_args()
 
     try:
@@ -90,10 +92,17 @@ def main():
 
     # the status flag of the metal change reads one saturation net per counter
     saturation = {n: net for n, net in design["nets"].items() if "sat_hit" in plain(n)}
-    driven = [n for n, net in saturation.items()
-              if sum(1 for inst, _ in net["connections"] if inst in cells) == 1]
+    # a stepping whose flag is built in its own logic (C0) loads each net, where A0 leaves it to a metal change
+    if args.saturation_loaded:
+        driven = [n for n, net in saturation.items()
+                  if sum(1 for inst, _ in net["connections"] if inst in cells) >= 2]
+        form = "with their driver and a load"
+    else:
+        driven = [n for n, net in saturation.items()
+                  if sum(1 for inst, _ in net["connections"] if inst in cells) == 1]
+        form = "with their driver"
     item("saturation", len(saturation) == SATURATION_NETS and len(driven) == len(saturation),
-         f"{len(saturation)} saturation nets, {len(driven)} of them with their driver, {SATURATION_NETS} wanted")
+         f"{len(saturation)} saturation nets, {len(driven)} of them {form}, {SATURATION_NETS} wanted")
 
     print("SPARE CHECK PASS" if failures == 0 else f"SPARE CHECK FAIL ({failures})")
     return 0 if failures == 0 else 1
