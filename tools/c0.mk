@@ -42,8 +42,8 @@ C0_PNR_DIR := $(C0_DIR)/pnr
 C0_RESULTS := $(C0_PNR_DIR)/results/ihp-sg13g2/$(TOP)/base
 C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PERIOD=$(C0_PERIOD) \
 	PNR_CONFIG=c0/config.mk PNR_EXTRA_SOURCES=c0/config.mk FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
-	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels $(C0_FLOORPLAN_ARGS)" \
-	PNR_ROUTE_EXTRA="flow/timing_eco.tcl c0/route_hooks.tcl"
+	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels --planned-target $(C0_FLOORPLAN_ARGS)" \
+	PNR_ROUTE_EXTRA="flow/timing_eco.tcl c0/route_hooks.tcl" SPARE_CHECK_ARGS=--saturation-loaded
 
 .PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final c0-clock-report
 C0_CLOCK_STAGE ?= 6_final
@@ -57,3 +57,80 @@ c0-place-check:
 # the lead window of C0: hold into the macros below, setup into their pins above
 c0-clock-report:
 	$(MAKE) --no-print-directory clock-report $(C0_PNR_VARS) CLOCK_STAGE=$(C0_CLOCK_STAGE) MAX_LEAD_SLOW=1.15
+
+# status bit 8 of every status beat against the read that the counter macros' pins fix, on C0's RTL
+C0_EXACT_BENCH := $(C0_SRC)/tb/$(TOP)_tb.sv $(C0_SRC)/tb/$(TOP)_tb_probes.sv
+
+c0-exact: $(C0_SRC)/.patched
+	$(MAKE) --no-print-directory sim SIM_RTL="$(C0_RTL_FILES)" SIM_TB="$(C0_EXACT_BENCH)" SIM_DIR=$(C0_DIR)/exact \
+		SIM_PLUSARGS=+exact SIM_PERIOD=$(C0_PERIOD)
+	@grep '^status bit 8 exact' $(call EXACT_LOG,$(C0_DIR)/exact)
+	@$(call EXACT_SEEN,$(call EXACT_LOG,$(C0_DIR)/exact)) \
+		|| { echo "EXACT FAIL the saturation run checked no saturating update"; exit 1; }
+
+# B0's four faults, written for C0's RTL, each with B0's message
+c0-exact-negative: $(C0_SRC)/.patched
+	$(MAKE) --no-print-directory b0-exact-negative EXACT_SRC=$(C0_SRC) EXACT_NEGATIVE=$(C0_DIR)/exact_negative \
+		EXACT_FAULTS="c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six" SIM_PERIOD=$(C0_PERIOD)
+
+# A0's own checks on C0's final layout and RTL, and C0's exact check
+C0_FINAL = $(C0_PNR_DIR)/final
+C0_OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check c0-clock-report antenna-strict c0-exact
+C0_CHECK_VARS = $(C0_PNR_VARS) SIM_RTL="$(C0_RTL_FILES)" SIM_TB="$(C0_BENCH)" SIM_DIR=$(C0_DIR)/sim \
+	SIM_PERIOD=$(C0_PERIOD) NETLIST=$(C0_FINAL)/$(TOP).v SCAN_DIR=$(C0_DIR)/scan_shift EM_DEF=$(C0_FINAL)/$(TOP).def \
+	ANTENNA_GDS=$(C0_FINAL)/$(TOP).gds SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_c0 CHECK_DIR=$(C0_DIR)/checks
+
+.PHONY: c0-exact-negative c0-signoff c0-image
+
+c0-signoff: c0-final c0-synth
+	status=0; \
+	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_c0 || status=1; \
+	$(call own_checks,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-); \
+	exit $$status
+
+# C0's views as A0's, from C0's layout and its own sign-off run, and its abstract against A0's, which the
+# chip's floorplan already holds
+C0_HANDOFF_DIR = $(BUILD)/handoff_c0
+C0_HANDOFF_SIGNOFF = $(BUILD)/signoff/$(TOP)_c0
+C0_DROP_IN = taskset -c $(PNR_CPUS) $(PYTHON) scripts/compare_abstract.py $(1) --reference $(C0_HANDOFF_DIR)/work/a0.lef
+
+.PHONY: c0-handoff c0-handoff-negative
+
+c0-handoff:
+	@test -s $(PNR_RESULTS)/6_final.odb || { echo "HANDOFF FAIL A0's $(PNR_RESULTS)/6_final.odb not found; run make final first"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(C0_PNR_VARS) HANDOFF_DIR=$(C0_HANDOFF_DIR) HANDOFF_SIGNOFF=$(C0_HANDOFF_SIGNOFF)
+	VIEW=abstract ODB_FILE=$(PNR_RESULTS)/6_final.odb OUT_FILE=$(C0_HANDOFF_DIR)/work/a0.lef \
+		$(LAYPNR_RUN) flow/write_views.tcl > $(C0_HANDOFF_DIR)/work/abstract_a0.log 2>&1 \
+		|| { tail -20 $(C0_HANDOFF_DIR)/work/abstract_a0.log; echo "HANDOFF FAIL abstract_a0"; exit 1; }
+	$(call C0_DROP_IN,$(C0_HANDOFF_DIR)/$(TOP).lef)
+
+# A0's negatives on C0's views, then the drop-in comparison on an abstract with one pin moved by a track
+c0-handoff-negative:
+	$(MAKE) --no-print-directory handoff-negative $(C0_PNR_VARS) HANDOFF_DIR=$(C0_HANDOFF_DIR) HANDOFF_SIGNOFF=$(C0_HANDOFF_SIGNOFF)
+	sed '/^  PIN edge_tvalid$$/,/^  END edge_tvalid$$/s/^\( *RECT  0 \)674 0.72 674.2 ;/\1674.42 0.72 674.62 ;/' \
+		$(C0_HANDOFF_DIR)/$(TOP).lef > $(C0_HANDOFF_DIR)/work/negative/lef_moved.lef
+	! cmp -s $(C0_HANDOFF_DIR)/$(TOP).lef $(C0_HANDOFF_DIR)/work/negative/lef_moved.lef
+	@log=$(C0_HANDOFF_DIR)/work/negative/lef_moved.log; \
+	if $(call C0_DROP_IN,$(C0_HANDOFF_DIR)/work/negative/lef_moved.lef) > $$log 2>&1; then \
+		echo "HANDOFF FAIL the drop-in comparison passed an abstract with a moved pin"; exit 1; fi; \
+	grep -qF "pin edge_tvalid: shapes" $$log || { echo "HANDOFF FAIL lef_moved failed for another reason:"; tail -3 $$log; exit 1; }; \
+	echo "lef_moved: failed as it must, $$(head -1 $$log)"
+
+# what every landing runs on C0: the locked bench on C0's RTL, the flow through global placement with its own
+# checks, the early sign-off and the equivalence of the placed netlist with C0's RTL
+.PHONY: c0-ci
+
+c0-ci: $(C0_SRC)/.patched $(C0_DIR)/synth/$(TOP).v
+	signoff run signoff/$(TOP)_c0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c0_function
+	$(MAKE) --no-print-directory c0-place c0-place-check
+	signoff run signoff/$(TOP)_c0.toml --early $(C0_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c0_early
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(C0_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out \
+		EQ_RTL="$(C0_RTL_FILES)" EQ_STAGES=$(C0_DIR)/synth/stages EQ_DIR=$(realpath $(BUILD))/c0/eqcheck
+
+# C0's routed picture at 5 um a pixel, for doc/c0.rst
+c0-image: $(C0_FINAL)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5.0 DEF_FILE=$(C0_FINAL)/$(TOP).def IMAGE_FILE=$(C0_DIR)/c0_layout.png \
+		LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)" \
+		taskset -c $(PNR_CPUS) openroad -exit -no_init flow/save_image.tcl > $(C0_DIR)/c0_image.log 2>&1
+	cp $(C0_DIR)/c0_layout.png doc/c0_layout.png
+	ls -l doc/c0_layout.png

@@ -118,9 +118,10 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def --floorplan $(PNR_FLOORPLAN)/floorplan.json \
 		--config flow/config.mk --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)
 
+SPARE_CHECK_ARGS ?=
 check-spares:
 	$(PYTHON) scripts/spare_check.py --def $(PNR_RESULTS)/3_place.def --floorplan $(PNR_FLOORPLAN)/floorplan.json \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SPARE_CHECK_ARGS)
 
 # each check must fail on its corrupted copy of the placed layout
 check-negative:
