@@ -5,3 +5,6 @@ export PLACE_DENSITY = 0.56
 
 # routing: the macro input slew repair of A0, then setup and hold on the extracted wires
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/c0/route_hooks.tcl
+
+# the reset's distribution as a tree of its own, then A0's supply check
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/c0/place_hooks.tcl
