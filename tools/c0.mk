@@ -43,7 +43,7 @@ C0_RESULTS := $(C0_PNR_DIR)/results/ihp-sg13g2/$(TOP)/base
 C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PERIOD=$(C0_PERIOD) \
 	PNR_CONFIG=c0/config.mk PNR_EXTRA_SOURCES=c0/config.mk FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
 	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels --planned-target $(C0_FLOORPLAN_ARGS)" \
-	PNR_ROUTE_EXTRA="flow/timing_eco.tcl c0/route_hooks.tcl" SPARE_CHECK_ARGS=--saturation-loaded
+	PNR_ROUTE_EXTRA="flow/timing_eco.tcl c0/route_hooks.tcl" PNR_PLACE_EXTRA="flow/reset_tree.tcl c0/place_hooks.tcl" SPARE_CHECK_ARGS=--saturation-loaded
 
 .PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final c0-clock-report
 C0_CLOCK_STAGE ?= 6_final

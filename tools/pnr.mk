@@ -70,7 +70,8 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN)/floo
 
 place: $(PNR_RESULTS)/3_place.odb
 
-SOURCES_place = flow/scan_stitch.tcl flow/pdn_check.tcl
+PNR_PLACE_EXTRA ?=
+SOURCES_place = flow/scan_stitch.tcl flow/pdn_check.tcl $(PNR_PLACE_EXTRA)
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call pnr_content,place)
 	$(ORFS) do-place
 	$(call STAGE_DEF,3_place)
