@@ -145,14 +145,36 @@ define own_checks
 	done
 endef
 
+# one level's sign-off and then its own checks, each into a log of its own, with the verdict in LEVEL.status
+define level_signoff
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
+		|| status=1; \
+	( $(call own_checks,$(2),$(3),$(4)); exit $$status ) > $(BUILD)/signoff/$(1).own.log 2>&1; \
+	echo $$? > $(BUILD)/signoff/$(1).status
+endef
+
+.PHONY: signoff-a0 signoff-b0 signoff-c0
+
+signoff-a0:
+	$(call level_signoff,$(TOP),$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP) CLOCK_STAGE=6_final,)
+
+signoff-b0:
+	$(call level_signoff,$(TOP)_b0,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-)
+
+signoff-c0:
+	$(call level_signoff,$(TOP)_c0,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-)
+
+# the three steppings side by side, since the decks take most of each run on one core
 signoff: final b0-final b0-synth c0-final c0-synth
-	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(call own_checks,$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP) CLOCK_STAGE=6_final,); \
-	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_b0 || status=1; \
-	$(call own_checks,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-); \
-	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_c0 || status=1; \
-	$(call own_checks,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-); \
+	rm -f $(BUILD)/signoff/$(TOP).status $(BUILD)/signoff/$(TOP)_b0.status $(BUILD)/signoff/$(TOP)_c0.status
+	$(MAKE) --no-print-directory -j 3 signoff-a0 signoff-b0 signoff-c0
+	@status=0; \
+	for level in $(TOP) $(TOP)_b0 $(TOP)_c0; do \
+		grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log || echo "SIGNOFF verdict missing for $$level"; \
+		grep -E '^(PASS|OPEN|FAIL)  ' $(BUILD)/signoff/$$level.own.log; \
+		test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # the sign-off's release bars on every stepping's layout: nothing may be open
