@@ -29,6 +29,30 @@ set edge_layer {left Metal3 right Metal3 bottom Metal2 top Metal2}
 set planned {}
 set channel [open $::env(FLOORPLAN_DIR)/pins.tcl]
 foreach line [split [read $channel] "\n"] {
+  # a pin placed where an earlier stepping has it: its span is its centre, on the edge that it touches
+  if {[lindex $line 0] eq "place_pin"} {
+    set options [lrange $line 1 end]
+    lassign [dict get $options -location] x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    if {$x < $dbu} {
+      set edge left
+      set along $y
+    } elseif {$x > $die_width - $dbu} {
+      set edge right
+      set along $y
+    } elseif {$y < $dbu} {
+      set edge bottom
+      set along $x
+    } elseif {$y > $die_height - $dbu} {
+      set edge top
+      set along $x
+    } else {
+      error "check_abstract: pin [dict get $options -pin_name] placed off every edge in pins.tcl"
+    }
+    dict set planned [lindex [dict get $options -pin_name] 0] [list $edge $along $along]
+    continue
+  }
   if {[lindex $line 0] ne "set_io_pin_constraint"} {
     continue
   }

@@ -21,9 +21,13 @@ if {[llength $unmatched] > 5} {
   lappend failures "and [expr {[llength $unmatched] - 5}] more warnings"
 }
 
-# the mode's clock and its test controls
+# the mode's clock and its test controls; the core period is the stepping's, as its constraints take it
+set core_period 7.518
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 switch $::env(MODE) {
-  func  { set expected {clock core_clk period 7.518 case 0} }
+  func  { set expected [list clock core_clk period $core_period case 0] }
   shift { set expected {clock scan_clk period 40 case 1} }
   default { error "check_sdc: unknown mode '$::env(MODE)'" }
 }
