@@ -15,6 +15,13 @@ start = "build/pnr/final/cov_raster.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "C0 is a drop-in for A0: its die, core and pins (names, shapes, layers, edges and order) are those of A0's final layout, so that the chip's floorplan takes C0 in A0's place"
 
+# C0 forms the counter's step on the write register apart from the other sources, and the locked bench has no
+# up step bypassed from the write register that later returns to zero
+[[extra_bench]]
+top = "c0_bypass_tb"
+files = ["tests/c0_bypass_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cov_raster.sdc"]
