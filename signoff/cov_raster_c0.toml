@@ -16,11 +16,12 @@ keep = ["pins", "pin_order", "outline"]
 reason = "C0 is a drop-in for A0: its die, core and pins (names, shapes, layers, edges and order) are those of A0's final layout, so that the chip's floorplan takes C0 in A0's place"
 
 # C0 forms the counter's step on the write register apart from the other sources, and the locked bench has no
-# up step bypassed from the write register that later returns to zero
+# up step bypassed from the write register that later returns to zero; nor does it send records with idle gaps,
+# which C0's walker needs to move its head in the cycle that writes the entry after it
 [[extra_bench]]
 top = "c0_bypass_tb"
 files = ["tests/c0_bypass_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+gaps +seed=2", "+gaps +seed=3", "+gaps +seed=7"]
 
 [[mode]]
 name = "func"

@@ -7,10 +7,13 @@ module c0_bypass_tb;
   localparam int SUBSCANLINES = 16 * TILE_ROWS;
   localparam int TILES = 4;
   localparam int MAX_WEST = 2048;
-  localparam int MAX_EAST = 1024;
+  localparam int MAX_EAST = 4096;
   localparam int CYCLE_LIMIT = 20000;
+  localparam int GAP_CYCLE_LIMIT = 10000;
   localparam int SWEEP_LIMIT = 1024;
   localparam int QUIET_CYCLES = 64;
+  localparam int GAP_TILES = 12;
+  localparam int ROW_EDGE_LIMIT = 7;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -60,11 +63,16 @@ module c0_bypass_tb;
 
   int unsigned seed = 1;
   int cycle = 0;
+  int cycle_limit = CYCLE_LIMIT;
+  bit gaps = 1'b0;
+  logic [31:0] random_state = 32'h1;
 
   // west stream and expected east stream, in order
   logic [63:0] west [0:MAX_WEST-1];
+  int west_gap [0:MAX_WEST-1];
   int west_count = 0;
   int west_sent = 0;
+  int idle_left = 0;
   bit west_enable = 1'b0;
   logic [2:0] ready_seen = '0;
 
@@ -78,6 +86,7 @@ module c0_bypass_tb;
   int counter [0:TILE_ROWS-1][0:31][0:15];
   int left_cover [0:TILE_ROWS-1][0:15];
   bit even_odd = 1'b0;
+  bit idle = 1'b1;
   int origin_x = 0;
   int origin_y = 0;
 
@@ -195,18 +204,25 @@ module c0_bypass_tb;
     clear_tile();
   endtask
 
-  task automatic send(input logic [63:0] record);
+  task automatic send(input logic [63:0] record, input int gap = 0);
     if (west_count >= MAX_WEST)
       fail("west stream too long");
     west[west_count] = record;
+    west_gap[west_count] = gap;
     west_count++;
   endtask
 
   // the model takes the records in stream order
   task automatic model_record(input logic [63:0] record);
     case (record[63:62])
-      2'd0: apply_edge(record);
-      2'd1: resolve_tile();
+      2'd0: begin
+        apply_edge(record);
+        idle = 1'b0;
+      end
+      2'd1: begin
+        resolve_tile();
+        idle = 1'b1;
+      end
       2'd2: begin
         case (record[61:58])
           4'd0: even_odd = record[0];
@@ -218,7 +234,7 @@ module c0_bypass_tb;
             table_entry[record[23:16]] = record[15:0];
             table_loaded[record[23:16]] = 1'b1;
           end
-          4'd3: expect_beat(32'h0000_0004, 1'b1, 1'b1);
+          4'd3: expect_beat({29'd0, idle, 2'd0}, 1'b1, 1'b1);
           default: fail("bench sent an unknown record");
         endcase
       end
@@ -285,10 +301,79 @@ module c0_bypass_tb;
     send(status_record());
   endtask
 
+  // xorshift, so that a seed gives the same stream on every simulator
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % limit);
+  endfunction
+
+  // mostly short gaps, a few long enough to drain the block
+  function automatic int idle_gap();
+    int pick;
+    pick = random_below(20);
+    if (pick < 8)
+      return 0;
+    if (pick < 17)
+      return 1 + random_below(6);
+    if (pick < 19)
+      return 7 + random_below(10);
+    return 20 + random_below(30);
+  endfunction
+
+  // at most ROW_EDGE_LIMIT edges per row and tile, so that no counter saturates and status bit 8 stays 0
+  int row_edges [0:TILE_ROWS-1];
+
+  task automatic send_short_edge();
+    int first;
+    int last;
+    first = random_below(SUBSCANLINES);
+    last = first + random_below(20);
+    if (last >= SUBSCANLINES)
+      last = SUBSCANLINES - 1;
+    if (row_edges[first / 16] >= ROW_EDGE_LIMIT || row_edges[last / 16] >= ROW_EDGE_LIMIT)
+      return;
+    row_edges[first / 16]++;
+    if (last / 16 != first / 16)
+      row_edges[last / 16]++;
+    send(edge_record(random_below(2), first, last, random_below(38 * 256) - 3 * 256,
+                     random_below(12 << 16) - (6 << 16)), idle_gap());
+  endtask
+
+  // short edges, closes, status reads and mask writes with idle gaps between them
+  task automatic build_gap_stream();
+    int records;
+
+    foreach (table_loaded[i])
+      table_loaded[i] = 1'b0;
+    for (int i = 0; i < 256; i++)
+      send(table_record(i, random_below(1 << 16)));
+    send(rule_record(random_below(2)));
+
+    for (int tile = 0; tile < GAP_TILES; tile++) begin
+      send(origin_record(random_below(256), random_below(256)), idle_gap());
+      foreach (row_edges[r])
+        row_edges[r] = 0;
+      records = 8 + random_below(41);
+      for (int i = 0; i < records; i++)
+        case (random_below(32))
+          0, 1: send(status_record(), idle_gap());
+          2: send(table_record(random_below(256), random_below(1 << 16)), idle_gap());
+          3: send(rule_record(random_below(2)), idle_gap());
+          default: send_short_edge();
+        endcase
+      send(close_record(), idle_gap());
+      if (random_below(3) == 0)
+        send(status_record(), idle_gap());
+    end
+    send(status_record(), idle_gap());
+  endtask
+
   // sender keeps both ready latencies of the west link: it sends only after three cycles of edge_tready high
   always @(posedge clk) begin
     cycle++;
-    if (cycle > CYCLE_LIMIT)
+    if (cycle > cycle_limit)
       fail($sformatf("watchdog: %0d of %0d west records sent, %0d of %0d east beats received", west_sent,
                      west_count, east_seen, east_count));
 
@@ -304,10 +389,16 @@ module c0_bypass_tb;
     end
 
     ready_seen = {ready_seen[1:0], edge_tready === 1'b1};
-    if (west_enable && west_sent < west_count && ready_seen == 3'b111) begin
+    if (west_enable && west_sent < west_count && idle_left > 0) begin
+      idle_left--;
+      edge_tvalid <= 1'b0;
+      edge_tdata <= '0;
+    end else if (west_enable && west_sent < west_count && ready_seen == 3'b111) begin
       edge_tvalid <= 1'b1;
       edge_tdata <= west[west_sent];
       west_sent++;
+      if (west_sent < west_count)
+        idle_left = west_gap[west_sent];
     end else begin
       edge_tvalid <= 1'b0;
       edge_tdata <= '0;
@@ -317,9 +408,18 @@ module c0_bypass_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    gaps = $test$plusargs("gaps");
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h2545_F491;
+    if (random_state == '0)
+      random_state = 32'h1;
     seed = seed % 8;
     clear_tile();
-    build_stream();
+    if (gaps) begin
+      cycle_limit = GAP_CYCLE_LIMIT;
+      build_gap_stream();
+    end else begin
+      build_stream();
+    end
     for (int i = 0; i < west_count; i++)
       model_record(west[i]);
 
@@ -331,6 +431,7 @@ module c0_bypass_tb;
     if (edge_tready !== 1'b1)
       fail("edge_tready did not rise after the clear sweep");
 
+    idle_left = west_gap[0];
     west_enable = 1'b1;
     while (west_sent < west_count || east_seen < east_count)
       @(posedge clk);
