@@ -134,3 +134,26 @@ c0-image: $(C0_FINAL)/$(TOP).gds
 		taskset -c $(PNR_CPUS) openroad -exit -no_init flow/save_image.tcl > $(C0_DIR)/c0_image.log 2>&1
 	cp $(C0_DIR)/c0_layout.png doc/c0_layout.png
 	ls -l doc/c0_layout.png
+
+# the extra bench on two RTL faults that the locked bench passes: each must fail its run with its own message,
+# and the same runs must pass on C0's RTL
+C0_BYPASS_NEGATIVE = $(C0_DIR)/bypass_negative
+C0_BYPASS_FAULTS = c0_step_bit3:seed=1 c0_head_kind:gaps,seed=2
+C0_BYPASS_SIM = $(MAKE) --no-print-directory sim SIM_TOP=c0_bypass_tb SIM_TB=tests/c0_bypass_tb.sv SIM_PERIOD=$(C0_PERIOD)
+
+.PHONY: c0-bypass-negative
+
+c0-bypass-negative: $(C0_SRC)/.patched
+	rm -rf $(C0_BYPASS_NEGATIVE)
+	$(C0_BYPASS_SIM) SIM_RTL="$(C0_RTL_FILES)" SIM_DIR=$(C0_BYPASS_NEGATIVE)/c0 \
+		SIM_RUNS="$(foreach item,$(C0_BYPASS_FAULTS),$(lastword $(subst :, ,$(item))))"
+	@for item in $(C0_BYPASS_FAULTS); do \
+		fault=$${item%%:*}; run=$${item#*:}; dir=$(C0_BYPASS_NEGATIVE)/$$fault; \
+		mkdir -p $$dir; cp -r $(C0_SRC) $$dir/src; \
+		patch -s -p1 --no-backup-if-mismatch -d $$dir/src < tests/faults/$$fault.patch || exit 1; \
+		if $(C0_BYPASS_SIM) SIM_RTL="$(addprefix $$dir/src/,$(RTL_FILES))" SIM_DIR=$$dir/sim SIM_RUNS=$$run \
+			> $$dir/sim.log 2>&1; then echo "BYPASS FAIL the extra bench passed $$fault"; exit 1; fi; \
+		grep -qF "$$(cat tests/faults/$$fault.expected)" $$dir/sim/verilator/runs/$$run.log \
+			|| { echo "BYPASS FAIL $$fault failed for another reason:"; grep -m1 'BENCH FAIL' $$dir/sim/verilator/runs/$$run.log; exit 1; }; \
+		echo "$$fault: failed as it must, $$(cat tests/faults/$$fault.expected)"; \
+	done
