@@ -174,3 +174,60 @@ Sign-off of the routed layout found:
 The sign-off's clocks check passed, with a register skew of 157 ps, a
 port-register skew of 61 ps and a clock pin slew of 66 ps. These figures
 come from the whole sign-off of run record 12.
+
+C0 lead window
+--------------
+
+C0 keeps A0's SRAM branch, but at 6.25 ns its lead over the registers is
+bounded on both sides at the slow corner.
+
+- At least 0.7 ns, for hold into the macros, as for A0: below that, hold
+  repair grows on the macro inputs (343 cells at 0.624 ns in run record 12).
+- At most 1.15 ns, for setup into the macro pins. The lead takes its whole
+  value from these paths, which are launched by the registers and
+  captured by the macros' earlier clock. On A0's layout the worst of them
+  kept +1.537 ns at 7.518 ns with a lead of 0.917 ns, so +0.269 ns at
+  6.25 ns, and the lead may grow by that much at most (1.186 ns). The
+  report stops 0.036 ns short of it for the derates on the extra lead.
+
+At the fast corner the bound stays 0.3 ns: the worst macro input hold of
+A0 (+0.081 ns at a lead of 0.371 ns) keeps about +0.01 ns there. The
+read paths out of the macros gain what the lead adds and set no bound.
+``make c0-clock-report`` holds C0's final layout to both slow bounds and
+to the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Pins
+     - Corner
+     - Early, min / mean / max (ns)
+     - Late, min / mean / max (ns)
+     - Lead over the registers (ns)
+   * - 9,057 register clock pins
+     - slow
+     - 1.557 / 1.639 / 1.737
+     - 1.721 / 1.811 / 1.920
+     -
+   * - 36 macro clock pins
+     - slow
+     - 0.615 / 0.636 / 0.655
+     - 0.680 / 0.703 / 0.724
+     - 1.108
+   * - 9,057 register clock pins
+     - fast
+     - 0.687 / 0.717 / 0.759
+     - 0.759 / 0.792 / 0.839
+     -
+   * - 36 macro clock pins
+     - fast
+     - 0.268 / 0.288 / 0.307
+     - 0.296 / 0.318 / 0.339
+     - 0.474
+
+C0's register tree is about 0.2 ns deeper than A0's at the slow corner
+(9,057 registers, and repair at 6.25 ns), so the lead grew from 0.917 to
+1.108 ns, inside the window with 0.042 ns to spare. On C0's final layout
+the paths into the macro pins keep +0.179 ns (a BIST enable) and the reads
+out of them +0.365 ns (run record 18).

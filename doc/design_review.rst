@@ -93,3 +93,81 @@ design as it then stood.
      - serious
      - The interface description states a ready latency of one cycle (three in B0) and how full the FIFO gets; ready is registered from the next FIFO count, so the FIFO fills to exactly eight in both steppings
      - Proof of the ingress (``make formal``, ``make b0-formal``): no drop at the stated latency, a drop at one more; bench run ``test=overflow``: no loss at lag 1, overflow flagged at lag 2
+
+C0 stepping
+-----------
+
+The plan's section on the C0 stepping (160 MHz) was reviewed before its
+RTL changes: C1 to C5 against the plan, and C6 to C12 against the list of
+changes, with A0's released layout timed at 6.25 ns (run record 17) as the
+worked case. The reviewer had no part in either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The close latency is exactly 8 cycles, the limit; a skid stage in series behind the egress output register puts the first beat at cycle 9, and registering ``cov_tready`` alone changes a beat while ready is low
+     - serious
+     - No register in series on the close path: the egress FIFO is written on every beat and ``cov_tready`` drives only the output stage's load enable, pointers, count and credit; the whole egress is fenced at the east pins
+     - Locked bench on C0's RTL and gates (sign-off bench and gatesim): close latency 8, back-pressure run passing; ``cov_tready`` class at +0.307 ns (run record 18)
+   * - C2
+     - The full-width mix issues 3,194 updates in 1,634 cycles (1.955); a fourth added cycle on the update path gives 1.9499
+     - serious
+     - At most three added cycles on the update path; C0 adds none
+     - Locked bench on C0's RTL: 1.961 updates per cycle, full width 1.955, the same cycle count as B0 (13,391)
+   * - C3
+     - B0's exact check of status bit 8 assumes B0's lags, and the flag's own path is synthesized logic in C0 that the class table lacked
+     - serious
+     - C0 keeps B0's lags (read one cycle after an update reaches ``cov_rmw``, write four after, flag two registers after), so B0's bench and probe binding apply unchanged; the flag path is a class of its own
+     - ``make c0-exact`` and ``make c0-exact-negative`` (four faults) on C0's RTL; flag class at +0.052 ns, C0's worst path (run record 18)
+   * - C4
+     - The only outline bound was die area, which a 2,100 x 1,213.3 um die passes, and A0's flow places pins by region, so their positions follow the placement
+     - serious
+     - Die width and height bound to A0's; C0's pins are placed from A0's pin table, and C0's configuration compares pins, pin order and outline with A0's final DEF
+     - The sign-off's goals and frozen check on C0; the comparison of C0's abstract with A0's (``make c0-handoff``), seen to fail on a pin moved by one track (``make c0-handoff-negative``)
+   * - C5
+     - The paths into the macro pins keep only about 0.27 ns at 6.25 ns on A0's layout, so the SRAM lead may grow by that much at most
+     - minor
+     - Lead window of 0.7 to 1.15 ns at the slow corner, at least 0.3 ns at the fast, derived in the clocking description
+     - ``make c0-clock-report`` on C0's final layout: 1.108 ns slow, 0.474 ns fast
+   * - C6
+     - A second synchronizer stage duplicated four times breaks the sign-off's reset scheme (its first stage must feed one flop), and one shared bypass would merge the trees again
+     - serious
+     - The synchronizer is kept as it is; the recovery miss came from a buffer chain that repair built, so C0's layout builds the reset's distribution as a tree of its own (``flow/reset_tree.tcl``)
+     - Crossings check on C0; recovery at +1.938 ns (func) and +1.363 ns (shift) at the slow corner
+   * - C7
+     - Fencing only the output stage at the east pins leaves ``count``, the pointers and ``cov_tvalid`` 900 to 1,000 um from ``cov_tready``, at -0.19 to +0.11 ns
+     - serious
+     - The whole egress (319 cells) is fenced beside the east pins
+     - ``cov_tready`` class at +0.307 ns and the east outputs at +1.310 ns (from +0.105 ns on A0's layout at 6.25 ns) in C0's sign-off (run record 18)
+   * - C8
+     - With the egress moved east, the paths from resolve and the sequencer into the FIFO and output data are a class of their own
+     - serious
+     - Added to the classes; the paths are register to register across the band
+     - Resolve class (to the egress included) at +0.326 ns in C0's sign-off
+   * - C9
+     - The saturation nets are formed after the counter loop's bypass select, so the flag path sits on the loop; the synthesis script stops unless it finds 64 ``sat_hit`` nets
+     - serious
+     - Saturation is formed per bypass source and selected with the sum; the 64 nets keep their names, so A0's synthesis script serves C0 unchanged
+     - Flag class at +0.052 ns; ``make c0-synth`` passes the script's net count; the exact check on C0
+   * - C10
+     - The constraints bound ``rst_n`` by one core period in shift too, so the shift-mode reset path is a class at 6.25 ns
+     - minor
+     - Listed; the reset tree of C6 closes it
+     - Recovery in shift mode at the slow corner: +1.363 ns
+   * - C11
+     - A plain register on the walker's update handshake loses an update when the lane queue holds seven
+     - minor
+     - No register was added on the update path
+     - Locked bench's hazard and review runs on C0's RTL; workload figures equal to B0's
+   * - C12
+     - ``u_bist.read_d2`` enables all 32 ``bist_rdata`` flops and was not covered by the BIST change
+     - minor
+     - Left to placement; the one-hot pick removed the select path
+     - BIST read class in C0's sign-off: no endpoint under 0.5 ns

@@ -552,3 +552,12 @@ The figures below are those of the whole sign-off of run record 12.
      - 3,554,056 um, 396,481 vias
    * - Router violations
      - 0
+
+C0 floorplan
+------------
+
+C0 keeps this outline, core, macro placement and power grid. Its floorplan
+is written by the same generator with four options that fix its pins at
+A0's places, fence the egress at the east pins, leave the counter channels
+unfenced and take the utilization target from C0's netlist in this
+outline. The C0 description gives the reason for each.

@@ -3,22 +3,26 @@ Integration
 
 ``cov_raster`` is delivered to the chip as a hard block: a routed IHP SG13G2
 layout of 2,012.16 x 1,266.30 um with one clock port, one supply pair on
-TopMetal1 and signal pins on its west, east and south edges. It runs at
-133 MHz (``core_clk``, 7.518 ns) and shifts its scan chains at 25 MHz
-(``scan_clk``, 40 ns), both on ``clk``. The port, record and ordering rules
+TopMetal1 and signal pins on its west, east and south edges. Steppings A0
+and B0 run at 133 MHz (``core_clk``, 7.518 ns) and C0 at 160 MHz (6.25 ns),
+and every stepping shifts its scan chains at 25 MHz (``scan_clk``, 40 ns),
+both on ``clk``. The figures below are A0's where not stated; C0's
+differences are listed under "C0 stepping". The port, record and ordering rules
 are those of the interface description.
 
 Views
 -----
 
-``make handoff`` writes A0's views into ``build/handoff/`` and
-``make b0-handoff`` writes B0's into ``build/handoff_b0/``. Each reads the
+``make handoff`` writes A0's views into ``build/handoff/``,
+``make b0-handoff`` writes B0's into ``build/handoff_b0/`` and ``make
+c0-handoff`` C0's into ``build/handoff_c0/``. Each reads the
 final layout of its stepping as it stands and never rebuilds it, and it stops
 unless the flow's final DEF equals the one in the final folder. The
 parasitics are the sign-off run's own extraction, so the target also stops
 when that run is missing (``build/signoff/cov_raster`` for A0,
-``build/signoff/cov_raster_b0`` for B0) or did not read this DEF.
-``make release`` builds both steppings' views after ``make signoff`` (see
+``build/signoff/cov_raster_b0`` for B0, ``build/signoff/cov_raster_c0`` for C0)
+or did not read this DEF.
+``make release`` builds every stepping's views after ``make signoff`` (see
 the release notes).
 
 .. list-table::
@@ -490,6 +494,74 @@ saturation. ``make b0-handoff`` writes B0's views exactly as ``make
 handoff`` does for A0, and adds ``spare_map.csv`` and
 ``base_layer_xor.txt``, the layer XOR of B0's GDS against A0's. The XOR
 lists every layer, and every layer below Metal1 is equal.
+
+C0 stepping
+~~~~~~~~~~~
+
+C0 runs the core clock at 160 MHz (6.25 ns) with B0's behaviour at every
+port, and is an all-layer stepping that takes A0's place in the chip's
+floorplan (C0 description). ``make c0-handoff`` writes its views into
+``build/handoff_c0/`` exactly as ``make handoff`` does for A0, and compares
+its LEF abstract with A0's: the size and every pin's direction, use, layer
+and shapes must be equal. What the chip sees of C0, against A0 and B0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A0 and B0
+     - C0
+   * - Die, pins, supply pins and grid, macro places
+     - 2,012.16 x 1,266.30 um
+     - The same: pins placed from A0's table and compared with A0's layout and abstract
+   * - Core clock (``core_clk``)
+     - 7.518 ns
+     - 6.25 ns
+   * - BIST budgets, each side
+     - 3.759 ns
+     - 3.125 ns
+   * - West and east budgets
+     - 3.0 / 3.0 ns, 3.8 / 3.8 ns
+     - unchanged in ns
+   * - Bound of ports without a budget in a mode, and of ``rst_n``
+     - 7.518 ns
+     - 6.25 ns
+   * - Mean register clock arrival, slow / typ / fast
+     - 1.659 / 1.064 / 0.721 ns
+     - 1.836 / 1.181 / 0.801 ns
+   * - Skew of the port registers from the mean, slow / typ / fast
+     - 61 / 38 / 30 ps
+     - 79 / 47 / 26 ps
+   * - Macro clock pins, late mean arrival, slow / fast
+     - 0.715 / 0.322 ns
+     - 0.703 / 0.318 ns
+   * - Power at the workload (typical corner)
+     - 80.8 mW at 133 MHz
+     - 101.4 mW at 160 MHz
+   * - Static IR drop, VDD / VSS
+     - 0.135% / 0.084%
+     - 0.110% / 0.127%
+   * - Registers, scan chains
+     - 8,704, eight of 1,088
+     - 9,057, eight of 1,132 or 1,133
+   * - Status bit 8, west ready latency
+     - A0: reserved, one cycle; B0: saturation, three cycles
+     - as B0
+   * - Spare cells
+     - 208 groups; B0 uses 33 cells
+     - 208 groups, all cells free
+
+The chip's clock tree must reach ``clk`` 0.18 ns earlier at the slow
+corner than for A0, because C0's register tree is deeper. C0's timing
+models give the clock tree arcs of ``clk`` as 0.503 and 1.755 ns slow, 0.328
+and 1.137 ns typ, 0.229 and 0.805 ns fast (minimum the SRAM branch, maximum
+the register tree, at zero input transition). The block takes
+0.13 of the 3% of static drop that the specification allows each rail, at
+its workload at 160 MHz. C0's ``cov_raster_func.sdc`` and timing models
+carry 6.25 ns; its shift constraints are A0's. The figures come from C0's
+whole sign-off on the layout of commit 95c7719 (run record 18), which the
+release 1.1 run rebuilt byte for byte (run record 19).
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~

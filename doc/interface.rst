@@ -481,3 +481,11 @@ A status read that directly follows a close record, with no edge between
 them, reports every saturation of the tiles closed before it that no
 earlier read has reported.
 
+
+C0 stepping
+-----------
+
+The C0 stepping runs at 160 MHz (6.25 ns) and behaves as B0 at every port,
+cycle for cycle: the west ready latency of three cycles, status bit 8, the
+throughput and latency figures and the order of status replies are B0's.
+The BIST ports keep half the core period each side, 3.125 ns in C0.

@@ -41,6 +41,18 @@ failure, never a pass.
    * - ``b0-exact-negative``
      - none
      - The ``saturation`` run on copies with each RTL fault of ``tests/faults``, each of which must fail with its own message; the flag one register late must pass the saturation windows
+   * - ``c0-exact``, ``c0-exact-negative``
+     - none
+     - The same on C0's RTL, with the four faults written for it (``tests/faults/c0_*``)
+   * - ``c0-bypass-negative``
+     - none
+     - C0's extra bench (``tests/c0_bypass_tb.sv``) on C0's RTL and on copies with each of its two RTL faults (``tests/faults/c0_step_bit3``, ``c0_head_kind``), each of which the locked bench passes and which must fail with its own message
+   * - ``c0-clock-report``
+     - ``C0_CLOCK_STAGE`` (``6_final``)
+     - The SRAM lead of C0's layout at both corners, held to 0.7 to 1.15 ns at the slow corner and at least 0.3 ns at the fast
+   * - ``c0-handoff`` (last step), ``c0-handoff-negative``
+     - none
+     - ``scripts/compare_abstract.py``: C0's LEF abstract against A0's (size, every pin's direction, use, layer and shapes); it must fail on a copy with one pin moved by a track
 
 Work goes to ``build/checks``. ``tools/README.rst`` names the simulator.
 

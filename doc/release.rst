@@ -1,5 +1,61 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the C0 stepping, B0's function at 160 MHz in A0's place,
+to A0 and B0 of release 1.0, which it leaves as they were: their sources,
+constraints as they read them, flow and layouts are those of release 1.0,
+and ``make signoff`` rebuilds their final DEF and netlist byte for byte.
+``make signoff`` runs the three steppings' sign-offs side by side, and
+``make release`` writes all three steppings' views into ``build/release``
+with one checksum file; for C0 it runs ``make c0-handoff`` into
+``build/release/c0``, which also compares C0's abstract with A0's, and it
+stops unless C0's sign-off run ended in SIGNOFF PASS. The release run (run
+record 19) cloned commit 46b1b25 into an empty folder and ran ``make
+signoff`` to exit 0 in 58 minutes, with SIGNOFF PASS for the three
+steppings and every own check passing, and then ``make release`` to exit 0.
+The commits after it add ``make c0-bypass-negative``, which neither target
+runs, and documents. The release is tagged ``v1.1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Deliverable
+     - Target
+     - State in release 1.1
+   * - C0 GDS, macros merged
+     - ``make c0-final``, ``make release``
+     - Built, signed off at 6.25 ns (SIGNOFF PASS, 30 checks), read back by the GDS check
+   * - C0 netlists, with and without supply pins
+     - ``make release``
+     - Written from the routed database, read back by the parser and the timer
+   * - C0 routed database and DEF
+     - ``make release``
+     - Copied from the flow's final stage, read back against the netlist and the die
+   * - C0 LEF abstract
+     - ``make c0-handoff``, ``make release``
+     - Checked against the floorplan and compared with A0's abstract: size, pins, layers and shapes equal
+   * - C0 Liberty, slow, typ and fast
+     - ``make release``
+     - One corner a session from that corner's sign-off extraction, at 6.25 ns
+   * - C0 SPEF, slow, typ and fast
+     - ``make release``
+     - The sign-off run's own extraction of each corner
+   * - C0 SDC, functional and shift modes
+     - ``make release``
+     - Read against the netlist with no unmatched object; the functional clock at 6.25 ns
+   * - Sign-off of every stepping
+     - ``make signoff``
+     - SIGNOFF PASS for A0, B0 and C0, every own check passing, ``signoff/pending`` empty
+   * - A0 and B0
+     - as in release 1.0
+     - Unchanged: final DEF and netlist byte for byte those of release 1.0
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``cov_raster`` to chip integration in two steppings: A0,
 and B0, its metal-only change. Each is delivered as the final layout that
@@ -13,7 +69,7 @@ for each stepping on the same layouts (the commands of ``make
 release-verdict``, a target added after the release).
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 The hand-off sheet asks for the items below. Each is built by the make
 target named, from committed files only.
@@ -60,7 +116,7 @@ target named, from committed files only.
      - SIGNOFF PASS for A0 and B0, also with ``--release``, every own check passing, ``signoff/pending`` empty
 
 Contents
---------
+~~~~~~~~
 
 ``make release`` runs after ``make signoff`` and builds no layout. It stops
 before writing anything unless both final layouts and both sign-off runs
@@ -135,8 +191,8 @@ run read, and it writes ``build/release/summary.json`` with the figures that
 the integration description quotes (clock insertion per corner, supplies,
 and every signal pin with its direction, side, layer and centre).
 
-Open in this release
---------------------
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 The README lists what stays open. None of it stops the sign-off of either
 stepping.

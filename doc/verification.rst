@@ -1656,3 +1656,73 @@ Limits of the B0 checks
   model wherever both ran.
 - A left-cover count that saturates is checked against the flag only by the
   directed step, because no B0 case reads the status after one.
+
+C0 stepping
+-----------
+
+C0's RTL is B0's with ``c0/rtl.patch``, and the locked bench, model and
+B0 bench additions run on it unchanged. Nothing in the locked bench was
+changed for C0; C0's configuration adds one bench of its own (below).
+
+- The twelve runs pass on C0's RTL (``make c0-sim``), in the sign-off's
+  bench check on C0's configuration and in its gate-level runs on C0's
+  synthesized and routed netlists. Every figure, and the cycle count of
+  13,391, equals B0's: the changes move no cycle at any port.
+- ``make c0-exact`` runs B0's exact check of status bit 8 on C0's RTL with
+  B0's probe binding, since C0 keeps the names and lags that it binds: 1,088
+  counter updates, 136 saturating, 355 saturated samples, 143 status
+  beats checked.
+- ``make c0-exact-negative`` plants B0's four faults, written anew for
+  C0's RTL (``tests/faults/c0_*.patch``), and each fails the exact check with
+  its own message; the flag one register late passes the windows. B0's
+  dropped-channel fault assigns an 8-bit vector to one flop, so it also
+  drops bits 1 to 7 of lane 1 and fails first at read 6 on a lane-1
+  saturation. C0's drops lane 0 alone, as its text says, and fails at
+  read 45 on the first lane-0 saturation of that channel (cycle 14,226).
+- ``make xcheck`` on C0's RTL passes: no control output is unknown after
+  reset in the four-state simulation.
+- The sign-off's equivalence check proves C0's routed netlist equal to
+  C0's synthesized one, and its register comparison with C0's RTL passes,
+  with four walker compare points (bits of ``w_runs``) on random cycles,
+  against three in A0. CI proves C0's placed netlist equal to C0's RTL.
+- The locked bench sends its records back to back, so C0's walker never
+  moved its head in the cycle in which the setup stage wrote the entry
+  after it (99.6% of lines). The extra bench's ``+gaps`` runs send short
+  edges, closes, status reads and mask writes with idle gaps of 0 to 49
+  cycles drawn from the seed, and reach that branch several times a run;
+  C0's coverage is then 100% of lines and branches. ``make
+  c0-bypass-negative`` shows a copy that takes the new head from the queue
+  there passing the locked bench and failing ``+gaps +seed=2`` at beat 969.
+
+Surviving mutants of C0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the locked bench alone, the sign-off's mutation run on C0 passed its
+bars with two survivors in control logic, both in code that C0 added to
+``cov_rmw``.
+
+- Bit 3 of the up step on the write register's sum (``count_write +
+  4'd1``). C0 forms the saturating step twice, on the write register and
+  on the other sources, and selects after the add. Bit 3 moves a count
+  between v and v - 8, which keeps its parity and, after one step, whether
+  it is nonzero, and the locked bench has no up step bypassed from the
+  write register that later returns to zero. C0's configuration therefore
+  adds ``tests/c0_bypass_tb.sv`` under ``[[extra_bench]]``, written from the
+  interface description: it loads the mask table with all samples set,
+  sends in every row two +1 edges on one column back to back, so that the
+  second is bypassed from the write register, and then two -1 edges that
+  return the winding to zero, cover a known span, or come only after every
+  other row of the tile, and checks every beat and the status word against
+  its own model. It passes on A0's, B0's and C0's RTL and fails on the
+  mutant, and the sign-off then catches 19 of 20 control mutants. ``make
+  c0-bypass-negative`` plants the same fault in one sample of that counter
+  and shows the locked bench passing it and the extra bench failing it
+  (beat 212 reads 06040100 for 06040000).
+- The reset of each channel's copy of the sweep write (``sweep_write``).
+  During reset ``sweep_write_next`` is 1 (the sweep starts with the
+  release), so the mutant leaves reset with ``sweep_write`` set where the
+  design has it clear, and writes zero into word 0 of its channel one cycle
+  before the sweep does. The only port that can see it is a BIST read of
+  word 0 before the sweep has written it, which the interface description
+  leaves undefined, so no test written from it can catch the mutant. It is
+  not equivalent, has no proof, and stays a survivor, listed as open.

@@ -205,3 +205,51 @@ standard-cell area without fill.
      - 0
      - 0 (DRC 0)
      - 922,163
+   * - A0's release layout timed at 6.25 ns for C0 (record 17)
+     - slack at 6.25 ns
+     - -0.609
+     - -70.09
+     - +0.080
+     - 0
+     - 0 (DRC 0)
+     - 922,163
+   * - C0, B0's RTL in A0's flow at 6.25 ns (record 18)
+     - slack
+     - -1.129
+     - not kept
+     - +0.039
+     - not kept
+     - 0
+     -
+   * - C0, all RTL changes, channels fenced (record 18)
+     - slack
+     - -0.495
+     - not kept
+     - +0.073
+     - 100
+     - 0
+     -
+   * - C0, channels unfenced, density 0.56, repair after routing (record 18)
+     - slack
+     - +0.257
+     - 0
+     - +0.111
+     - 71
+     - 0
+     -
+   * - C0 final: reset tree, walker registers clearing to 0 (record 18)
+     - SIGNOFF PASS
+     - +0.052
+     - 0
+     - +0.113
+     - 76
+     - 0 (DRC 0)
+     - 994,422
+   * - Release 1.1 run, fresh clone of 46b1b25 (record 19)
+     - SIGNOFF PASS for A0, B0 and C0; make signoff and make release exit 0
+     - +0.659, +0.652, +0.052
+     - 0
+     - +0.080, +0.077, +0.113
+     - 0, 0, 76
+     - 0 (DRC 0)
+     - 922,163; 994,422
