@@ -17,7 +17,8 @@ record 19) cloned commit 46b1b25 into an empty folder and ran ``make
 signoff`` to exit 0 in 58 minutes, with SIGNOFF PASS for the three
 steppings and every own check passing, and then ``make release`` to exit 0.
 The commits after it add ``make c0-bypass-negative``, which neither target
-runs, and documents. The release is tagged ``v1.1``.
+runs, and documents; a fresh clone of the tagged commit ran both targets
+to exit 0 as well, with the same layouts. The release is tagged ``v1.1``.
 
 .. list-table::
    :header-rows: 1

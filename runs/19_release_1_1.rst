@@ -84,3 +84,12 @@ build (26 damaged copies, each failing for its own fault). The commits after
 commit 46b1b25 add the negative target of C0's extra bench (``make
 c0-bypass-negative``), which neither ``make signoff`` nor ``make release``
 runs, and documents.
+
+Tag commit
+----------
+
+A fresh clone of the tagged commit b1627e5, with an empty build folder and
+an empty ``HOME``, ran ``make signoff`` to exit 0 after 3,380 s, with
+SIGNOFF PASS for A0, B0 and C0 and every own check passing, and ``make
+release`` to exit 0 after 259 s. Its final DEF and netlist of every
+stepping are byte for byte those of the run above.
