@@ -1,8 +1,15 @@
-C0_DIR := $(BUILD)/c0
+# C0_LEVEL names the stepping that these rules build; tools/d0.mk runs them again with D0's settings
+C0_LEVEL := c0
+C0_DIR := $(BUILD)/$(C0_LEVEL)
 C0_SRC := $(C0_DIR)/src
 C0_PERIOD := 6.25
 C0_RTL_FILES = $(addprefix $(C0_SRC)/,$(RTL_FILES))
 C0_PATCHES := $(wildcard c0/rtl.patch)
+C0_CONFIG := c0/config.mk
+C0_CONFIG_SOURCES := c0/config.mk
+C0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
+C0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
+C0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
 C0_BENCH := $(C0_SRC)/tb/$(TOP)_tb.sv
 
 .PHONY: c0-src c0-sim c0-exact
@@ -10,8 +17,8 @@ C0_BENCH := $(C0_SRC)/tb/$(TOP)_tb.sv
 # B0's patched sources with C0's own changes applied, in a copy
 c0-src: $(C0_SRC)/.patched
 
-SOURCES_c0_src = $(C0_PATCHES)
-$(C0_SRC)/.patched: $(B0_SRC)/.patched $(call content,c0_src)
+SOURCES_$(C0_LEVEL)_src = $(C0_PATCHES)
+$(C0_SRC)/.patched: $(B0_SRC)/.patched $(call content,$(C0_LEVEL)_src)
 	rm -rf $(C0_SRC)
 	mkdir -p $(C0_SRC)
 	cp -r $(B0_SRC)/rtl $(B0_SRC)/tb $(B0_SRC)/formal $(C0_SRC)/
@@ -26,8 +33,8 @@ c0-sim: $(C0_SRC)/.patched
 # synthesis of C0's RTL at C0's period
 c0-synth: $(C0_DIR)/synth/$(TOP).v
 
-SOURCES_c0_synth = tools/synth.tcl $(SDC_FILE)
-$(C0_DIR)/synth/$(TOP).v: $(C0_SRC)/.patched $(call content,c0_synth)
+SOURCES_$(C0_LEVEL)_synth = tools/synth.tcl $(SDC_FILE)
+$(C0_DIR)/synth/$(TOP).v: $(C0_SRC)/.patched $(call content,$(C0_LEVEL)_synth)
 	mkdir -p $(C0_DIR)/synth
 	rm -rf $@ $(C0_DIR)/synth/stages
 	CORE_PERIOD=$(C0_PERIOD) MODE=func gatesyn tools/synth.tcl $(TOP) $(C0_DIR)/synth $(SDC_FILE) "$(TILE_ROWS)" $(C0_RTL_FILES) \
@@ -41,9 +48,9 @@ C0_FLOORPLAN_ARGS ?=
 C0_PNR_DIR := $(C0_DIR)/pnr
 C0_RESULTS := $(C0_PNR_DIR)/results/ihp-sg13g2/$(TOP)/base
 C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PERIOD=$(C0_PERIOD) \
-	PNR_CONFIG=c0/config.mk PNR_EXTRA_SOURCES=c0/config.mk FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
+	PNR_CONFIG=$(C0_CONFIG) PNR_EXTRA_SOURCES="$(C0_CONFIG_SOURCES)" FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
 	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels --planned-target $(C0_FLOORPLAN_ARGS)" \
-	PNR_ROUTE_EXTRA="flow/timing_eco.tcl c0/route_hooks.tcl" PNR_PLACE_EXTRA="flow/reset_tree.tcl c0/place_hooks.tcl" SPARE_CHECK_ARGS=--saturation-loaded
+	PNR_ROUTE_EXTRA="$(C0_ROUTE_EXTRA)" PNR_PLACE_EXTRA="$(C0_PLACE_EXTRA)" SPARE_CHECK_ARGS=--saturation-loaded
 
 .PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final c0-clock-report
 C0_CLOCK_STAGE ?= 6_final
@@ -71,27 +78,27 @@ c0-exact: $(C0_SRC)/.patched
 # B0's four faults, written for C0's RTL, each with B0's message
 c0-exact-negative: $(C0_SRC)/.patched
 	$(MAKE) --no-print-directory b0-exact-negative EXACT_SRC=$(C0_SRC) EXACT_NEGATIVE=$(C0_DIR)/exact_negative \
-		EXACT_FAULTS="c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six" SIM_PERIOD=$(C0_PERIOD)
+		EXACT_FAULTS="$(C0_EXACT_FAULTS)" SIM_PERIOD=$(C0_PERIOD)
 
 # A0's own checks on C0's final layout and RTL, and C0's exact check
 C0_FINAL = $(C0_PNR_DIR)/final
 C0_OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check c0-clock-report antenna-strict c0-exact
 C0_CHECK_VARS = $(C0_PNR_VARS) SIM_RTL="$(C0_RTL_FILES)" SIM_TB="$(C0_BENCH)" SIM_DIR=$(C0_DIR)/sim \
 	SIM_PERIOD=$(C0_PERIOD) NETLIST=$(C0_FINAL)/$(TOP).v SCAN_DIR=$(C0_DIR)/scan_shift EM_DEF=$(C0_FINAL)/$(TOP).def \
-	ANTENNA_GDS=$(C0_FINAL)/$(TOP).gds SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_c0 CHECK_DIR=$(C0_DIR)/checks
+	ANTENNA_GDS=$(C0_FINAL)/$(TOP).gds SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_$(C0_LEVEL) CHECK_DIR=$(C0_DIR)/checks
 
 .PHONY: c0-exact-negative c0-signoff c0-image
 
 c0-signoff: c0-final c0-synth
 	status=0; \
-	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_c0 || status=1; \
-	$(call own_checks,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-); \
+	signoff run signoff/$(TOP)_$(C0_LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_$(C0_LEVEL) || status=1; \
+	$(call own_checks,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),$(C0_LEVEL)-); \
 	exit $$status
 
 # C0's views as A0's, from C0's layout and its own sign-off run, and its abstract against A0's, which the
 # chip's floorplan already holds
-C0_HANDOFF_DIR = $(BUILD)/handoff_c0
-C0_HANDOFF_SIGNOFF = $(BUILD)/signoff/$(TOP)_c0
+C0_HANDOFF_DIR = $(BUILD)/handoff_$(C0_LEVEL)
+C0_HANDOFF_SIGNOFF = $(BUILD)/signoff/$(TOP)_$(C0_LEVEL)
 C0_DROP_IN = taskset -c $(PNR_CPUS) $(PYTHON) scripts/compare_abstract.py $(1) --reference $(C0_HANDOFF_DIR)/work/a0.lef
 
 .PHONY: c0-handoff c0-handoff-negative
@@ -121,19 +128,19 @@ c0-handoff-negative:
 .PHONY: c0-ci
 
 c0-ci: $(C0_SRC)/.patched $(C0_DIR)/synth/$(TOP).v
-	signoff run signoff/$(TOP)_c0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c0_function
+	signoff run signoff/$(TOP)_$(C0_LEVEL).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(C0_LEVEL)_function
 	$(MAKE) --no-print-directory c0-place c0-place-check
-	signoff run signoff/$(TOP)_c0.toml --early $(C0_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/c0_early
+	signoff run signoff/$(TOP)_$(C0_LEVEL).toml --early $(C0_RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(C0_LEVEL)_early
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(C0_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out \
-		EQ_RTL="$(C0_RTL_FILES)" EQ_STAGES=$(C0_DIR)/synth/stages EQ_DIR=$(realpath $(BUILD))/c0/eqcheck
+		EQ_RTL="$(C0_RTL_FILES)" EQ_STAGES=$(C0_DIR)/synth/stages EQ_DIR=$(realpath $(BUILD))/$(C0_LEVEL)/eqcheck
 
 # C0's routed picture at 5 um a pixel, for doc/c0.rst
 c0-image: $(C0_FINAL)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5.0 DEF_FILE=$(C0_FINAL)/$(TOP).def IMAGE_FILE=$(C0_DIR)/c0_layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=5.0 DEF_FILE=$(C0_FINAL)/$(TOP).def IMAGE_FILE=$(C0_DIR)/$(C0_LEVEL)_layout.png \
 		LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)" \
-		taskset -c $(PNR_CPUS) openroad -exit -no_init flow/save_image.tcl > $(C0_DIR)/c0_image.log 2>&1
-	cp $(C0_DIR)/c0_layout.png doc/c0_layout.png
-	ls -l doc/c0_layout.png
+		taskset -c $(PNR_CPUS) openroad -exit -no_init flow/save_image.tcl > $(C0_DIR)/$(C0_LEVEL)_image.log 2>&1
+	cp $(C0_DIR)/$(C0_LEVEL)_layout.png doc/$(C0_LEVEL)_layout.png
+	ls -l doc/$(C0_LEVEL)_layout.png
 
 # the extra bench on two RTL faults that the locked bench passes: each must fail its run with its own message,
 # and the same runs must pass on C0's RTL

@@ -1,0 +1,46 @@
+# D0: C0's rules of tools/c0.mk, run again with D0's settings. D0's sources are C0's with d0/rtl.patch applied
+# on top, in a copy of their own.
+D0_DIR := $(BUILD)/d0
+D0_SRC := $(D0_DIR)/src
+D0_RTL_FILES = $(addprefix $(D0_SRC)/,$(RTL_FILES))
+D0_VARS = C0_LEVEL=d0 C0_PATCHES="c0/rtl.patch $(wildcard d0/rtl.patch)" C0_CONFIG=d0/config.mk \
+	C0_CONFIG_SOURCES="c0/config.mk d0/config.mk" C0_PLACE_EXTRA="$(D0_PLACE_EXTRA)" \
+	C0_ROUTE_EXTRA="$(D0_ROUTE_EXTRA)" C0_FLOORPLAN_ARGS="$(D0_FLOORPLAN_ARGS)" C0_EXACT_FAULTS="$(D0_EXACT_FAULTS)"
+D0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
+D0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
+D0_FLOORPLAN_ARGS :=
+D0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
+D0_STEPS := src sim synth floorplan place cts grt route final place-check clock-report exact exact-negative signoff \
+	handoff handoff-negative ci image bypass-negative
+
+.PHONY: $(addprefix d0-,$(D0_STEPS)) d0-trace d0-trace-negative d0-gates
+
+$(addprefix d0-,$(D0_STEPS)): d0-%:
+	$(MAKE) --no-print-directory c0-$* $(D0_VARS)
+
+# the port trace of every locked bench run, on C0's RTL and on D0's, must be the same file
+TRACE_RUNS = $(SIM_RUNS)
+D0_TRACE = $(D0_DIR)/trace
+
+d0-trace: $(C0_SRC)/.patched
+	$(MAKE) --no-print-directory d0-src
+	rm -rf $(D0_TRACE)
+	@for run in $(TRACE_RUNS); do mkdir -p $(D0_TRACE)/c0/$$run $(D0_TRACE)/d0/$$run; done
+	@status=0; for side in c0 d0; do \
+		src=$(BUILD)/$$side/src; \
+		for run in $(TRACE_RUNS); do \
+			$(MAKE) --no-print-directory sim SIM_PERIOD=$(C0_PERIOD) SIM_RUNS=$$run \
+				SIM_RTL="$(addprefix $$src/,$(RTL_FILES))" SIM_TB="$$src/tb/$(TOP)_tb.sv tests/port_trace.sv" \
+				SIM_DIR=$(D0_TRACE)/$$side/build SIM_PLUSARGS=+port_trace=$(abspath $(D0_TRACE))/$$side/$$run/trace \
+				> $(D0_TRACE)/$$side/$$run/sim.log 2>&1 || { echo "TRACE FAIL $$side $$run: the bench failed"; \
+				tail -3 $(D0_TRACE)/$$side/$$run/sim.log; status=1; }; \
+		done; \
+	done; \
+	for run in $(TRACE_RUNS); do \
+		a=$(D0_TRACE)/c0/$$run/trace; b=$(D0_TRACE)/d0/$$run/trace; \
+		if [ ! -s $$a ] || [ ! -s $$b ]; then echo "TRACE FAIL $$run: no trace"; status=1; continue; fi; \
+		if cmp -s $$a $$b; then echo "trace $$run: equal, $$(tail -1 $$a | cut -d' ' -f2) cycles"; \
+		else echo "TRACE FAIL $$run: first difference on line $$(cmp $$a $$b | awk '{print $$NF}')"; \
+			diff $$a $$b | head -4; status=1; fi; \
+	done; \
+	exit $$status
