@@ -30,6 +30,7 @@ include tools/check.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/c0.mk
+include tools/d0.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
@@ -134,7 +135,7 @@ b0-exact-negative: $(B0_SRC)/.patched
 define own_checks
 	for check in $(1); do \
 		key=$(3)$$check; \
-		case $$check in b0-*|c0-*) key=$$check;; esac; \
+		case $$check in b0-*) key=$$check;; c0-*) key=$(3)$${check#c0-};; esac; \
 		if $(MAKE) --no-print-directory $$check $(2); then \
 			echo "PASS  $$key"; \
 		elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
@@ -163,7 +164,7 @@ signoff-b0:
 	$(call level_signoff,$(TOP)_b0,$(B0_OWN_CHECKS),$(B0_CHECK_VARS),b0-)
 
 signoff-c0:
-	$(call level_signoff,$(TOP)_c0,$(C0_OWN_CHECKS),$(C0_CHECK_VARS),c0-)
+	$(call level_signoff,$(TOP)_$(C0_LEVEL),$(C0_OWN_CHECKS),$(C0_CHECK_VARS),$(C0_LEVEL)-)
 
 # the three steppings side by side, since the decks take most of each run on one core
 signoff: final b0-final b0-synth c0-final c0-synth
