@@ -75,7 +75,7 @@ early-check: $(PNR_RESULTS)/3_place.def
 		--out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci
+ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci d0-ci
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
 
 # the whole sign-off from a clean checkout, A0, its B0 metal change and the C0 stepping, each followed by the
@@ -155,7 +155,7 @@ define level_signoff
 	echo $$? > $(BUILD)/signoff/$(1).status
 endef
 
-.PHONY: signoff-a0 signoff-b0 signoff-c0
+.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-d0
 
 signoff-a0:
 	$(call level_signoff,$(TOP),$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP) CLOCK_STAGE=6_final,)
@@ -166,12 +166,16 @@ signoff-b0:
 signoff-c0:
 	$(call level_signoff,$(TOP)_$(C0_LEVEL),$(C0_OWN_CHECKS),$(C0_CHECK_VARS),$(C0_LEVEL)-)
 
-# the three steppings side by side, since the decks take most of each run on one core
-signoff: final b0-final b0-synth c0-final c0-synth
-	rm -f $(BUILD)/signoff/$(TOP).status $(BUILD)/signoff/$(TOP)_b0.status $(BUILD)/signoff/$(TOP)_c0.status
-	$(MAKE) --no-print-directory -j 3 signoff-a0 signoff-b0 signoff-c0
+signoff-d0:
+	$(MAKE) --no-print-directory signoff-c0 $(D0_VARS)
+
+# the four steppings side by side, since the decks take most of each run on one core
+signoff: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
+	rm -f $(BUILD)/signoff/$(TOP).status $(BUILD)/signoff/$(TOP)_b0.status $(BUILD)/signoff/$(TOP)_c0.status \
+		$(BUILD)/signoff/$(TOP)_d0.status
+	$(MAKE) --no-print-directory -j 4 signoff-a0 signoff-b0 signoff-c0 signoff-d0
 	@status=0; \
-	for level in $(TOP) $(TOP)_b0 $(TOP)_c0; do \
+	for level in $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_d0; do \
 		grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log || echo "SIGNOFF verdict missing for $$level"; \
 		grep -E '^(PASS|OPEN|FAIL)  ' $(BUILD)/signoff/$$level.own.log; \
 		test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -179,10 +183,11 @@ signoff: final b0-final b0-synth c0-final c0-synth
 	exit $$status
 
 # the sign-off's release bars on every stepping's layout: nothing may be open
-release-verdict: final b0-final b0-synth c0-final c0-synth
+release-verdict: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_a0
 	signoff run signoff/$(TOP)_b0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_b0
 	signoff run signoff/$(TOP)_c0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_c0
+	signoff run signoff/$(TOP)_d0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_d0
 
 clean:
 	rm -rf $(BUILD)/*

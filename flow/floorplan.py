@@ -59,6 +59,8 @@ TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 SPARE_TIE_NAME = "u_spare_tie"
 # a group has 24 tied inputs, and the kit's fanout limit is 8
 SPARE_TIES = {"sg13g2_tielo": 3, "sg13g2_tiehi": 1}
+# depth of a channel mouth on each side of the channel's end, kept clear of spare groups on request
+MOUTH_DEPTH = 50.0
 RESET_SYNC = r"u_reset_sync[./]"
 
 PORT_SIDES = [
@@ -314,6 +316,21 @@ def keepouts(geo):
     return boxes + slots
 
 
+def mouths(geo):
+    """The ends of the counter channels and of the middle gaps, where their wires fan out into the band and the
+    strips: each channel's two ends, and each gap's end on the band."""
+    band = geo["regions"]["band"]
+    boxes = []
+    for name, box in geo["regions"].items():
+        if name.startswith("channel"):
+            for end in (box[0], box[2]):
+                boxes.append(rect(end - MOUTH_DEPTH, box[1], end + MOUTH_DEPTH, box[3]))
+        elif name.startswith("gap"):
+            end = box[1] if box[1] >= band[3] - 1.0 else box[3]
+            boxes.append(rect(box[0], end - MOUTH_DEPTH, box[2], end + MOUTH_DEPTH))
+    return boxes
+
+
 def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
@@ -335,7 +352,7 @@ def grid_counts(width, height, reach, pitch_limit):
     return best
 
 
-def spare_grid(geo, groups, settle):
+def spare_grid(geo, groups, settle, avoid=()):
     """Centred grid of spare-group points in each region, then points where reach is least.
 
     Reach is measured from where each group lands once packed, not from its grid point, because a
@@ -344,6 +361,7 @@ def spare_grid(geo, groups, settle):
     reach = SPARE_REACH - SPARE_MARGIN
     blocked = keepouts(geo)
     points = []
+    # a point in an area to avoid is dropped like one in a halo, while the area still has to be reached
     for name, box in geo["regions"].items():
         width, height = box[2] - box[0], box[3] - box[1]
         nx, ny = grid_counts(width, height, reach, None if name == "band" else SPARE_PITCH)
@@ -351,7 +369,7 @@ def spare_grid(geo, groups, settle):
             for j in range(ny):
                 point = [box[0] + (i + 0.5) * width / nx, box[1] + (j + 0.5) * height / ny]
                 # a point inside a halo is dropped; the search below covers its share from the nearest free rows
-                if any(inside(point, keepout) for keepout in blocked):
+                if any(inside(point, keepout) for keepout in blocked + list(avoid)):
                     continue
                 points.append(settle(name, point))
 
@@ -614,6 +632,7 @@ def main():
     parser.add_argument("--open-channels", action="store_true",
                         help="leave the read-modify-write datapaths unfenced, to the timing-driven placer")
     parser.add_argument("--port-fences", action="store_true", help="fence the egress beside the east pins (needs --pins)")
+    parser.add_argument("--clear-mouths", action="store_true", help="keep spare groups off the channel mouths")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
@@ -648,7 +667,8 @@ def main():
 
     groups = spare_groups(instances, sizes)
     template = next(iter(groups.values()))
-    blocked = keepouts(geo)
+    avoid = mouths(geo) if args.clear_mouths else []
+    blocked = keepouts(geo) + avoid
 
     def settle(region, point):
         cells = pack_group("probe", template, point, geo["core"], sizes, blocked)
@@ -656,7 +676,7 @@ def main():
         return {"region": region, "point": [round(point[0], 3), round(point[1], 3)],
                 "centre": [round(float(centre[0]), 3), round(float(centre[1]), 3)]}
 
-    points, needed = spare_grid(geo, len(groups), settle)
+    points, needed = spare_grid(geo, len(groups), settle, avoid)
     group_um2 = sum(sizes[twin(m)]["width"] * sizes[twin(m)]["height"] for _, m in next(iter(groups.values())))
     for_area = math.ceil(SPARE_SHARE * cells_um2 / group_um2)
     if needed > len(groups):
@@ -666,7 +686,7 @@ def main():
     placements = []
     for (group, cells), point in zip(sorted(groups.items(), key=lambda g: natural(g[0])), points):
         point["group"] = group
-        placements += pack_group(group, cells, point["point"], geo["core"], sizes, keepouts(geo))
+        placements += pack_group(group, cells, point["point"], geo["core"], sizes, blocked)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -1,11 +1,38 @@
 # Setup and hold on the extracted wires of the routed layout. Repair before routing sees estimated wires, and
 # where the router detours round a crowded channel mouth a path ends a little short. The repair runs on the
 # extracted parasitics, then every net that it touched, or whose cells it resized or legalization moved, loses
-# its wires and is routed again. The sign-off times the slow corner with the extraction rules' resistance and
-# capacitance 11% above nominal, which on a slow edge through a long wire costs up to 0.3 ns more than the
-# flow's nominal extraction shows, so the setup margin is 0.4 ns.
+# its wires and is routed again. The sign-off times the slow corner with the extraction rules' capacitance 12%
+# above nominal. Where CORNER_C_SCALE is set, each corner reads the extraction scaled so, and the setup margin
+# (TIMING_ECO_SETUP_MARGIN) covers only the rest; otherwise the nominal extraction stands for every corner, which
+# on a slow edge through a long wire costs up to 0.3 ns more than it shows, so the margin is 0.4 ns.
 set setup_margin 0.4
+if {[info exists ::env(TIMING_ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(TIMING_ECO_SETUP_MARGIN)
+}
 set hold_margin 0.05
+
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  if {![info exists ::env(CORNER_C_SCALE)]} {
+    return
+  }
+  set nominal $::env(RESULTS_DIR)/timing_eco_nominal.spef
+  write_spef $nominal
+  foreach {corner scale} $::env(CORNER_C_SCALE) {
+    set scaled $::env(RESULTS_DIR)/timing_eco_$corner.spef
+    set in [open $nominal]
+    set out [open $scaled w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
 
 set block [ord::get_db_block]
 
@@ -32,7 +59,7 @@ proc cell_state {block} {
   return $state
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 puts "timing_eco: before, setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
 set nets_before [net_state $block]
 set cells_before [cell_state $block]
@@ -72,5 +99,5 @@ global_route -end_incremental
 global all_args
 detailed_route {*}$all_args
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 puts "timing_eco: after, setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
