@@ -5,11 +5,14 @@ D0_SRC := $(D0_DIR)/src
 D0_RTL_FILES = $(addprefix $(D0_SRC)/,$(RTL_FILES))
 D0_VARS = C0_LEVEL=d0 C0_PATCHES="c0/rtl.patch $(wildcard d0/rtl.patch)" C0_CONFIG=d0/config.mk \
 	C0_CONFIG_SOURCES="c0/config.mk d0/config.mk" C0_PLACE_EXTRA="$(D0_PLACE_EXTRA)" \
-	C0_ROUTE_EXTRA="$(D0_ROUTE_EXTRA)" C0_FLOORPLAN_ARGS="$(D0_FLOORPLAN_ARGS)" C0_EXACT_FAULTS="$(D0_EXACT_FAULTS)"
+	C0_ROUTE_EXTRA="$(D0_ROUTE_EXTRA)" C0_FLOORPLAN_ARGS="$(D0_FLOORPLAN_ARGS)" C0_EXACT_FAULTS="$(D0_EXACT_FAULTS)" \
+	C0_OWN_CHECKS="$(D0_OWN_CHECKS)"
 D0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
 D0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
-D0_FLOORPLAN_ARGS :=
+D0_FLOORPLAN_ARGS := --clear-mouths
 D0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
+# C0's own checks, and the port trace against C0
+D0_OWN_CHECKS := $(C0_OWN_CHECKS) d0-trace
 D0_STEPS := src sim synth floorplan place cts grt route final place-check clock-report exact exact-negative signoff \
 	handoff handoff-negative ci image bypass-negative
 
@@ -22,8 +25,9 @@ $(addprefix d0-,$(D0_STEPS)): d0-%:
 TRACE_RUNS = $(SIM_RUNS)
 D0_TRACE = $(D0_DIR)/trace
 
-d0-trace: $(C0_SRC)/.patched
-	$(MAKE) --no-print-directory d0-src
+d0-trace:
+	$(MAKE) --no-print-directory c0-src C0_LEVEL=c0 C0_PATCHES=c0/rtl.patch
+	$(MAKE) --no-print-directory c0-src $(D0_VARS)
 	rm -rf $(D0_TRACE)
 	@for run in $(TRACE_RUNS); do mkdir -p $(D0_TRACE)/c0/$$run $(D0_TRACE)/d0/$$run; done
 	@status=0; for side in c0 d0; do \
