@@ -1,6 +1,6 @@
-// Load rate of every clock gate: the cycles in which its enable is high, out of the cycles after reset, printed
-// at the end of the run as "GATE <instance> <enabled> <cycles>". Bound into the clock gate wrapper, so the locked
-// bench runs unchanged around it.
+// Load rate of every clock gate: the cycles in which its enable is high, out of all cycles, appended at the end
+// of the run to the file that +gate_counts=FILE names, as "GATE <instance> <enabled> <cycles>". Bound into the
+// clock gate wrapper, so the locked bench runs unchanged around it.
 module cov_gate_count (
   input logic clk,
   input logic enable,
@@ -16,7 +16,15 @@ module cov_gate_count (
       enabled <= enabled + 1;
   end
 
-  final $display("GATE %m %0d %0d", enabled, cycles);
+  final begin
+    string file_name;
+    int    fd;
+    if ($value$plusargs("gate_counts=%s", file_name)) begin
+      fd = $fopen(file_name, "a");
+      $fwrite(fd, "GATE %m %0d %0d\n", enabled, cycles);
+      $fclose(fd);
+    end
+  end
 
 endmodule
 
