@@ -16,7 +16,7 @@ D0_OWN_CHECKS := $(C0_OWN_CHECKS) d0-trace
 D0_STEPS := src sim synth floorplan place cts grt route final place-check clock-report exact exact-negative signoff \
 	handoff handoff-negative ci image bypass-negative
 
-.PHONY: $(addprefix d0-,$(D0_STEPS)) d0-trace d0-trace-negative d0-gates
+.PHONY: $(addprefix d0-,$(D0_STEPS)) d0-trace d0-trace-negative
 
 $(addprefix d0-,$(D0_STEPS)): d0-%:
 	$(MAKE) --no-print-directory c0-$* $(D0_VARS)
@@ -48,3 +48,39 @@ d0-trace:
 			diff $$a $$b | head -4; status=1; fi; \
 	done; \
 	exit $$status
+
+# faults in D0's gating that the trace comparison must catch: each patch on D0's sources must make the named run's
+# trace differ from C0's
+D0_TRACE_FAULTS = d0_gate_enable:test=workload
+D0_TRACE_NEGATIVE = $(D0_DIR)/trace_negative
+
+d0-trace-negative:
+	$(MAKE) --no-print-directory d0-trace TRACE_RUNS="$(sort $(foreach item,$(D0_TRACE_FAULTS),$(lastword $(subst :, ,$(item)))))"
+	rm -rf $(D0_TRACE_NEGATIVE)
+	@for item in $(D0_TRACE_FAULTS); do \
+		fault=$${item%%:*}; run=$${item#*:}; dir=$(D0_TRACE_NEGATIVE)/$$fault; \
+		mkdir -p $$dir; cp -r $(D0_SRC) $$dir/src; \
+		patch -s -p1 --no-backup-if-mismatch -d $$dir/src < tests/faults/$$fault.patch || exit 1; \
+		$(MAKE) --no-print-directory sim SIM_PERIOD=$(C0_PERIOD) SIM_RUNS=$$run \
+			SIM_RTL="$(addprefix $$dir/src/,$(RTL_FILES))" SIM_TB="$$dir/src/tb/$(TOP)_tb.sv tests/port_trace.sv" \
+			SIM_DIR=$$dir/build SIM_PLUSARGS=+port_trace=$(abspath $(D0_TRACE_NEGATIVE))/$$fault/trace > $$dir/sim.log 2>&1; \
+		if [ ! -s $$dir/trace ]; then echo "TRACE FAIL $$fault: no trace written"; exit 1; fi; \
+		if cmp -s $$dir/trace $(D0_TRACE)/c0/$$run/trace; then \
+			echo "TRACE FAIL the comparison passed $$fault"; exit 1; fi; \
+		echo "$$fault: the $$run trace differs from C0's on line $$(cmp $$dir/trace $(D0_TRACE)/c0/$$run/trace | awk '{print $$NF}'), as it must"; \
+	done
+
+# load rate of every clock gate of D0 on the workload
+.PHONY: d0-gates
+
+d0-gates:
+	$(MAKE) --no-print-directory c0-src $(D0_VARS)
+	rm -f $(D0_DIR)/gates/counts.txt
+	$(MAKE) --no-print-directory sim SIM_PERIOD=$(C0_PERIOD) SIM_RUNS=test=workload SIM_RTL="$(D0_RTL_FILES)" \
+		SIM_TB="$(D0_SRC)/tb/$(TOP)_tb.sv tests/gate_activity.sv" SIM_DIR=$(D0_DIR)/gates \
+		SIM_PLUSARGS=+gate_counts=$(abspath $(D0_DIR))/gates/counts.txt
+	@grep '^GATE ' $(D0_DIR)/gates/counts.txt | sed 's/cov_raster_tb\.dut\.//; s/\.u_gate_count[^ ]*//' \
+		| sort > $(D0_DIR)/gates/load_rates.txt
+	@test -s $(D0_DIR)/gates/load_rates.txt || { echo "GATES FAIL no gate reported its load count"; exit 1; }
+	@awk '{ n++; e += $$3; c = $$4 } END { printf "%d gates, mean load rate %.3f over %d cycles\n", n, e / n / c, c }' \
+		$(D0_DIR)/gates/load_rates.txt
