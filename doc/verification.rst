@@ -1719,10 +1719,109 @@ bars with two survivors in control logic, both in code that C0 added to
   and shows the locked bench passing it and the extra bench failing it
   (beat 212 reads 06040100 for 06040000).
 - The reset of each channel's copy of the sweep write (``sweep_write``).
-  During reset ``sweep_write_next`` is 1 (the sweep starts with the
-  release), so the mutant leaves reset with ``sweep_write`` set where the
-  design has it clear, and writes zero into word 0 of its channel one cycle
-  before the sweep does. The only port that can see it is a BIST read of
-  word 0 before the sweep has written it, which the interface description
-  leaves undefined, so no test written from it can catch the mutant. It is
-  not equivalent, has no proof, and stays a survivor, listed as open.
+  During reset ``sweep_write_next`` is 1 outside scan mode (the sweep
+  starts with the release), so the mutant leaves reset with ``sweep_write``
+  set where the design has it clear, and writes zero into word 0 of its
+  channel one cycle before the sweep does. The sweep writes word 0 in the
+  next cycle, unless the SRAM hold (BIST or ``scan_mode``) starts in that
+  cycle, and then the sweep starts again from word 0 after the hold. Until
+  then a BIST read of word 0 of that macro returns zero in the mutant and
+  the earlier contents in the design. The interface description defines a
+  counter word only once the clear sweep has ended or BIST has written it,
+  and gives no cycle in which the sweep clears a given word, so that read
+  has no defined value and no test written from the description can catch
+  the mutant. It is not equivalent, and the proof below shows that it
+  differs in nothing else.
+
+The proof (``make c0-mutant-proofs``) is a miter of two copies of the
+channel, ``cov_rmw`` with ``BUFFER`` of 1, which is macro 5 of the BIST
+map (lane 1, buffer 1, half 0). The mutant is made at run time from C0's
+RTL by ``formal/mutant_102_c0.patch``. The miter holds one
+``cov_sequencer`` and one ``cov_resolve``, which drive the sweep and the
+resolve reads of both copies, and two copies of ``cov_bist``, whose return
+register takes each channel's read data as macro 5 and the same free data
+for the other macros. Every input is free in every cycle. An undefined
+read is a BIST read of word 0 of macro 5 that the macro takes after a
+reset, before the clear sweep has ended and before BIST has written word 0
+of that macro. The outputs are compared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Compared
+   * - ``sat_hit``
+     - In every cycle
+   * - ``read_data`` (to ``cov_resolve`` and the BIST return)
+     - In every cycle, except while port A of the macro holds an undefined read, until the port's next read
+   * - ``bist_rdata``
+     - In every cycle, except while it holds the return of a strobe of macro 5 made while the selected port held an undefined read
+
+The proof rests on three assumptions:
+
+- The reset is asserted until the first clock edge.
+- The channel receives no pixel update before the clear sweep ends. The
+  walker sends an update only into a buffer whose ``bank_ready`` bit is
+  set (its own assertion ``no_update_unready_bank``, checked by the
+  bench), and the miter proves ``bank_ready`` to be 00 until the sweep
+  ends. The resolve's reads are not assumed: the miter proves the resolve
+  idle until then.
+- No functional read of the channel is requested in a cycle with the SRAM
+  hold high while port A holds an undefined read. Such a read is dropped,
+  and the update or beat takes the port's old output. That is functional
+  traffic during BIST or in scan mode, after an undefined read, which the
+  interface description does not support.
+
+The counter macro is a model in the miter file. It keeps word 0 and both
+output registers as the macro's behavioural model does: the BIST pins
+while ``BIST_EN`` is high, a read returns the word from before the writes
+of the same edge, and a read with a write returns the written data. A read
+of any other word returns a free input, the same in both copies. The
+miter asserts that both copies read the same addresses in every cycle and
+write the same data to every word but word 0, so the first cycle in which
+the shared value could be wrong would fail the proof.
+
+The strengthening assertions state that every register of the two
+channels is equal, except ``sweep_write`` in the first cycle after the
+reset, the write register and the one before it in the two cycles after
+(the mutant's write of zero to word 0), the bypass selects outside a valid
+update, and the read registers while their port holds an undefined read.
+Until the sweep ends the resolve is idle, no close is pending,
+``bank_ready`` is 00 and the channel holds no update. Word 0 of the macros
+differs only while it is undefined, with zero in the mutant and the
+design's sweep at word 0 or about to write it. The two BIST blocks are
+equal except in the return data.
+
+Both reset models are proved. After a reset pulse that spans no edge the
+mutant's ``sweep_write`` keeps its value from before the pulse, which the
+free-clock task covers directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
+
+   * - Mutant
+     - Check
+     - Method
+     - Result
+   * - 102
+     - Two channels, ``cov_sequencer``, ``cov_resolve`` and two ``cov_bist``, cycle model
+     - k-induction, depth 1
+     - Proved in 10 s
+   * - 102
+     - As above, free clock
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 14 s
+   * - 102
+     - As above, cycle model, ``bist_rdata`` compared in every cycle, which must fail
+     - Bounded, 14 cycles
+     - Differs in cycle 8, the return of a BIST read of word 0 after a hold dropped the design's first sweep write (4 s)
+
+The whole target took 29 s on two CPUs. ``read_data`` also reaches
+``cov_resolve``, which the miter holds once. After an undefined read the
+old value stays in port A's output register, through a reset, until the
+port's next read. The resolve's prefix stage forms sums from read data
+outside coverage beats, and the egress loads those into ``cov_tdata``
+while ``cov_tvalid`` is low, as for mutants 30 and 98. That last step is
+argued and not proved.
