@@ -52,5 +52,5 @@ modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizer; the shift mode bypasses it with scan_mode"
 
 [[retimed]]
-registers = ["u_walker.q_rows", "u_walker.q_dir", "u_walker.q_bank", "u_walker.q_flag"]
-reason = "q_rows, q_dir, q_bank and q_flag are one-bit unpacked arrays of the edge queue. Synthesis names each flop after its entry, but the sign-off reads each such array as one vector with entry 0 in its top bit, so q_bank[0] is entry 0 in the netlist and entry 7 in the RTL. Synthesis kept all 32 flops under their names and polarity and merged, inverted or removed none of them. The equivalence run, which does not pair registers by name, proves the netlists equal to the RTL"
+registers = ["u_walker.q_flag"]
+reason = "q_flag is a one-bit unpacked array of the edge queue. Synthesis names each flop after its entry, but the sign-off reads the array as one vector with entry 0 in its top bit, so q_flag[0] is entry 0 in the netlist and entry 7 in the RTL. Synthesis kept its 8 flops under their names and polarity and merged, inverted or removed none of them. The equivalence run, which does not pair registers by name, proves the netlists equal to the RTL"
