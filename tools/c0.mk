@@ -10,6 +10,7 @@ C0_CONFIG_SOURCES := c0/config.mk
 C0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
 C0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
 C0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
+C0_FLOORPLAN_INPUTS := doc/pins.csv tools/c0.mk
 C0_BENCH := $(C0_SRC)/tb/$(TOP)_tb.sv
 
 .PHONY: c0-src c0-sim c0-exact
@@ -48,7 +49,7 @@ C0_FLOORPLAN_ARGS ?=
 C0_PNR_DIR := $(C0_DIR)/pnr
 C0_RESULTS := $(C0_PNR_DIR)/results/ihp-sg13g2/$(TOP)/base
 C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PERIOD=$(C0_PERIOD) \
-	PNR_CONFIG=$(C0_CONFIG) PNR_EXTRA_SOURCES="$(C0_CONFIG_SOURCES)" FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk" \
+	PNR_CONFIG=$(C0_CONFIG) PNR_EXTRA_SOURCES="$(C0_CONFIG_SOURCES)" FLOORPLAN_INPUTS="$(C0_FLOORPLAN_INPUTS)" \
 	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels --planned-target $(C0_FLOORPLAN_ARGS)" \
 	PNR_ROUTE_EXTRA="$(C0_ROUTE_EXTRA)" PNR_PLACE_EXTRA="$(C0_PLACE_EXTRA)" SPARE_CHECK_ARGS=--saturation-loaded
 
