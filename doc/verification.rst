@@ -1825,3 +1825,74 @@ port's next read. The resolve's prefix stage forms sums from read data
 outside coverage beats, and the egress loads those into ``cov_tdata``
 while ``cov_tvalid`` is low, as for mutants 30 and 98. That last step is
 argued and not proved.
+
+Surviving mutant of D0
+~~~~~~~~~~~~~~~~~~~~~~
+
+D0's sign-off mutation run leaves the same survivor as C0's, numbered 103
+there: a channel's ``sweep_write`` in ``cov_rmw`` without its reset. ``make
+d0-mutant-proofs`` repeats C0's proof on D0's sources with a miter of its
+own, and the mutant is made at run time by ``formal/mutant_103_d0.patch``.
+The three assumptions are C0's. ``scan_en`` is a free input of the miter,
+like ``scan_mode``, and reaches every block that takes it.
+
+The cycle model has one clock, so the script removes every
+``cov_clock_gate`` of ``cov_sequencer``, ``cov_resolve``, ``cov_bist`` and
+both channels, and moves the registers behind each gate to ``clk`` with
+the gate's enable or ``scan_en`` as a load enable. The gate cell latches
+its enable and its test enable while the clock is low, so its output rises
+at exactly those clock edges, with a free clock as in the cycle model. The
+rewrite stops the run when a gate, or a register on a gated clock, is left
+over, and 27 rewritten register blocks are required. The ``gates`` task
+checks the rewrite the other way round: it reads the RTL with its gates
+and a model of the cell as a latch and an AND gate, with a free clock.
+
+Gating changes two of C0's exceptions and some of its strengthening
+assertions. With ``scan_en`` low the compared outputs and their exceptions
+are C0's.
+
+- The port B output register of the channel loads only on the edge after
+  a BIST cycle, the first edge after reset, or with ``scan_en``, so the
+  flag that marks an undefined read in it follows those loads.
+- ``bist_rdata`` also loads with ``scan_en``, so its exception covers a
+  return loaded that way from macro 5 while the selected port held an
+  undefined read.
+- ``port_b_idle`` is equal in both channels.
+- The older write register loads only while an update in the mouth or s1
+  can read it, so it is compared only while an update is in s1 or s2. The
+  s2 source selects imply their write register only with ``s2_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
+
+   * - Mutant
+     - Check
+     - Method
+     - Result
+   * - 103
+     - Two channels, ``cov_sequencer``, ``cov_resolve`` and two ``cov_bist``, gates as load enables, cycle model
+     - k-induction, depth 1
+     - Proved in 9 s
+   * - 103
+     - As above, free clock
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 20 s
+   * - 103
+     - The RTL with its gates, each a latch model, free clock
+     - k-induction, depth 4
+     - Proved in 10 s
+   * - 103
+     - Gates as load enables, cycle model, ``bist_rdata`` compared in every cycle, which must fail
+     - Bounded, 14 cycles
+     - Differs in cycle 8, the return of a BIST read of word 0 of macro 5 (4 s)
+
+The whole target took 46 s on two CPUs. The same task with the mutant
+replaced by a second copy of the design passes all 14 cycles, and the
+``gates`` task fails its induction with a latch that is open while the
+clock is high. The latch model is written from the cell's function and is
+not the kit's model. Registers of ``cov_resolve`` whose outputs the miter
+leaves open, with their gates, are removed by the tools, so their rewrite
+is checked only by the script. A high ``scan_en`` loads functional data
+in the RTL, where the netlist shifts, so the cycles with it high say
+nothing about the netlist.
