@@ -84,3 +84,12 @@ d0-gates:
 	@test -s $(D0_DIR)/gates/load_rates.txt || { echo "GATES FAIL no gate reported its load count"; exit 1; }
 	@awk '{ n++; e += $$3; c = $$4 } END { printf "%d gates, mean load rate %.3f over %d cycles\n", n, e / n / c, c }' \
 		$(D0_DIR)/gates/load_rates.txt
+
+# the miter of D0's surviving mutant against D0's RTL; a task that must fail is marked so in its .sby file
+.PHONY: d0-mutant-proofs
+
+d0-mutant-proofs:
+	$(MAKE) --no-print-directory c0-src $(D0_VARS)
+	rm -rf $(D0_DIR)/formal/mutant_103_d0 $(D0_DIR)/formal/mutant_103_d0_*
+	mkdir -p $(D0_DIR)/formal
+	cd $(D0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(D0_DIR))/formal/mutant_103_d0 formal/mutant_103_d0.sby
