@@ -66,7 +66,17 @@ set mask_trunk [list [lindex $south 0] [expr {($root_y + [lindex [dict get $leav
 set north_net [odb::dbNet_create $block sram_clk_north]
 set south_net [odb::dbNet_create $block sram_clk_south]
 set mask_net [odb::dbNet_create $block sram_clk_mask_trunk]
-sram_buffer sram_clk_root sg13g2_buf_16 $root_x $root_y [$port getNet] [$block findNet sram_clk]
+# SRAM_BRANCH_DELAY buffers ahead of the root, for a register tree that arrives later than the three-buffer
+# branch allows for, such as one with clock gates in its branches
+set root_input [$port getNet]
+if {[info exists ::env(SRAM_BRANCH_DELAY)]} {
+  for {set index 0} {$index < $::env(SRAM_BRANCH_DELAY)} {incr index} {
+    set net [odb::dbNet_create $block sram_clk_delay_$index]
+    sram_buffer sram_clk_delay_buf_$index sg13g2_buf_8 $root_x [expr {$root_y + 10 * ($index + 1)}] $root_input $net
+    set root_input $net
+  }
+}
+sram_buffer sram_clk_root sg13g2_buf_16 $root_x $root_y $root_input [$block findNet sram_clk]
 sram_buffer sram_clk_north_buf sg13g2_buf_16 {*}$north [$block findNet sram_clk] $north_net
 sram_buffer sram_clk_south_buf sg13g2_buf_16 {*}$south [$block findNet sram_clk] $south_net
 sram_buffer sram_clk_mask_trunk_buf sg13g2_buf_8 {*}$mask_trunk [$block findNet sram_clk] $mask_net
