@@ -182,12 +182,18 @@ signoff: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	done; \
 	exit $$status
 
-# the sign-off's release bars on every stepping's layout: nothing may be open
+# the sign-off's release bars on every stepping's layout: nothing may be open; the four run side by side
+RELEASE_LEVELS := a0:$(TOP) b0:$(TOP)_b0 c0:$(TOP)_c0 d0:$(TOP)_d0
+.PHONY: $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level))))
+
+$(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level)))): release-verdict-%:
+	signoff run signoff/$(patsubst $*:%,%,$(filter $*:%,$(RELEASE_LEVELS))).toml --release -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/release_$* > $(BUILD)/signoff/release_$*.log 2>&1; status=$$?; \
+		grep -E '^SIGNOFF ' $(BUILD)/signoff/release_$*.log || echo "SIGNOFF verdict missing for $*"; exit $$status
+
 release-verdict: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_a0
-	signoff run signoff/$(TOP)_b0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_b0
-	signoff run signoff/$(TOP)_c0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_c0
-	signoff run signoff/$(TOP)_d0.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_d0
+	@mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory -j 4 $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level))))
 
 clean:
 	rm -rf $(BUILD)/*
