@@ -199,12 +199,13 @@ handoff-negative:
 		REFERENCE_REPORT=$(HANDOFF_WORK)/arcs_slow.rpt $(STA_RUN) flow/check_views.tcl,cannot read file)
 
 RELEASE_DIR = $(BUILD)/release
-RELEASE_RUNS = $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP)_b0 $(BUILD)/signoff/$(TOP)_c0
+RELEASE_RUNS = $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP)_b0 $(BUILD)/signoff/$(TOP)_c0 $(BUILD)/signoff/$(TOP)_d0
 
 # every stepping's views from the signed-off layouts; it runs after make signoff and builds no layout
 release:
 	@for file in $(PNR_RESULTS)/6_final.odb $(PNR_FINAL)/$(TOP).gds $(B0_RESULTS)/6_final.odb $(B0_FINAL)/$(TOP).gds \
-		$(C0_RESULTS)/6_final.odb $(C0_FINAL)/$(TOP).gds; do \
+		$(C0_RESULTS)/6_final.odb $(C0_FINAL)/$(TOP).gds $(D0_DIR)/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.odb \
+		$(D0_DIR)/pnr/final/$(TOP).gds; do \
 		test -s $$file || { echo "RELEASE FAIL $$file not found; run make signoff first"; exit 1; }; \
 	done
 	@for run in $(RELEASE_RUNS); do \
@@ -215,7 +216,9 @@ release:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(RELEASE_DIR)/a0 HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory b0-handoff HANDOFF_DIR=$(RELEASE_DIR)/b0 HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_b0
 	$(MAKE) --no-print-directory c0-handoff C0_HANDOFF_DIR=$(RELEASE_DIR)/c0
-	cd $(RELEASE_DIR) && find a0 b0 c0 -maxdepth 1 -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	$(PYTHON) scripts/check_release.py $(RELEASE_DIR) --top $(TOP) --steppings a0 b0 c0 \
+	$(MAKE) --no-print-directory c0-handoff $(D0_VARS) C0_HANDOFF_DIR=$(RELEASE_DIR)/d0
+	cd $(RELEASE_DIR) && find a0 b0 c0 d0 -maxdepth 1 -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	$(PYTHON) scripts/check_release.py $(RELEASE_DIR) --top $(TOP) --steppings a0 b0 c0 d0 \
 		--signoff a0=$(BUILD)/signoff/$(TOP)/report.json --signoff b0=$(BUILD)/signoff/$(TOP)_b0/report.json \
-		--signoff c0=$(BUILD)/signoff/$(TOP)_c0/report.json --summary $(RELEASE_DIR)/summary.json
+		--signoff c0=$(BUILD)/signoff/$(TOP)_c0/report.json --signoff d0=$(BUILD)/signoff/$(TOP)_d0/report.json \
+		--summary $(RELEASE_DIR)/summary.json
