@@ -135,7 +135,7 @@ b0-exact-negative: $(B0_SRC)/.patched
 define own_checks
 	for check in $(1); do \
 		key=$(3)$$check; \
-		case $$check in b0-*) key=$$check;; c0-*) key=$(3)$${check#c0-};; esac; \
+		case $$check in b0-*|d0-*) key=$$check;; c0-*) key=$(3)$${check#c0-};; esac; \
 		if $(MAKE) --no-print-directory $$check $(2); then \
 			echo "PASS  $$key"; \
 		elif grep -q "^$$key " signoff/pending 2>/dev/null; then \
