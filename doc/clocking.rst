@@ -231,3 +231,50 @@ C0's register tree is about 0.2 ns deeper than A0's at the slow corner
 1.108 ns, inside the window with 0.042 ns to spare. On C0's final layout
 the paths into the macro pins keep +0.179 ns (a BIST enable) and the reads
 out of them +0.365 ns (run record 18).
+
+D0 lead
+-------
+
+D0 has C0's period, so C0's window holds: at least 0.7 ns and at most
+1.15 ns at the slow corner, at least 0.3 ns at the fast. D0's 135 clock
+gates each hang below a leaf buffer of the register tree with a subtree of
+their own, and the registers behind them arrive about 0.2 ns later than
+C0's at the slow corner. With C0's three-buffer SRAM branch the lead was
+1.240 ns after the tree (design review D1). Three ``sg13g2_buf_8`` ahead
+of the branch's root (``SRAM_BRANCH_DELAY`` in ``d0/config.mk``) delay the
+macros by about 0.27 ns at the slow corner and 0.11 ns at the fast, which
+puts the lead at 0.924 ns after the tree, near the window's middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Pins
+     - Corner
+     - Early, min / mean / max (ns)
+     - Late, min / mean / max (ns)
+     - Lead over the registers (ns)
+   * - 9,068 register clock pins
+     - slow
+     - 1.623 / 1.703 / 1.835
+     - 1.794 / 1.883 / 2.028
+     -
+   * - 36 macro clock pins
+     - slow
+     - 0.856 / 0.875 / 0.894
+     - 0.946 / 0.968 / 0.988
+     - 0.915
+   * - 9,068 register clock pins
+     - fast
+     - 0.699 / 0.737 / 0.812
+     - 0.772 / 0.814 / 0.897
+     -
+   * - 36 macro clock pins
+     - fast
+     - 0.369 / 0.389 / 0.408
+     - 0.408 / 0.430 / 0.451
+     - 0.385
+
+The figures are those of D0's final layout (``make d0-clock-report``,
+run record 21). After the tree the lead was 0.924 ns slow and 0.404 ns
+fast (``make d0-clock-report C0_CLOCK_STAGE=4_cts``).

@@ -171,3 +171,82 @@ worked case. The reviewer had no part in either.
      - minor
      - Left to placement; the one-hot pick removed the select path
      - BIST read class in C0's sign-off: no endpoint under 0.5 ns
+
+D0 stepping
+-----------
+
+The plan's section on the D0 stepping (power recovery at 160 MHz) was
+reviewed before its RTL changes: D1 to D4 against the plan, and D5 to D12
+against the list of changes, with C0's sign-off power report, its endpoint
+slacks and its workload activity as the worked case (run record 20). The
+reviewer had no part in either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - C0's SRAM lead is 1.108 ns against the window's top of 1.15 ns, and a clock gate in series adds 0.11 to 0.29 ns at the slow corner to every register behind it, which would take the lead over the window
+     - serious
+     - The gates stand in the tree at a buffer's place, so that the registers' insertion delay stays C0's, or the SRAM branch is derived again with them
+     - ``make d0-clock-report`` after the tree and on the final layout: 1.240 ns after the tree with C0's branch; with three buffers ahead of the branch 0.924 ns after the tree, 0.915 ns slow and 0.385 ns fast on the final layout (run record 21)
+   * - D2
+     - Each ``cov_rmw`` loads its copy of the resolve address in the cycle that decodes the close record; behind a phase gate, the gate's enable is the swap decision itself with 0.8 ns less time, and registering it first puts the first beat at cycle 9
+     - serious
+     - The resolve and sweep address, sweep write and read enable registers of every channel stay on the free-running clock
+     - Locked bench on D0's RTL and on its gate-level netlists in the sign-off: close latency 8; the port traces of all twelve locked runs equal C0's (``make d0-trace``); D0's sign-off setup +0.287 ns at the slow corner
+   * - D3
+     - The plan counted macro enables, operand isolation and repair upsizing as sources of about 1 mW each at most; 43.7 mW stays whatever is done, so gating must net about 20 mW on its own
+     - serious
+     - Budget on gating alone: the registers outside the channels, the channels' stage and data registers, and the leaf buffers beneath closed gates
+     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW
+   * - D4
+     - The plan's power table was not C0's by instance name; the 204 left-cover flops on the free-running clock had no gating entry, and registers with no enable were not counted apart
+     - minor
+     - Table rebuilt from C0's report by instance name (run record 20)
+     - Run record 20 and D0's power report by unit
+   * - D5
+     - BIST reads through held registers: ``read_q`` is also the port-A return that ``cov_bist`` reads, ``p2_table`` is the mask macros' BIST data, and a BIST return strobed in the last cycle of ``bist_en`` lands three cycles after it; a gate on the registered BIST enable drops it, and gating ``enable_q`` would leave the SRAM hold set
+     - serious
+     - ``read_q`` and ``enable_q`` stay free-running; the BIST return registers load while the SRAM hold is set, which lasts three cycles after ``bist_en`` falls
+     - Port traces of the locked ``bist`` and ``reset`` runs equal C0's. The locked bench has no read strobed in the last cycle of ``bist_en`` and no BIST read after a reset that follows a BIST session; both are listed as open
+   * - D6
+     - The channel's write register also carries the resolve clears and the clear sweep (41 to 44% of cycles); a phase gate closed while its buffer resolves loses the clears, and phase alone closes the channels' registers only about 27% of the time
+     - serious
+     - No phase gates in the channels: the write register loads on its next valid (sweep, resolve clear or update, all registers), the older and oldest registers on the valid before them, and each stage's data on its own valid
+     - Port traces of the locked workload (several tiles a buffer), ``bist`` and ``reset`` runs equal C0's; the write gate's load rate is 0.424 (``make d0-gates``)
+   * - D7
+     - A valid or match register gated by the valid that loads it keeps a stale 1 through an idle gap: ``s2_match`` would bypass a later update from the wrong word, and a stale ``s2_valid`` would rewrite the counters and raise the saturation nets with no valid update
+     - serious
+     - Valid, match and source-select registers of the channels stay free-running, and the mouth mask keeps its zeroing
+     - Exact check of status bit 8 with its four faults on D0's RTL; the locked ``hazard`` run and every other trace equal to C0's
+   * - D8
+     - Enables too deep for a gate clocked 0.8 ns early: the egress entries' push depends on ``cov_tready``, the channel mouth's take runs through the update mask, and the walker's stage enables form a chain from ``upd_ready``
+     - serious
+     - The egress FIFO entries load on ``beat_valid`` and the write pointer's select, and the egress pointers, count and credit stay free-running; the mouth registers are gated on the lane stage's valid and bank; the walker's gates take its stage enables, timed as logic
+     - No enable has an input port in its fan-in (``cov_tready`` reaches the egress output stage, pointers, count and credit only); D0's sign-off setup +0.287 ns, the worst endpoint ``u_egress.count[3]`` in the ``cov_tready`` class
+   * - D9
+     - Gating moves the launch of C0's tightest paths: ``read_q`` into the saturation flag (+0.052 ns), ``enable_q`` into the macro enables (+0.179 ns), ``s1_low_part`` into ``q_middle``, and shift-mode hold where chain neighbours sit under different gates
+     - serious
+     - ``read_q`` and ``enable_q`` stay free-running; each gate group's insertion delay and the lead are reported after the tree, and hold is repaired with the fast corner's scaling
+     - D0's sign-off: setup +0.287 ns at slow (``channel_saturation_q[1]`` +0.291 ns), hold +0.092 ns (func) and +0.107 ns (shift) at fast; scan shift through all eight chains (``make d0-scan-sim``)
+   * - D10
+     - Spare groups cleared from the channel ends leave the channel corners out of the 75 um reach unless other groups take their place
+     - serious
+     - The floorplan generator drops grid points in the mouths and adds points where the reach is least, until every free point is within reach
+     - ``make check-spares`` on D0's placed and final layouts: farthest cell 70.5 um from a group; global-route overflow 13 tracks against C0's 76, listed as open
+   * - D11
+     - Low-value gates at higher risk (lane stage registers, walker update registers, resolve origins, ``read_q``, the valid bits) and rarely loaded registers left out
+     - minor
+     - The storage arrays, BIST data, the channels' data by valid, the walker's stages, the left cover and the rarely loaded registers are gated first; the rest stays free-running
+     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW
+   * - D12
+     - The port trace compares the egress payload in every cycle, also while ``cov_tvalid`` is low, when C0 loads it from resolve's stage registers every cycle; gating ``pop_even`` or ``pop_odd`` would change it
+     - minor
+     - Resolve's pop and beat stage registers stay free-running, so that the trace stays exact; the trace is seen to fail with ``pop_even`` gated
+     - ``make d0-trace`` on every locked run, and ``make d0-trace-negative``: pop counts behind the carry gate pass the locked bench and change the workload trace at line 1,341

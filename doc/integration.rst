@@ -4,10 +4,10 @@ Integration
 ``cov_raster`` is delivered to the chip as a hard block: a routed IHP SG13G2
 layout of 2,012.16 x 1,266.30 um with one clock port, one supply pair on
 TopMetal1 and signal pins on its west, east and south edges. Steppings A0
-and B0 run at 133 MHz (``core_clk``, 7.518 ns) and C0 at 160 MHz (6.25 ns),
+and B0 run at 133 MHz (``core_clk``, 7.518 ns), C0 and D0 at 160 MHz (6.25 ns),
 and every stepping shifts its scan chains at 25 MHz (``scan_clk``, 40 ns),
-both on ``clk``. The figures below are A0's where not stated; C0's
-differences are listed under "C0 stepping". The port, record and ordering rules
+both on ``clk``. The figures below are A0's where not stated; C0's and
+D0's differences are listed under "C0 stepping" and "D0 stepping". The port, record and ordering rules
 are those of the interface description.
 
 Views
@@ -15,12 +15,14 @@ Views
 
 ``make handoff`` writes A0's views into ``build/handoff/``,
 ``make b0-handoff`` writes B0's into ``build/handoff_b0/`` and ``make
-c0-handoff`` C0's into ``build/handoff_c0/``. Each reads the
+c0-handoff`` C0's into ``build/handoff_c0/`` and ``make d0-handoff`` D0's
+into ``build/handoff_d0/``. Each reads the
 final layout of its stepping as it stands and never rebuilds it, and it stops
 unless the flow's final DEF equals the one in the final folder. The
 parasitics are the sign-off run's own extraction, so the target also stops
 when that run is missing (``build/signoff/cov_raster`` for A0,
-``build/signoff/cov_raster_b0`` for B0, ``build/signoff/cov_raster_c0`` for C0)
+``build/signoff/cov_raster_b0`` for B0, ``build/signoff/cov_raster_c0`` for C0,
+``build/signoff/cov_raster_d0`` for D0)
 or did not read this DEF.
 ``make release`` builds every stepping's views after ``make signoff`` (see
 the release notes).
@@ -337,7 +339,10 @@ Static IR drop
 The specification allows 3% of static drop on each rail of the block. The
 whole sign-off of run record 12 measured the block's own drop at the power
 of its workload (80.8 mW at the typical corner, 1.20 V, about 67 mA), with
-the supplies held ideal at the TopMetal1 pins:
+the supplies held ideal at the TopMetal1 pins. The workload never opens the
+left-cover row gates (2,304 flip-flops), so this and every power figure
+below are for scenes with no edge left of a tile; such edges load those
+registers on top:
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +541,7 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0:
    * - Macro clock pins, late mean arrival, slow / fast
      - 0.715 / 0.322 ns
      - 0.703 / 0.318 ns
-   * - Power at the workload (typical corner)
+   * - Power at the workload (typical corner), no left-cover row gate open
      - 80.8 mW at 133 MHz
      - 101.4 mW at 160 MHz
    * - Static IR drop, VDD / VSS
@@ -562,6 +567,64 @@ its workload at 160 MHz. C0's ``cov_raster_func.sdc`` and timing models
 carry 6.25 ns; its shift constraints are A0's. The figures come from C0's
 whole sign-off on the layout of commit 95c7719 (run record 18), which the
 release 1.1 run rebuilt byte for byte (run record 19).
+
+D0 stepping
+~~~~~~~~~~~
+
+D0 has C0's function and clock at every port, and draws less power at
+160 MHz than C0 (D0 description). It is an all-layer stepping that takes
+A0's place in the chip's floorplan. ``make d0-handoff`` writes its views
+into ``build/handoff_d0/`` exactly as ``make c0-handoff`` does for C0,
+and compares its LEF abstract with A0's. What the chip sees of D0 against
+C0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - C0
+     - D0
+   * - Die, pins, supply pins and grid, macro places
+     - A0's
+     - A0's; pins, pin order and outline compared with A0's layout, abstract equal to A0's
+   * - Core clock, port budgets, constraints
+     - 6.25 ns
+     - the same
+   * - Mean register clock arrival, slow / typ / fast
+     - 1.836 / 1.181 / 0.801 ns
+     - 1.928 / 1.236 / 0.838 ns
+   * - Skew of the port registers from the mean, slow
+     - 79 ps
+     - 88 ps
+   * - Macro clock pins, late mean arrival, slow / fast
+     - 0.703 / 0.318 ns
+     - 0.968 / 0.430 ns
+   * - Clock tree arcs of ``clk`` in the timing models, min / max, slow / typ / fast
+     - 0.503 / 1.755, 0.328 / 1.137, 0.229 / 0.805 ns
+     - 0.804 / 1.960, 0.519 / 1.281, 0.362 / 0.894 ns
+   * - Power at the workload (typical corner, 160 MHz), no left-cover row gate open
+     - 101.4 mW
+     - 65.6 mW (about 55 mA at 1.20 V, 0.81 of A0's 67 mA)
+   * - Static IR drop, VDD / VSS
+     - 0.110% / 0.127%
+     - 0.093% / 0.089%
+   * - Registers, clock gates, scan chains
+     - 9,057, 24 gates, eight of 1,132 or 1,133
+     - 9,068, 159 gates, eight of 1,133 or 1,134
+   * - Spare cells
+     - 208 groups, all cells free
+     - 208 groups, all cells free, placed off the channel mouths
+
+The chip's clock tree must reach ``clk`` about 0.09 ns earlier at the slow
+corner than for C0, because D0's gated register tree is deeper. The SRAM
+branch leads the registers by 0.915 ns at the slow corner and 0.385 ns at
+the fast, inside C0's window (clocking description). D0 draws 65.6 mW at
+160 MHz against A0's 80.8 mW at 133 MHz, so it fits the supply, IR-drop
+and current budgets that the chip gives A0. Its shift constraints are A0's,
+and every gate's test enable is ``scan_en``, so every gated flip-flop
+shifts. The figures come from D0's whole sign-off on the layout of commit
+ef671bc (run record 21).
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~
@@ -726,7 +789,8 @@ Not covered
   own and leaves it to the chip, whose fill covers the block's area too, so
   the kit's density check was not run on the block.
 - The timing models hold no on-chip-variation derate and no power data. The
-  block's power at its workload is the 80.8 mW given above.
+  block's power at its workload is the 80.8 mW given above (C0 101.4 mW,
+  D0 65.6 mW), with no left-cover row gate open.
 - The timing models cover the functional mode only. Shift timing of the
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.

@@ -53,6 +53,18 @@ failure, never a pass.
    * - ``c0-handoff`` (last step), ``c0-handoff-negative``
      - none
      - ``scripts/compare_abstract.py``: C0's LEF abstract against A0's (size, every pin's direction, use, layer and shapes); it must fail on a copy with one pin moved by a track
+   * - ``d0-*``
+     - none
+     - Every C0 check above on D0's layout, RTL and views (``d0-clock-report`` also after the tree with ``C0_CLOCK_STAGE=4_cts``)
+   * - ``d0-trace``
+     - ``TRACE_RUNS`` (all twelve runs)
+     - The locked bench runs on C0's RTL and on D0's with ``tests/port_trace.sv`` bound in; each run's two port traces must be the same file
+   * - ``d0-trace-negative``
+     - none
+     - The workload run on a copy of D0's RTL with ``tests/faults/d0_gate_enable``, which the locked bench passes; its trace must differ from C0's
+   * - ``d0-gates``
+     - none
+     - Each clock gate's enabled cycles on the workload, from a counter bound into the gate wrapper (``tests/gate_activity.sv``); it fails when no gate reports
 
 Work goes to ``build/checks``. ``tools/README.rst`` names the simulator.
 

@@ -1826,6 +1826,39 @@ outside coverage beats, and the egress loads those into ``cov_tdata``
 while ``cov_tvalid`` is low, as for mutants 30 and 98. That last step is
 argued and not proved.
 
+D0 stepping
+-----------
+
+D0's RTL is C0's with ``d0/rtl.patch``, which adds clock gates and changes
+no cycle at any port. The locked bench, C0's extra bench (``c0_bypass_tb``)
+and the exact check of status bit 8 with its four faults run on it
+unchanged, and D0's sign-off gives the bench's figures and cycle count of
+C0 (13,391 workload cycles, 1.961 updates per cycle, resolve 192, close
+latency 8).
+
+Port trace against C0
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/port_trace.sv`` is bound into the block and writes every port's
+value at every rising clock edge to a file, one line a cycle, the egress
+payload included while ``cov_tvalid`` is low. ``make d0-trace`` runs all
+twelve locked bench runs on C0's RTL and on D0's and requires each run's
+two traces to be the same file. All twelve are equal (workload 13,391
+cycles, saturation 39,042, backpressure 20,863, bist 17,700, review
+20,350). The trace is stricter than the interface description, which
+leaves the payload undefined while ``cov_tvalid`` is low, so registers
+that C0 loads every cycle and that reach the payload in idle cycles
+(resolve's pop and beat stage) stay on the free-running clock.
+
+``make d0-trace-negative`` applies ``tests/faults/d0_gate_enable.patch`` to
+a copy of D0's RTL: resolve's pop counts clocked by the carry gate, so that
+they hold between valid beats. The locked bench passes that copy and its
+workload trace differs from C0's at line 1,341, as it must.
+
+``make d0-gates`` counts each gate's enabled cycles on the workload with a
+counter bound into the gate wrapper (``tests/gate_activity.sv``): 159 gates,
+mean load rate 0.149. The D0 description lists them by unit.
+
 Surviving mutant of D0
 ~~~~~~~~~~~~~~~~~~~~~~
 

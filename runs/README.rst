@@ -253,3 +253,19 @@ standard-cell area without fill.
      - 0, 0, 76
      - 0 (DRC 0)
      - 922,163; 994,422
+   * - C0's released layout read for power and correlation (record 20)
+     - no build; sign-off of record 19
+     - +0.052 (flow, nominal +0.339; scaled +0.116)
+     - 0
+     - +0.113
+     - 76
+     - 0 (DRC 0)
+     - 994,422
+   * - D0 final: 135 clock gates, scaled corners, SRAM branch delayed (record 21)
+     - SIGNOFF PASS, 65.6 mW
+     - +0.287
+     - 0
+     - +0.092
+     - 13
+     - 0 (DRC 0)
+     - 983,960

@@ -1,0 +1,225 @@
+D0 stepping
+===========
+
+D0 is an all-layer stepping of ``cov_raster`` for the chip that takes C0 at
+160 MHz (6.25 ns at the slow corner), drawing no more than A0 draws at
+133 MHz: at most 80.8 mW on the locked workload, so that the 160 MHz part
+fits the supply, IR-drop and current budgets that the chip already gives the
+block. D0 carries C0's function and timing, and takes A0's place in the
+chip unchanged: the same die, pins, supply pins and layers, macros, scan
+structure (8 chains shifted at 25 MHz) and spare-cell rule. Every port
+behaves cycle for cycle as C0's. The saving comes from clock gates in the
+RTL.
+
+.. image:: d0_layout.png
+   :width: 100%
+
+D0's routed layout at 5 um a pixel.
+
+Build
+-----
+
+D0's RTL is C0's with ``d0/rtl.patch`` applied to a copy in
+``build/d0/src`` (``make d0-src``). A0's, B0's and C0's sources, constraints
+and flow files keep their release contents, and every shared flow change
+sits behind a variable that only D0 sets. D0's rules are C0's, run again
+with D0's settings (``tools/d0.mk``): ``make d0-synth``, ``d0-place``,
+``d0-cts``, ``d0-grt``, ``d0-final``, ``d0-signoff``, ``d0-handoff`` and
+the rest. ``d0/config.mk`` includes C0's settings and changes these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - D0
+     - Reason
+   * - ``CORNER_C_SCALE``, ``LAYER_PARASITICS_FILE``
+     - slow 1.12, fast 0.88
+     - Each stage times each corner with the wire capacitance that the
+       sign-off's extraction gives it (run record 20)
+   * - ``TIMING_ECO_SETUP_MARGIN``
+     - 0.2 ns
+     - What remained between the scaled flow and the sign-off on C0's
+       worst 100 endpoints was at most 0.164 ns (run record 20)
+   * - ``SRAM_BRANCH_DELAY``
+     - 3 buffers
+     - The gated register tree arrives about 0.2 ns later than C0's, so
+       the SRAM branch is delayed to keep the lead in its window
+       (section "Clock")
+   * - ``--clear-mouths``
+     - spare groups off the channel and gap mouths
+     - The fixed spare groups stood where the channels' wires fan out
+       (review finding R-C0-2)
+
+Clock gating
+------------
+
+Registers that load together sit behind one instance of the clock gate
+wrapper ``cov_clock_gate`` (``sg13g2_slgcp_1``), named after the group
+(``u_gate_<group>``). The load condition moved into the gate and the hold
+multiplexer went, except where the gate's enable is a shallower superset
+of the load condition, in which case the register keeps its own select.
+Every enable comes from registers through a few gates, so that it meets
+the gate's setup with the gate's clock about 0.8 ns ahead of its registers.
+``cov_tready`` and the other inputs drive no enable. Each gate takes
+``scan_en`` on its test enable, so every gated flip-flop shifts.
+
+D0 holds 135 new gates beside C0's 24 left-cover row gates. Their load
+rates on the workload (``make d0-gates``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+     - Load rate
+   * - Walker
+     - 25
+     - queue entries (8), setup stage, head copy, marker and mask-write
+       registers, and per lane the fetch pointer, edge fields, row step,
+       row, walk and update registers
+     - 0.002 to 0.70 (queue entries 0.011)
+   * - Lanes
+     - 22
+     - queue entries (8 per lane), pointers and counts, stages p1 and p2
+     - 0.079 (entries), 0.632
+   * - Counter channels
+     - 56
+     - per channel: mouth, s1 and s2 stages, write, older and oldest
+       registers, port-B BIST return
+     - 0.092 to 0.424; port B 0.001
+   * - Ingress
+     - 9
+     - FIFO entries (8), head registers
+     - 0.011, 0.665
+   * - Egress
+     - 8
+     - FIFO slots
+     - 0.054
+   * - Resolve
+     - 6
+     - carry (per half), tile registers and their three stage copies
+     - 0.002 to 0.572
+   * - Left cover
+     - 2
+     - change and sample registers, read data
+     - 0.001, 0.027
+   * - Sequencer
+     - 3
+     - pending close, status word, sweep
+     - up to 0.039
+   * - BIST
+     - 4
+     - macro inputs, select, pick and return registers
+     - 0 on the workload
+
+These stay on the free-running clock:
+
+- the channels' resolve and sweep address copies, ``sweep_write``,
+  ``resolve_hit`` and their read enable, since each channel loads its
+  resolve address in the cycle that decodes the close record and the close
+  path has no spare cycle (design review D2);
+- ``read_q``, which launches the counter loop and the saturation flag's
+  paths (D9), and the valid, match and source-select bits of the
+  channels, which would keep a stale 1 behind a gate (D7);
+- the egress output stage, pointers, count and credit, whose loads depend
+  on ``cov_tready`` (D8), and resolve's pop and beat stage, which the
+  egress loads in idle cycles (D12);
+- the BIST enable pipeline ``enable_q`` and the read strobes, the ingress
+  input register (its only enable is ``edge_tvalid``), the reset
+  synchronizer and the spare flip-flops.
+
+The port-B return register of each channel loads on the edge after a BIST
+cycle and on the first edge after reset, because the macro's output holds
+between accesses. Its enable is kept inverted in a flip-flop that clears on
+reset, as every flip-flop of the kit does.
+
+Checks
+------
+
+``make d0-trace`` runs all twelve locked bench runs on C0's RTL and on
+D0's with a port trace bound into the block (``tests/port_trace.sv``), and
+requires the two traces of each run to be the same file: every port's
+value at every clock edge, the egress payload included while
+``cov_tvalid`` is low. ``make d0-trace-negative`` shows it failing on a
+gating fault that the locked bench passes (resolve's pop counts behind the
+carry gate). C0's own checks run on D0 as on C0, with C0's extra bench,
+and the exact check of status bit 8 with its four faults.
+
+Clock
+-----
+
+The tree builder hangs each gate below a leaf buffer of the register tree
+and builds a subtree under it. The registers' insertion delay at the slow
+corner rose from C0's 1.81 ns to about 2.0 ns, which put the SRAM lead at
+1.24 ns after the tree, over the window's top of 1.15 ns (design review
+D1). Three buffers ahead of the SRAM branch's root (``SRAM_BRANCH_DELAY``)
+delay the macros by the same amount. The lead window is derived in the
+clocking description.
+
+Layout
+------
+
+D0 keeps C0's floorplan: A0's pins placed from ``doc/pins.csv``, the
+egress fenced at the east pins, the counter channels unfenced, placement
+density 0.56 and the reset's own tree. Two things change.
+
+- Each stage times each corner with the wire capacitance that the
+  sign-off's extraction gives it (``d0/layer_rc.tcl`` for placement, the
+  tree and global routing, the scaled SPEF in the repair after routing).
+  C0's repair had worked from the nominal extraction and stood in a
+  0.4 ns margin for the difference, which left its worst path at
+  +0.052 ns. On D0's final layout the flow and the sign-off agree within
+  0.178 ns on the sign-off's worst 100 endpoints, inside the 0.2 ns
+  margin.
+- The spare groups are placed anew with the ends of the counter channels
+  and the middle gaps' ends on the band kept clear (``--clear-mouths``).
+  The generator drops grid points there and adds points where the reach is
+  least, so every cell stays within 75 um of a group (farthest 70.5 um).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C0
+     - D0
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, slow corner, 6.25 ns
+     - +0.052 ns
+     - +0.287 ns
+   * - Hold, fast corner (func, shift)
+     - +0.113, +0.113 ns
+     - +0.092, +0.107 ns
+   * - Power at the workload, 160 MHz, typical corner
+     - 101.4 mW
+     - 65.6 mW (limit 80.8 mW)
+   * - Static IR drop, worst rail
+     - 0.127%
+     - 0.093%
+   * - SRAM lead, slow / fast
+     - 1.108 / 0.474 ns
+     - 0.915 / 0.385 ns
+   * - Global-route overflow
+     - 76 tracks
+     - 13 tracks; detailed route clean
+   * - Cells, synthesized / routed netlist
+     - 40,215 / 51,588
+     - 35,306 / 48,515
+   * - Registers, clock gates
+     - 9,057, 24
+     - 9,068, 159
+   * - Coverage, mutants
+     - 100%, 100%; 30 of 30, 19 of 20
+     - 100%, 99.7%; 30 of 30, 19 of 20
+
+The figures come from D0's whole sign-off and own checks on the layout of
+commit ef671bc (run record 21). The one uncovered branch is the hold of the
+walker's mask-write registers, whose gate opens on a superset of their
+load. The surviving mutant is C0's (a channel's sweep-write copy without
+reset), proved on D0's sources (``make d0-mutant-proofs``).
