@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the D0 stepping, C0's function at 160 MHz with clock
+gating, which draws 65.6 mW at the workload against A0's 80.8 mW at
+133 MHz, to A0, B0 and C0 of release 1.1, which it leaves as they were:
+``make signoff`` rebuilds their final DEF and netlist byte for byte, and
+every shared flow change stands behind a variable that only D0 sets.
+``make signoff`` runs the four steppings' sign-offs side by side, ``make
+release`` writes all four steppings' views into ``build/release``, for D0
+with ``make d0-handoff`` into ``build/release/d0``, which also compares
+D0's abstract with A0's, and ``make release-verdict`` runs the four
+sign-offs with ``--release``. RELEASE_RUN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Deliverable
+     - Target
+     - State in release 1.2
+   * - D0 GDS, macros merged
+     - ``make d0-final``, ``make release``
+     - Built, signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks), read back by the GDS check
+   * - D0 netlists, with and without supply pins
+     - ``make release``
+     - Written from the routed database, read back by the parser and the timer
+   * - D0 routed database and DEF
+     - ``make release``
+     - Copied from the flow's final stage, read back against the netlist and the die
+   * - D0 LEF abstract
+     - ``make d0-handoff``, ``make release``
+     - Checked against the floorplan and compared with A0's abstract: size, pins, layers and shapes equal
+   * - D0 Liberty, slow, typ and fast
+     - ``make release``
+     - One corner a session from that corner's sign-off extraction, at 6.25 ns
+   * - D0 SPEF, slow, typ and fast
+     - ``make release``
+     - The sign-off run's own extraction of each corner
+   * - D0 SDC, functional and shift modes
+     - ``make release``
+     - Read against the netlist with no unmatched object; the functional clock at 6.25 ns
+   * - Sign-off of every stepping
+     - ``make signoff``, ``make release-verdict``
+     - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing, ``signoff/pending`` empty
+   * - A0, B0 and C0
+     - as in release 1.1
+     - Unchanged: final DEF and netlist byte for byte those of release 1.1
+
 Release 1.1
 -----------
 

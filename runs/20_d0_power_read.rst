@@ -176,3 +176,11 @@ global routing, and the repair after routing reads the extraction so scaled
 (``CORNER_C_SCALE`` in ``flow/timing_eco.tcl``). What remains on the worst
 100 endpoints is at most 0.164 ns, so the repair margin after routing is
 0.2 ns in place of 0.4. D0's own correlation is in its layout record.
+
+Both scripts fail rather than guess: ``power_groups.py`` when the groups do
+not add up to the sign-off's figure within 0.1% (seen with a wrong
+``--total``), when a flip-flop's clock does not trace back to the port, or
+on a DEF it cannot read (seen on a cut copy); ``slack_correlation.py`` when
+one of the sign-off's worst endpoints is missing from the flow's report
+(seen on a first report of 400 paths a group, which left out four macro
+pins).

@@ -55,6 +55,10 @@ layout (``signoff run signoff/cov_raster_d0.toml --only slack,power``, about
      - 13
      - 0.924
 
+The placed layout of the last row meets 6.25 ns at the slow corner with
+ideal clocks (``3_place_slow.rpt``: setup worst +0.027 ns), inside the 5%
+of the period that the placement may miss by before the tree and repair.
+
 With C0's RTL, D0's flow alone took the sign-off's worst setup from
 C0's +0.052 to +0.291 ns: the repair now sees the slow corner's wires at
 every stage. Clearing the mouths of spare groups took the global route's
@@ -119,7 +123,10 @@ C0's of run record 20 (typical corner, 160 MHz, the locked workload):
      - 101.44
      - 65.56
 
-Of D0's 9,068 flip-flops outside the spares, 8,095 sit behind gates and
+The tree builder hangs each of the 159 gates below a leaf buffer of the
+register tree, at levels 6 to 9, and builds 1,714 buffers beneath them
+(3.02 mW); 234 leaf and 181 upper buffers of the free-running tree remain
+(7.12 mW). Of D0's 9,068 flip-flops outside the spares, 8,095 sit behind gates and
 765 stay on the free-running clock (456 of them in the channels). The gated
 flip-flops draw 1.2 uW each on average against 7.6 uW free-running. The
 saving splits into 28.5 mW of flip-flops and 7.0 mW of clock tree, less
