@@ -13,7 +13,7 @@ every shared flow change stands behind a variable that only D0 sets.
 release`` writes all four steppings' views into ``build/release``, for D0
 with ``make d0-handoff`` into ``build/release/d0``, which also compares
 D0's abstract with A0's, and ``make release-verdict`` runs the four
-sign-offs with ``--release``. RELEASE_RUN
+sign-offs with ``--release``. Its release run is run record 22.
 
 .. list-table::
    :header-rows: 1
