@@ -13,7 +13,12 @@ every shared flow change stands behind a variable that only D0 sets.
 release`` writes all four steppings' views into ``build/release``, for D0
 with ``make d0-handoff`` into ``build/release/d0``, which also compares
 D0's abstract with A0's, and ``make release-verdict`` runs the four
-sign-offs with ``--release``. Its release run is run record 22.
+sign-offs with ``--release``. The release run (run record 22) cloned
+commit 6db379b into an empty folder and ran ``make signoff`` to exit 0,
+with SIGNOFF PASS for the four steppings and every own check passing, and
+``make release`` to exit 0 (58 files of four steppings, each read back,
+with one checksum file). Each of the four release sign-offs passed, but
+not within one ``make release-verdict``, so release 1.2 is not yet tagged.
 
 .. list-table::
    :header-rows: 1

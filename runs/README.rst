@@ -269,3 +269,11 @@ standard-cell area without fill.
      - 13
      - 0 (DRC 0)
      - 983,960
+   * - Release 1.2 run, fresh clone of 6db379b (record 22)
+     - SIGNOFF PASS for A0, B0, C0 and D0; make signoff (second) and make release exit 0
+     - +0.659, +0.652, +0.052, +0.287
+     - 0
+     - +0.080, +0.077, +0.113, +0.092
+     - 0, 0, 76, 13
+     - 0 (DRC 0)
+     - 922,163; 994,422; 983,960
