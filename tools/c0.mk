@@ -53,10 +53,10 @@ C0_PNR_VARS = PNR_DIR=$(C0_PNR_DIR) PNR_NETLIST=$(C0_DIR)/synth/$(TOP).v CORE_PE
 	FLOORPLAN_ARGS="--pins doc/pins.csv --port-fences --open-channels --planned-target $(C0_FLOORPLAN_ARGS)" \
 	PNR_ROUTE_EXTRA="$(C0_ROUTE_EXTRA)" PNR_PLACE_EXTRA="$(C0_PLACE_EXTRA)" SPARE_CHECK_ARGS=--saturation-loaded
 
-.PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-route c0-final c0-clock-report
+.PHONY: c0-floorplan c0-place c0-place-check c0-cts c0-grt c0-grt-overflow c0-route c0-final c0-clock-report
 C0_CLOCK_STAGE ?= 6_final
 
-c0-floorplan c0-place c0-cts c0-grt c0-route c0-final: c0-%: $(C0_DIR)/synth/$(TOP).v
+c0-floorplan c0-place c0-cts c0-grt c0-grt-overflow c0-route c0-final: c0-%: $(C0_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory $* $(C0_PNR_VARS)
 
 c0-place-check:

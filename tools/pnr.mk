@@ -46,7 +46,7 @@ LAYPNR_RUN = taskset -c $(PNR_CPUS) $(LAYPNR) -exit -no_init -threads $(PNR_THRE
 STAGE_DEF = ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def \
 	$(LAYPNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_LOGS)/$(1)_def.log
 
-.PHONY: place-netlist floorplan cts clock-report b0-clock-report grt route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
+.PHONY: place-netlist floorplan cts clock-report b0-clock-report grt grt-overflow route final layout-image layout-signoff check-floorplan check-spares check-negative place-image place-timing place-check
 
 SOURCES_floorplan_generator = flow/floorplan.py $(FLOORPLAN_INPUTS)
 $(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) $(call pnr_content,floorplan_generator)
@@ -180,6 +180,28 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call pnr_content,grt)
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
 	grep -E 'GRT-0(096|101|103)|overflow' $(PNR_LOGS)/5_1_grt.log | tail -5
+
+# the overflow that the detailed route starts from: the stored routes after the repairs' incremental updates,
+# which the log of the global route does not report
+GRT_OVERFLOW_LOG = $(PNR_LOGS)/5_1_grt_overflow.log
+GRT_OVERFLOW_REPORT = $(PNR_REPORTS)/5_1_grt_overflow.rpt
+
+grt-overflow: $(PNR_RESULTS)/5_1_grt.odb
+	rm -f $(GRT_OVERFLOW_REPORT)
+	ODB_FILE=$(PNR_RESULTS)/5_1_grt.odb REPORT_FILE=$(GRT_OVERFLOW_REPORT) $(LAYPNR_RUN) flow/grt_overflow.tcl \
+		> $(GRT_OVERFLOW_LOG) 2>&1 || { tail -5 $(GRT_OVERFLOW_LOG); exit 1; }
+	@grep -E 'GRT-0(096|101|103)|Total  ' $(PNR_LOGS)/5_1_grt.log | tail -1 | sed 's/^/first route, final report: /'
+	@grep -q '^stored routes read back' $(GRT_OVERFLOW_LOG) \
+		|| { echo "GRT OVERFLOW FAIL the incremental route did not finish"; tail -5 $(GRT_OVERFLOW_LOG); exit 1; }
+	@if grep -q 'GRT-9010' $(GRT_OVERFLOW_LOG); then \
+		sed -n 's/.*GRT-9010\] /stored routes after the repairs: /p' $(GRT_OVERFLOW_LOG); \
+	elif grep -q 'GRT-1276' $(GRT_OVERFLOW_LOG); then \
+		echo "GRT OVERFLOW FAIL the stored routes overflow, but by how much was not read:"; tail -5 $(GRT_OVERFLOW_LOG); exit 1; \
+	elif grep -q 'GRT-1279' $(GRT_OVERFLOW_LOG) || ! test -e $(GRT_OVERFLOW_REPORT); then \
+		echo "stored routes after the repairs: no gcell edge over capacity"; \
+		! grep -q 'GRT-1279' $(GRT_OVERFLOW_LOG) || echo "(the report holds only markers of an earlier route)"; \
+	else echo "GRT OVERFLOW FAIL a congestion report was written with no overflow reported:"; \
+		tail -5 $(GRT_OVERFLOW_LOG); exit 1; fi
 
 route: $(PNR_RESULTS)/5_route.odb
 
