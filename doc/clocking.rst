@@ -243,7 +243,7 @@ C0's at the slow corner. With C0's three-buffer SRAM branch the lead was
 1.240 ns after the tree (design review D1). Three ``sg13g2_buf_8`` ahead
 of the branch's root (``SRAM_BRANCH_DELAY`` in ``d0/config.mk``) delay the
 macros by about 0.27 ns at the slow corner and 0.11 ns at the fast, which
-puts the lead at 0.924 ns after the tree, near the window's middle.
+puts the lead at 0.924 to 0.975 ns after the tree, near the window's middle.
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +256,27 @@ puts the lead at 0.924 ns after the tree, near the window's middle.
      - Lead over the registers (ns)
    * - 9,068 register clock pins
      - slow
-     - 1.623 / 1.703 / 1.835
-     - 1.794 / 1.883 / 2.028
+     - 1.604 / 1.720 / 1.903
+     - 1.773 / 1.901 / 2.104
      -
    * - 36 macro clock pins
      - slow
-     - 0.856 / 0.875 / 0.894
-     - 0.946 / 0.968 / 0.988
-     - 0.915
+     - 0.860 / 0.882 / 0.914
+     - 0.950 / 0.975 / 1.011
+     - 0.926
    * - 9,068 register clock pins
      - fast
-     - 0.699 / 0.737 / 0.812
-     - 0.772 / 0.814 / 0.897
+     - 0.694 / 0.748 / 0.824
+     - 0.767 / 0.826 / 0.911
      -
    * - 36 macro clock pins
      - fast
-     - 0.369 / 0.389 / 0.408
-     - 0.408 / 0.430 / 0.451
-     - 0.385
+     - 0.369 / 0.390 / 0.408
+     - 0.407 / 0.431 / 0.451
+     - 0.396
 
 The figures are those of D0's final layout (``make d0-clock-report``,
-run record 21). After the tree the lead was 0.924 ns slow and 0.404 ns
-fast (``make d0-clock-report C0_CLOCK_STAGE=4_cts``).
+run record 23). After the tree the lead was 0.975 ns slow and 0.449 ns
+fast (``make d0-clock-report C0_CLOCK_STAGE=4_cts``); on the layout of
+run record 21 it was 0.924 ns and 0.404 ns after the tree and 0.915 ns and
+0.385 ns on the final layout.

@@ -49,7 +49,8 @@ the rest. ``d0/config.mk`` includes C0's settings and changes these:
    * - ``--clear-mouths``
      - spare groups off the channel and gap mouths
      - The fixed spare groups stood where the channels' wires fan out
-       (review finding R-C0-2)
+       (review finding R-C0-2; the BIST return words are the RTL's part,
+       section "BIST return")
 
 Clock gating
 ------------
@@ -135,6 +136,20 @@ cycle and on the first edge after reset, because the macro's output holds
 between accesses. Its enable is kept inverted in a flip-flop that clears on
 reset, as every flip-flop of the kit does.
 
+BIST return
+-----------
+
+C0's BIST controller ands each macro port's word with its own pick flop
+and ors the 18 words into the return register. Synthesis balanced that or
+tree as one, next to the register, so every counter channel sent the words
+of both ports of both its macros there, and the global route overflowed at
+the end of the south-west channel (run record 21). D0 ors the four words of
+each channel (macros 2c and 2c+1, which face each other across channel c)
+into one word, ``channel_return[c]``, which the ``keep`` attribute holds
+through synthesis, and the return register takes the four channel words
+and the two mask words. The registers and their loads are C0's, so the
+return is the same word in the same cycle.
+
 Checks
 ------
 
@@ -144,8 +159,14 @@ requires the two traces of each run to be the same file: every port's
 value at every clock edge, the egress payload included while
 ``cov_tvalid`` is low. ``make d0-trace-negative`` shows it failing on a
 gating fault that the locked bench passes (resolve's pop counts behind the
-carry gate). C0's own checks run on D0 as on C0, with C0's extra bench,
-and the exact check of status bit 8 with its four faults.
+carry gate). ``make d0-bist-trace`` does the same with the BIST edge bench
+(``tests/bist_edges_tb.sv``), which reads every macro port at each offset
+around the end of ``bist_en``, and across resets after and inside BIST
+sessions, checking each return that the interface description defines;
+``make d0-bist-trace-negative`` shows it failing on a return gate that
+also waits for the registered ``bist_en``, which the locked bench passes.
+C0's own checks run on D0 as on C0, with C0's extra bench, and the exact
+check of status bit 8 with its four faults.
 
 Clock
 -----
@@ -192,25 +213,25 @@ Results
      - SIGNOFF PASS
    * - Setup, slow corner, 6.25 ns
      - +0.052 ns
-     - +0.287 ns
+     - +0.226 ns
    * - Hold, fast corner (func, shift)
      - +0.113, +0.113 ns
-     - +0.092, +0.107 ns
+     - +0.101, +0.101 ns
    * - Power at the workload, 160 MHz, typical corner
      - 101.4 mW
-     - 65.6 mW (limit 80.8 mW)
+     - 64.6 mW (limit 80.8 mW)
    * - Static IR drop, worst rail
      - 0.127%
      - 0.093%
    * - SRAM lead, slow / fast
      - 1.108 / 0.474 ns
-     - 0.915 / 0.385 ns
-   * - Global-route overflow
-     - 76 tracks
-     - 13 tracks; detailed route clean
+     - 0.926 / 0.396 ns
+   * - Global-route overflow, first route / stored routes after the repairs
+     - 76 / 2 tracks
+     - 2 / 0 tracks
    * - Cells, synthesized / routed netlist
      - 40,215 / 51,588
-     - 35,306 / 48,515
+     - 35,366 / 47,881
    * - Registers, clock gates
      - 9,057, 24
      - 9,068, 159
@@ -219,7 +240,7 @@ Results
      - 100%, 99.7%; 30 of 30, 19 of 20
 
 The figures come from D0's whole sign-off and own checks on the layout of
-commit ef671bc (run record 21). The one uncovered branch is the hold of the
+commit 578051f (run record 23). The one uncovered branch is the hold of the
 walker's mask-write registers, whose gate opens on a superset of their
 load. The surviving mutant is C0's (a channel's sweep-write copy without
 reset), proved on D0's sources (``make d0-mutant-proofs``).

@@ -194,17 +194,17 @@ reviewer had no part in either.
      - C0's SRAM lead is 1.108 ns against the window's top of 1.15 ns, and a clock gate in series adds 0.11 to 0.29 ns at the slow corner to every register behind it, which would take the lead over the window
      - serious
      - The gates stand in the tree at a buffer's place, so that the registers' insertion delay stays C0's, or the SRAM branch is derived again with them
-     - ``make d0-clock-report`` after the tree and on the final layout: 1.240 ns after the tree with C0's branch; with three buffers ahead of the branch 0.924 ns after the tree, 0.915 ns slow and 0.385 ns fast on the final layout (run record 21)
+     - ``make d0-clock-report`` after the tree and on the final layout: 1.240 ns after the tree with C0's branch; with three buffers ahead of the branch 0.924 ns after the tree, 0.915 ns slow and 0.385 ns fast on the final layout (run record 21); with one BIST return word per channel 0.975 ns after the tree and 0.926 / 0.396 ns on the final layout (run record 23)
    * - D2
      - Each ``cov_rmw`` loads its copy of the resolve address in the cycle that decodes the close record; behind a phase gate, the gate's enable is the swap decision itself with 0.8 ns less time, and registering it first puts the first beat at cycle 9
      - serious
      - The resolve and sweep address, sweep write and read enable registers of every channel stay on the free-running clock
-     - Locked bench on D0's RTL and on its gate-level netlists in the sign-off: close latency 8; the port traces of all twelve locked runs equal C0's (``make d0-trace``); D0's sign-off setup +0.287 ns at the slow corner
+     - Locked bench on D0's RTL and on its gate-level netlists in the sign-off: close latency 8; the port traces of all twelve locked runs equal C0's (``make d0-trace``); D0's sign-off setup +0.226 ns at the slow corner (run record 23)
    * - D3
      - The plan counted macro enables, operand isolation and repair upsizing as sources of about 1 mW each at most; 43.7 mW stays whatever is done, so gating must net about 20 mW on its own
      - serious
      - Budget on gating alone: the registers outside the channels, the channels' stage and data registers, and the leaf buffers beneath closed gates
-     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW
+     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW; 64.56 mW on the layout of run record 23
    * - D4
      - The plan's power table was not C0's by instance name; the 204 left-cover flops on the free-running clock had no gating entry, and registers with no enable were not counted apart
      - minor
@@ -214,7 +214,7 @@ reviewer had no part in either.
      - BIST reads through held registers: ``read_q`` is also the port-A return that ``cov_bist`` reads, ``p2_table`` is the mask macros' BIST data, and a BIST return strobed in the last cycle of ``bist_en`` lands three cycles after it; a gate on the registered BIST enable drops it, and gating ``enable_q`` would leave the SRAM hold set
      - serious
      - ``read_q`` and ``enable_q`` stay free-running; the BIST return registers load while the SRAM hold is set, which lasts three cycles after ``bist_en`` falls
-     - Port traces of the locked ``bist`` and ``reset`` runs equal C0's. The locked bench has no read strobed in the last cycle of ``bist_en`` and no BIST read after a reset that follows a BIST session; both are listed as open
+     - Port traces of the locked ``bist`` and ``reset`` runs equal C0's, and so do those of the BIST edge bench (``make d0-bist-trace``), which reads every macro port at each offset around the end of ``bist_en``, after a reset that follows a BIST session and across a reset inside one (run record 23)
    * - D6
      - The channel's write register also carries the resolve clears and the clear sweep (41 to 44% of cycles); a phase gate closed while its buffer resolves loses the clears, and phase alone closes the channels' registers only about 27% of the time
      - serious
@@ -244,7 +244,7 @@ reviewer had no part in either.
      - Low-value gates at higher risk (lane stage registers, walker update registers, resolve origins, ``read_q``, the valid bits) and rarely loaded registers left out
      - minor
      - The storage arrays, BIST data, the channels' data by valid, the walker's stages, the left cover and the rarely loaded registers are gated first; the rest stays free-running
-     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW
+     - D0's sign-off power by group against C0's (run record 21): 65.56 mW against 101.44, free-running flip-flops 44.26 to 5.85 mW, leaf buffers 12.39 to 4.02 mW; 64.56 mW on the layout of run record 23
    * - D12
      - The port trace compares the egress payload in every cycle, also while ``cov_tvalid`` is low, when C0 loads it from resolve's stage registers every cycle; gating ``pop_even`` or ``pop_odd`` would change it
      - minor

@@ -593,22 +593,22 @@ C0:
      - the same
    * - Mean register clock arrival, slow / typ / fast
      - 1.836 / 1.181 / 0.801 ns
-     - 1.928 / 1.236 / 0.838 ns
+     - 1.932 / 1.236 / 0.832 ns
    * - Skew of the port registers from the mean, slow
      - 79 ps
-     - 88 ps
+     - 215 ps (``bist_rdata[0]``)
    * - Macro clock pins, late mean arrival, slow / fast
      - 0.703 / 0.318 ns
-     - 0.968 / 0.430 ns
+     - 0.975 / 0.431 ns
    * - Clock tree arcs of ``clk`` in the timing models, min / max, slow / typ / fast
      - 0.503 / 1.755, 0.328 / 1.137, 0.229 / 0.805 ns
-     - 0.804 / 1.960, 0.519 / 1.281, 0.362 / 0.894 ns
+     - 0.786 / 1.991, 0.501 / 1.268, 0.347 / 0.863 ns
    * - Power at the workload (typical corner, 160 MHz), no left-cover row gate open
      - 101.4 mW
-     - 65.6 mW (about 55 mA at 1.20 V, 0.81 of A0's 67 mA)
+     - 64.6 mW (about 54 mA at 1.20 V, 0.80 of A0's 67 mA)
    * - Static IR drop, VDD / VSS
      - 0.110% / 0.127%
-     - 0.093% / 0.089%
+     - 0.074% / 0.093%
    * - Registers, clock gates, scan chains
      - 9,057, 24 gates, eight of 1,132 or 1,133
      - 9,068, 159 gates, eight of 1,133 or 1,134
@@ -616,15 +616,18 @@ C0:
      - 208 groups, all cells free
      - 208 groups, all cells free, placed off the channel mouths
 
-The chip's clock tree must reach ``clk`` about 0.09 ns earlier at the slow
+The chip's clock tree must reach ``clk`` about 0.1 ns earlier at the slow
 corner than for C0, because D0's gated register tree is deeper. The SRAM
-branch leads the registers by 0.915 ns at the slow corner and 0.385 ns at
-the fast, inside C0's window (clocking description). D0 draws 65.6 mW at
+branch leads the registers by 0.926 ns at the slow corner and 0.396 ns at
+the fast, inside C0's window (clocking description). D0 draws 64.6 mW at
 160 MHz against A0's 80.8 mW at 133 MHz, so it fits the supply, IR-drop
-and current budgets that the chip gives A0. Its shift constraints are A0's,
-and every gate's test enable is ``scan_en``, so every gated flip-flop
-shifts. The figures come from D0's whole sign-off on the layout of commit
-ef671bc (run record 21).
+and current budgets that the chip gives A0. The BIST return register
+stands in the south-west counter channel, away from its pins, and its
+clock arrives 0.215 ns after the registers' mean at the slow corner, the
+most of any port register, inside the port budgets of the constraints.
+Its shift constraints are A0's, and every gate's test enable is
+``scan_en``, so every gated flip-flop shifts. The figures come from D0's
+whole sign-off on the layout of commit 578051f (run record 23).
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~
@@ -790,7 +793,7 @@ Not covered
   the kit's density check was not run on the block.
 - The timing models hold no on-chip-variation derate and no power data. The
   block's power at its workload is the 80.8 mW given above (C0 101.4 mW,
-  D0 65.6 mW), with no left-cover row gate open.
+  D0 64.6 mW), with no left-cover row gate open.
 - The timing models cover the functional mode only. Shift timing of the
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.

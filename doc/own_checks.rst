@@ -62,6 +62,15 @@ failure, never a pass.
    * - ``d0-trace-negative``
      - none
      - The workload run on a copy of D0's RTL with ``tests/faults/d0_gate_enable``, which the locked bench passes; its trace must differ from C0's
+   * - ``d0-bist-trace``
+     - none
+     - The four runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on C0's RTL and on D0's, with the port trace bound in; each run must pass its own checks and its two traces must be the same file
+   * - ``d0-bist-trace-negative``
+     - none
+     - The ``edge_reads`` run on a copy of D0's RTL with ``tests/faults/d0_bist_return``, which the locked bench passes; its trace must differ from C0's
+   * - ``d0-grt-overflow`` (also ``grt-overflow``, ``c0-grt-overflow``)
+     - none
+     - Reads the stored global routes after the repairs back (``flow/grt_overflow.tcl``) and reports their overflow; it fails when the router's answer is not read
    * - ``d0-gates``
      - none
      - Each clock gate's enabled cycles on the workload, from a counter bound into the gate wrapper (``tests/gate_activity.sv``); it fails when no gate reports

@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 adds the D0 stepping, C0's function at 160 MHz with clock
-gating, which draws 65.6 mW at the workload against A0's 80.8 mW at
+gating, which draws 64.6 mW at the workload against A0's 80.8 mW at
 133 MHz, to A0, B0 and C0 of release 1.1, which it leaves as they were:
 ``make signoff`` rebuilds their final DEF and netlist byte for byte, and
 every shared flow change stands behind a variable that only D0 sets.

@@ -1855,6 +1855,62 @@ a copy of D0's RTL: resolve's pop counts clocked by the carry gate, so that
 they hold between valid beats. The locked bench passes that copy and its
 workload trace differs from C0's at line 1,341, as it must.
 
+BIST edge bench
+~~~~~~~~~~~~~~~
+
+The locked bench has no BIST read strobed in the last cycle of ``bist_en``,
+whose return lands after ``bist_en`` has fallen, and no BIST read after a
+reset that follows a BIST session (design review D5). ``tests/bist_edges_tb.sv``
+is a bench of the block, written from the interface description, that has
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 12 12
+
+   * - Run
+     - Cases
+     - Cycles
+     - Reads checked / traced
+   * - ``edge_reads``
+     - Every macro and port; a read at each offset from six cycles before the last cycle of ``bist_en`` to two after it, each in a session of its own, after two writes
+     - 4,737
+     - 342 / 144
+   * - ``empty_selects``
+     - Selects 10 to 15 at the same offsets, each after a read of a nonzero word
+     - 1,176
+     - 96 / 12
+   * - ``reset_after_bist``
+     - A session that ends with a last-cycle read, a reset and its clear sweep, then a session that reads the old words (mask words kept, counters zero) and new ones; six variants of the second session's first read, one inside the sweep
+     - 2,744
+     - 404 / 16
+   * - ``reset_in_bist``
+     - A reset asserted inside a session, one to four cycles after a read, with ``bist_en`` falling during the reset, held across its release or falling on it; then a session after the sweep
+     - 3,516
+     - 559 / 49
+
+With ``bist_en`` high in cycles a to b, a strobe in cycles a + 2 to b is
+taken and its word is checked on ``bist_rdata`` four cycles later, and
+``bist_rdata`` must then hold until the next return; ``bist_rdata`` must be
+zero during a reset and until the next return. Strobes in cycle a + 1 or
+after b, accesses within eight cycles of a reset's release with
+``bist_en`` held high, and words that a reset may have cut are traced but
+not checked. Counting cycle a + 1 or b + 1 as taken, or the return at
+t + 5, fails the bench on C0's RTL. A failing run ends with ``$finish``, so
+that the trace file is closed.
+
+``make d0-bist-trace`` runs the four on C0's RTL and on D0's with the port
+trace bound in: every run passes its own checks on both, and each run's two
+traces are the same file. ``make d0-bist-trace-negative`` applies
+``tests/faults/d0_bist_return.patch``, which also gates D0's return
+register on the first stage of the registered ``bist_en``. All twelve
+locked runs pass that copy with traces equal to C0's, but it loses the
+return of a read strobed in the last two cycles of ``bist_en``: the
+``edge_reads`` trace differs from C0's on line 375 and the run fails its
+own check (run record 23). No fault of the bench aims at the channels'
+port-B return registers or at the select and pick gates, and the bench has
+run only in Verilator.
+
 ``make d0-gates`` counts each gate's enabled cycles on the workload with a
 counter bound into the gate wrapper (``tests/gate_activity.sv``): 159 gates,
 mean load rate 0.149. The D0 description lists them by unit.

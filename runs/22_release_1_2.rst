@@ -86,3 +86,9 @@ handoff-negative`` (A0, 25 copies), ``make b0-handoff-negative`` (29),
    * - hand-off negatives, A0, B0, C0, D0
      - 0 each
      - 9 in all
+
+A third ``make release-verdict``, alone in the same clone with nothing
+rebuilt, then exited 0 in 27 minutes, SIGNOFF PASS with ``--release`` for
+A0, B0, C0 and D0. By then D0 had changed (run record 23), so release 1.2
+was taken from a later commit (run record 24) and this clone's layouts
+were not released.

@@ -277,3 +277,11 @@ standard-cell area without fill.
      - 0, 0, 76, 13
      - 0 (DRC 0)
      - 922,163; 994,422; 983,960
+   * - D0, one BIST return word per channel (record 23)
+     - SIGNOFF PASS, 64.6 mW
+     - +0.226
+     - 0
+     - +0.101
+     - 2 (stored routes 0)
+     - 0 (DRC 0)
+     - 972,573

@@ -66,16 +66,16 @@ cov_raster_d0,bench_lane_pairs_updates_per_cycle,1.985
 cov_raster_d0,bench_resolve_cycles,192
 cov_raster_d0,bench_short_edges_updates_per_cycle,1.973
 cov_raster_d0,bench_updates_per_cycle,1.961
-cov_raster_d0,cell_area_um2,983958
+cov_raster_d0,cell_area_um2,972573
 cov_raster_d0,core_area_um2,2.47729e+06
 cov_raster_d0,die_area_um2,2.548e+06
-cov_raster_d0,excepted_endpoints,18411
+cov_raster_d0,excepted_endpoints,18406
 cov_raster_d0,exceptions,6
-cov_raster_d0,hold_slack_ns,0.092237
+cov_raster_d0,hold_slack_ns,0.101217
 cov_raster_d0,max_delays_ns,6.25
 cov_raster_d0,period_ns,6.25
-cov_raster_d0,power_mw,65.5567
-cov_raster_d0,setup_slack_ns,0.287487
-cov_raster_d0,synth_cells,35306
-cov_raster_d0,timed_endpoints,55664
-cov_raster_d0,wire_length_um,3.82579e+06
+cov_raster_d0,power_mw,64.5572
+cov_raster_d0,setup_slack_ns,0.225822
+cov_raster_d0,synth_cells,35366
+cov_raster_d0,timed_endpoints,55659
+cov_raster_d0,wire_length_um,3.74796e+06
