@@ -3,6 +3,10 @@ BUILD ?= build
 PYTHON ?= python3
 NPROC ?= 8
 SIGNOFF_CORES ?= 4
+# cores of each sign-off when the four steppings' runs go side by side: each run's main process holds about 5.5 GB and
+# each of its tools up to 2.5 GB, so four runs of four cores outgrew the machine's 47 GB and lost one to the
+# out-of-memory killer (run record 24); four runs of two start at most eight tools at once
+SIGNOFF_SIDE_CORES ?= 2
 
 RTL_FILES := $(shell cat rtl/files.f)
 
@@ -169,11 +173,11 @@ signoff-c0:
 signoff-d0:
 	$(MAKE) --no-print-directory signoff-c0 $(D0_VARS)
 
-# the four steppings side by side, since the decks take most of each run on one core
+# the four steppings side by side, since the decks take most of each run on one core, at SIGNOFF_SIDE_CORES each
 signoff: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	rm -f $(BUILD)/signoff/$(TOP).status $(BUILD)/signoff/$(TOP)_b0.status $(BUILD)/signoff/$(TOP)_c0.status \
 		$(BUILD)/signoff/$(TOP)_d0.status
-	$(MAKE) --no-print-directory -j 4 signoff-a0 signoff-b0 signoff-c0 signoff-d0
+	$(MAKE) --no-print-directory -j 4 signoff-a0 signoff-b0 signoff-c0 signoff-d0 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)
 	@status=0; \
 	for level in $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_d0; do \
 		grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log || echo "SIGNOFF verdict missing for $$level"; \
@@ -193,7 +197,8 @@ $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(leve
 
 release-verdict: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory -j 4 $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level))))
+	$(MAKE) --no-print-directory -j 4 $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level)))) \
+		SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)
 
 clean:
 	rm -rf $(BUILD)/*
