@@ -3,10 +3,11 @@ BUILD ?= build
 PYTHON ?= python3
 NPROC ?= 8
 SIGNOFF_CORES ?= 4
-# cores of each sign-off when the four steppings' runs go side by side: each run's main process holds about 5.5 GB and
-# each of its tools up to 2.5 GB, so four runs of four cores outgrew the machine's 47 GB and lost one to the
-# out-of-memory killer (run record 24); four runs of two start at most eight tools at once
-SIGNOFF_SIDE_CORES ?= 2
+# sign-offs that run at once in make signoff and make release-verdict. At four cores each run's main process holds
+# about 5.5 GB and each of its tools up to 3.8 GB: four runs at once outgrew the machine's 47 GB and lost one to the
+# out-of-memory killer; four runs of two cores each ran for hours, since at two cores the sign-off ran the kit's
+# extra rules as one deck on one core instead of in parts side by side (run record 24)
+SIGNOFF_AT_ONCE ?= 2
 
 RTL_FILES := $(shell cat rtl/files.f)
 
@@ -173,11 +174,11 @@ signoff-c0:
 signoff-d0:
 	$(MAKE) --no-print-directory signoff-c0 $(D0_VARS)
 
-# the four steppings side by side, since the decks take most of each run on one core, at SIGNOFF_SIDE_CORES each
+# the four steppings' sign-offs, SIGNOFF_AT_ONCE of them side by side
 signoff: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	rm -f $(BUILD)/signoff/$(TOP).status $(BUILD)/signoff/$(TOP)_b0.status $(BUILD)/signoff/$(TOP)_c0.status \
 		$(BUILD)/signoff/$(TOP)_d0.status
-	$(MAKE) --no-print-directory -j 4 signoff-a0 signoff-b0 signoff-c0 signoff-d0 SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) signoff-a0 signoff-b0 signoff-c0 signoff-d0
 	@status=0; \
 	for level in $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_d0; do \
 		grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log || echo "SIGNOFF verdict missing for $$level"; \
@@ -186,7 +187,7 @@ signoff: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	done; \
 	exit $$status
 
-# the sign-off's release bars on every stepping's layout: nothing may be open; the four run side by side
+# the sign-off's release bars on every stepping's layout: nothing may be open; SIGNOFF_AT_ONCE run side by side
 RELEASE_LEVELS := a0:$(TOP) b0:$(TOP)_b0 c0:$(TOP)_c0 d0:$(TOP)_d0
 .PHONY: $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level))))
 
@@ -197,8 +198,8 @@ $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(leve
 
 release-verdict: final b0-final b0-synth c0-final c0-synth d0-final d0-synth
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory -j 4 $(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level)))) \
-		SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_AT_ONCE) \
+		$(foreach level,$(RELEASE_LEVELS),release-verdict-$(firstword $(subst :, ,$(level))))
 
 clean:
 	rm -rf $(BUILD)/*
