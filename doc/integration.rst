@@ -627,7 +627,8 @@ clock arrives 0.215 ns after the registers' mean at the slow corner, the
 most of any port register, inside the port budgets of the constraints.
 Its shift constraints are A0's, and every gate's test enable is
 ``scan_en``, so every gated flip-flop shifts. The figures come from D0's
-whole sign-off on the layout of commit 578051f (run record 23).
+whole sign-off on the layout of commit 578051f (run record 23), which the
+release clones of run record 24 rebuilt byte for byte.
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~

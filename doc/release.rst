@@ -9,16 +9,22 @@ gating, which draws 64.6 mW at the workload against A0's 80.8 mW at
 133 MHz, to A0, B0 and C0 of release 1.1, which it leaves as they were:
 ``make signoff`` rebuilds their final DEF and netlist byte for byte, and
 every shared flow change stands behind a variable that only D0 sets.
-``make signoff`` runs the four steppings' sign-offs side by side, ``make
+``make signoff`` runs the four steppings' sign-offs, ``make
 release`` writes all four steppings' views into ``build/release``, for D0
 with ``make d0-handoff`` into ``build/release/d0``, which also compares
 D0's abstract with A0's, and ``make release-verdict`` runs the four
-sign-offs with ``--release``. The release run (run record 22) cloned
-commit 6db379b into an empty folder and ran ``make signoff`` to exit 0,
-with SIGNOFF PASS for the four steppings and every own check passing, and
-``make release`` to exit 0 (58 files of four steppings, each read back,
-with one checksum file). Each of the four release sign-offs passed, but
-not within one ``make release-verdict``, so release 1.2 is not yet tagged.
+sign-offs with ``--release``; both targets run two sign-offs at a time
+(``SIGNOFF_AT_ONCE``), each at four cores. The first release run (run
+record 22) cloned commit 6db379b into an empty folder and ran ``make
+signoff`` to exit 0, with SIGNOFF PASS for the four steppings and every own
+check passing, and ``make release`` to exit 0 (58 files of four steppings,
+each read back, with one checksum file). Each of the four release
+sign-offs passed, but not within one ``make release-verdict``. D0 changed
+after it (run record 23), and the two release clones of run record 24
+rebuilt the four layouts byte for byte but did not finish the four
+sign-offs, the first for want of memory and the second for its two cores
+a sign-off. Release 1.2 is not yet tagged: the table gives the state of
+D0's deliverables on the layout of run record 23.
 
 .. list-table::
    :header-rows: 1

@@ -1907,9 +1907,15 @@ register on the first stage of the registered ``bist_en``. All twelve
 locked runs pass that copy with traces equal to C0's, but it loses the
 return of a read strobed in the last two cycles of ``bist_en``: the
 ``edge_reads`` trace differs from C0's on line 375 and the run fails its
-own check (run record 23). No fault of the bench aims at the channels'
-port-B return registers or at the select and pick gates, and the bench has
-run only in Verilator.
+own check (run record 23). A second fault on the channels' port-B return
+registers, ``tests/faults/d0_port_b_late.patch``, opens their gate while
+the macros' BIST enable is high instead of on the edge after each BIST
+cycle. Run through the same target with ``D0_BIST_TRACE_VARS`` given on
+make's command line, it left the ``edge_reads`` trace equal to C0's, so
+the bench does not catch it; whether it changes any port value that the
+interface description defines is not proved, and no target runs it. No
+fault aims at the select and pick gates, and the bench has run only in
+Verilator.
 
 ``make d0-gates`` counts each gate's enabled cycles on the workload with a
 counter bound into the gate wrapper (``tests/gate_activity.sv``): 159 gates,

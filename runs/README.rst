@@ -285,3 +285,11 @@ standard-cell area without fill.
      - 2 (stored routes 0)
      - 0 (DRC 0)
      - 972,573
+   * - Release 1.2 runs, fresh clones of 78b352e and 57ac938 (record 24)
+     - first: C0's sign-off stopped for want of memory; second: SIGNOFF PASS for A0, B0, C0 and D0, stopped before make signoff ended
+     - +0.659, +0.652, +0.052, +0.226
+     - 0
+     - +0.080, +0.077, +0.113, +0.101
+     - 0, 0, 76, 2
+     - 0 (DRC 0)
+     - 922,163; 994,422; 972,573
