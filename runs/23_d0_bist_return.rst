@@ -93,15 +93,16 @@ excepted endpoints by five (18,406 for 18,411)::
     SIGNOFF FAIL cov_raster_d0 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 A second whole run with ``--record``, on the same layout rebuilt from the
-sources in a later session (final DEF and netlist byte for byte the same,
-SHA-256 b2d9c439c2a172cd and 41976b162e928ba4), wrote D0's new figures into
-``runs/signoff.csv`` and ended in ``SIGNOFF PASS cov_raster_d0: 30 passed;
-not applicable: rebuilt, levels, faults, record`` (76 minutes on four
-cores; the record check does not apply to a recording run). Every own check
-of D0 passed on the layout, and so did the new port traces of the BIST edge
-bench (section below). ``make d0-handoff`` wrote and read back D0's views
-(47,881 instances in the routed netlist, the abstract equal to A0's), and
-``make d0-handoff-negative`` failed each of its 26 damaged copies.
+sources in a later, empty build folder (final DEF and netlist byte for byte
+the same, SHA-256 b2d9c439c2a172cd and 41976b162e928ba4), wrote D0's new
+figures into ``runs/signoff.csv`` and ended in ``SIGNOFF PASS
+cov_raster_d0: 30 passed; not applicable: rebuilt, levels, faults, record``
+(76 minutes on four cores; the record check does not apply to a recording
+run). Every own check of D0 passed on the layout, and so did the new port
+traces of the BIST edge bench (section below). ``make d0-handoff`` wrote
+and read back D0's views (47,881 instances in the routed netlist, the
+abstract equal to A0's), and ``make d0-handoff-negative`` failed each of
+its 26 damaged copies.
 
 .. list-table::
    :header-rows: 1
