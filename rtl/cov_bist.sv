@@ -105,7 +105,7 @@ module cov_bist (
       port_d1 <= port_q;
       port_d2 <= port_d1;
       read_q <= bist_ren;
-      read_d1 <= read_q;
+      read_d1 <= read_q && access_allowed;
       read_d2 <= read_d1;
     end
   end

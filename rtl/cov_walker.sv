@@ -244,17 +244,20 @@ module cov_walker #(
     end
 
     // mask table write
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a reset must not move the macro's write inputs between clock edges, so the
+    // enable clears synchronously and the address and data have no reset
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             mask_we <= 1'b0;
-            mask_addr <= '0;
-            mask_wdata <= '0;
         end else begin
             mask_we <= head_mask_write;
-            if (head_mask_write) begin
-                mask_addr <= q_start[head_index][23:16];
-                mask_wdata <= q_start[head_index][15:0];
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_mask_write) begin
+            mask_addr <= q_start[head_index][23:16];
+            mask_wdata <= q_start[head_index][15:0];
         end
     end
 
