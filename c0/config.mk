@@ -8,3 +8,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/c0/route_hooks.tcl
 
 # the reset's distribution as a tree of its own, then A0's supply check
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/c0/place_hooks.tcl
+
+# every stage times each corner with the sign-off's scaling of the extracted capacitance
+export CORNER_C_SCALE = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+export TIMING_ECO_SETUP_MARGIN = 0.2

@@ -3,7 +3,8 @@
 # the macro's limit of 0.595 ns. Each macro input over 0.50 ns on the extracted wires gets a driver of
 # drive 4, and its nets are routed again. Sign-off's extraction, with coupling, reads about 8% higher.
 set macro_slew_ns 0.50
-set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
 
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
