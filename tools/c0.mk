@@ -6,7 +6,7 @@ C0_PERIOD := 6.25
 C0_RTL_FILES = $(addprefix $(C0_SRC)/,$(RTL_FILES))
 C0_PATCHES := $(wildcard c0/rtl.patch)
 C0_CONFIG := c0/config.mk
-C0_CONFIG_SOURCES := c0/config.mk
+C0_CONFIG_SOURCES := c0/config.mk flow/layer_rc.tcl
 C0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
 C0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
 C0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
@@ -83,7 +83,8 @@ c0-exact-negative: $(C0_SRC)/.patched
 
 # A0's own checks on C0's final layout and RTL, and C0's exact check
 C0_FINAL = $(C0_PNR_DIR)/final
-C0_OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check c0-clock-report antenna-strict c0-exact
+C0_OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check c0-clock-report antenna-strict c0-exact \
+	mask-write-check c0-bist-edges
 C0_CHECK_VARS = $(C0_PNR_VARS) SIM_RTL="$(C0_RTL_FILES)" SIM_TB="$(C0_BENCH)" SIM_DIR=$(C0_DIR)/sim \
 	SIM_PERIOD=$(C0_PERIOD) NETLIST=$(C0_FINAL)/$(TOP).v SCAN_DIR=$(C0_DIR)/scan_shift EM_DEF=$(C0_FINAL)/$(TOP).def \
 	ANTENNA_GDS=$(C0_FINAL)/$(TOP).gds SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_$(C0_LEVEL) CHECK_DIR=$(C0_DIR)/checks

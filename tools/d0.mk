@@ -4,7 +4,7 @@ D0_DIR := $(BUILD)/d0
 D0_SRC := $(D0_DIR)/src
 D0_RTL_FILES = $(addprefix $(D0_SRC)/,$(RTL_FILES))
 D0_VARS = C0_LEVEL=d0 C0_PATCHES="c0/rtl.patch $(wildcard d0/rtl.patch)" C0_CONFIG=d0/config.mk \
-	C0_CONFIG_SOURCES="c0/config.mk d0/config.mk" C0_PLACE_EXTRA="$(D0_PLACE_EXTRA)" \
+	C0_CONFIG_SOURCES="c0/config.mk d0/config.mk flow/layer_rc.tcl" C0_PLACE_EXTRA="$(D0_PLACE_EXTRA)" \
 	C0_ROUTE_EXTRA="$(D0_ROUTE_EXTRA)" C0_FLOORPLAN_ARGS="$(D0_FLOORPLAN_ARGS)" C0_EXACT_FAULTS="$(D0_EXACT_FAULTS)" \
 	C0_OWN_CHECKS="$(D0_OWN_CHECKS)" C0_FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk tools/d0.mk"
 D0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
@@ -77,7 +77,7 @@ d0-trace-negative:
 	done
 
 # the BIST edge bench (reads at the end of bist_en, resets after and inside BIST sessions) through the same rules
-D0_BIST_TRACE_VARS = TRACE_RUNS="test=edge_reads test=empty_selects test=reset_after_bist test=reset_in_bist" \
+D0_BIST_TRACE_VARS = TRACE_RUNS="test=edge_reads test=empty_selects test=reset_after_bist test=reset_in_bist test=ignored_reads" \
 	TRACE_TOP=bist_edges_tb TRACE_BENCH=tests/bist_edges_tb.sv D0_TRACE=$(D0_DIR)/bist_trace \
 	D0_TRACE_NEGATIVE=$(D0_DIR)/bist_trace_negative D0_TRACE_FAULTS=d0_bist_return:test=edge_reads
 
