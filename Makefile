@@ -8,6 +8,8 @@ SIGNOFF_CORES ?= 4
 # out-of-memory killer; four runs of two cores each ran for hours, since at two cores the sign-off ran the kit's
 # extra rules as one deck on one core instead of in parts side by side (run record 24)
 SIGNOFF_AT_ONCE ?= 2
+# --record after a change that moves the main figures, so that runs/signoff.csv takes them
+SIGNOFF_FLAGS ?=
 
 RTL_FILES := $(shell cat rtl/files.f)
 
@@ -36,6 +38,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/c0.mk
 include tools/d0.mk
+include tools/bist_edges.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
@@ -80,14 +83,16 @@ early-check: $(PNR_RESULTS)/3_place.def
 		--out $(BUILD)/signoff/early
 
 # what every landing must pass
-ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci d0-ci
+ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci d0-ci \
+	mask-write-synth bist-edges
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
 
 # the whole sign-off from a clean checkout, A0, its B0 metal change and the C0 stepping, each followed by the
 # project's own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
-OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict
-B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv b0-exact
+OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict mask-write-check bist-edges-a0
+B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv b0-exact mask-write-check \
+	bist-edges-b0
 B0_BENCH := $(B0_SRC)/tb/$(TOP)_tb.sv $(B0_SRC)/tb/$(TOP)_tb_probes.sv
 B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB="$(B0_BENCH)" SIM_DIR=$(B0_DIR)/sim \
 	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def ANTENNA_GDS=$(B0_FINAL)/$(TOP).gds \
@@ -154,7 +159,7 @@ endef
 # one level's sign-off and then its own checks, each into a log of its own, with the verdict in LEVEL.status
 define level_signoff
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
 		|| status=1; \
 	( $(call own_checks,$(2),$(3),$(4)); exit $$status ) > $(BUILD)/signoff/$(1).own.log 2>&1; \
 	echo $$? > $(BUILD)/signoff/$(1).status

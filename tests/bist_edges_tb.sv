@@ -6,7 +6,9 @@ module bist_edges_tb;
   localparam int COUNTER_MACROS = 8;
   localparam int BIST_LATENCY = 4;
   localparam int BIST_LEAD = 2;
-  // no first strobe is given for bist_en held high across a release, so accesses closer to it are traced only
+  // the first strobe that can act after a release is the one sampled at this rising edge with rst_n high
+  localparam int FIRST_STROBE_EDGE = 5;
+  // reads in the cycles up to this after a release, with bist_en held high across it
   localparam int RELEASE_SETTLE = 8;
   localparam int RESET_CYCLES = 4;
   localparam int SWEEP_CYCLES = 256;
@@ -74,8 +76,11 @@ module bist_edges_tb;
   bit in_reset = 1'b1;
   int release_cycle = 0;
   int last_bist_cycle = -1;
+  int enable_cycles = 0;
+  int release_edges = 0;
   int reads_checked = 0;
   int reads_traced = 0;
+  int reads_ignored = 0;
   int writes = 0;
 
   // macro contents as the interface defines them
@@ -104,6 +109,11 @@ module bist_edges_tb;
   read_t pending [$];
   bit hold_known = 1'b0;
   logic [31:0] hold_value = '0;
+
+  // a word that bist_rdata must show in every cycle while watched
+  bit watch_on = 1'b0;
+  logic [31:0] watch_value = '0;
+  int ignored_strobe = 0;
 
   // session plan, slot 0 being the first cycle of bist_en
   typedef struct {
@@ -154,11 +164,15 @@ module bist_edges_tb;
   task automatic sample();
     read_t item;
 
-    if (bist_en === 1'b1)
+    if (bist_en === 1'b1) begin
       last_bist_cycle = cycle;
+      enable_cycles++;
+    end else
+      enable_cycles = 0;
 
     // reset clears every register, the read pipeline and bist_rdata included
     if (rst_n !== 1'b1) begin
+      release_edges = 0;
       pending.delete();
       hold_known = 1'b1;
       hold_value = '0;
@@ -176,6 +190,13 @@ module bist_edges_tb;
       return;
     end
     in_reset = 1'b0;
+    release_edges++;
+
+    if (watch_on && bist_rdata !== watch_value) begin
+      fail($sformatf("bist_rdata changed from %h to %h, %0d cycles after the ignored read strobe", watch_value,
+                     bist_rdata, cycle - ignored_strobe));
+      return;
+    end
 
     // read returns, and the hold between them
     if (pending.size() != 0 && pending[0].due < cycle)
@@ -249,14 +270,24 @@ module bist_edges_tb;
       end
   endtask
 
-  // one strobe, with a word expected only where the interface defines the access
-  task automatic access(input access_t item, input bit in_window);
+  // the strobe of the next cycle acts only with bist_en high in it and in the two cycles before it, and not
+  // before the fifth edge after a release (interface description, BIST access)
+  function automatic bit strobe_acts(input bit enable);
+    return enable && enable_cycles >= BIST_LEAD && release_edges >= FIRST_STROBE_EDGE - 1;
+  endfunction
+
+  // one strobe, with bist_en as driven in its cycle. A read that the rule ignores is no read, so the hold check
+  // stays armed through it. Every strobe is classified, also next to a release. A read that acts on a word the
+  // bench does not know is traced only and clears the hold check until the next checked read. Such words are
+  // counter words between a reset and the end of its clear sweep, and words written in the three cycles before
+  // a reset.
+  task automatic access(input access_t item, input bit enable);
     int strobe;
     bit defined;
     read_t entry;
 
     strobe = cycle + 1;
-    defined = in_window && rst_n === 1'b1 && strobe - release_cycle >= RELEASE_SETTLE;
+    defined = strobe_acts(enable);
     bist_sel <= 4'(item.select);
     bist_port <= item.port;
     bist_addr <= 8'(item.address);
@@ -277,6 +308,11 @@ module bist_edges_tb;
 
     bist_wdata <= 32'(next_random());
     bist_ren <= 1'b1;
+    if (!defined) begin
+      ignored_strobe = strobe;
+      reads_ignored++;
+      return;
+    end
     entry.due = strobe + BIST_LATENCY;
     entry.select = item.select;
     entry.port = item.port;
@@ -284,11 +320,11 @@ module bist_edges_tb;
     if (item.select >= MACROS) begin
       entry.want = '0;
       entry.mask = '1;
-      entry.checked = defined;
+      entry.checked = 1'b1;
     end else begin
       entry.want = memory[item.select][item.address];
       entry.mask = (item.select >= COUNTER_MACROS) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-      entry.checked = defined && known[item.select][item.address];
+      entry.checked = known[item.select][item.address];
     end
     pending.push_back(entry);
     if (entry.checked)
@@ -351,7 +387,7 @@ module bist_edges_tb;
       bist_ren <= 1'b0;
       foreach (plan[i])
         if (plan[i].slot == slot)
-          access(plan[i], slot >= BIST_LEAD && slot < length);
+          access(plan[i], slot >= 0 && slot < length);
       if (slot == reset_slot)
         assert_reset();
       if (slot == release_slot)
@@ -532,6 +568,53 @@ module bist_edges_tb;
     end
   endtask
 
+  // single read strobes of word 20 of macro 0 on port A that the rule ignores, after reads that left 33333333
+  // on bist_rdata and 11111111 at the output of that port
+  task automatic run_ignored_reads();
+    phase = "ignored reads, the words";
+    plan_write(2, 0, 1'b0, 10, 32'h1111_1111);
+    plan_write(3, 0, 1'b0, 20, 32'h2222_2222);
+    plan_write(4, 2, 1'b1, 30, 32'h3333_3333);
+    plan_read(5, 0, 1'b0, 10);
+    plan_read(6, 2, 1'b1, 30);
+    run_session(12, 6);
+    expect_rdata(32'h3333_3333);
+
+    // bist_en rising in cycle E, the strobe in E + 1
+    phase = "ignored reads, strobe in E+1 with bist_en rising in E";
+    plan_read(1, 0, 1'b0, 20);
+    watch_rdata(32'h3333_3333, 12, 6);
+
+    // the strobe in the first cycle of bist_en low, F
+    phase = "ignored reads, strobe in F, the first cycle of bist_en low";
+    plan_read(12, 0, 1'b0, 20);
+    watch_rdata(32'h3333_3333, 12, 8);
+
+    // the strobe after 21 cycles of bist_en low
+    phase = "ignored reads, strobe after 21 cycles of bist_en low";
+    plan_read(8, 0, 1'b0, 20);
+    watch_rdata(32'h3333_3333, 0, 8);
+
+    phase = "ignored reads, the word read in a session";
+    plan_read(2, 0, 1'b0, 20);
+    run_session(8, 6);
+    expect_rdata(32'h2222_2222);
+  endtask
+
+  // a session with bist_rdata held at value through it, its gap and the read latency after
+  task automatic watch_rdata(input logic [31:0] value, input int length, input int gap);
+    watch_value = value;
+    watch_on = 1'b1;
+    run_session(length, gap);
+    ticks(BIST_LATENCY);
+    watch_on = 1'b0;
+  endtask
+
+  task automatic expect_rdata(input logic [31:0] value);
+    if (bist_rdata !== value)
+      fail($sformatf("bist_rdata %h, expected %h", bist_rdata, value));
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -551,6 +634,7 @@ module bist_edges_tb;
       "empty_selects": run_empty_selects();
       "reset_after_bist": run_reset_after_bist();
       "reset_in_bist": run_reset_in_bist();
+      "ignored_reads": run_ignored_reads();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
@@ -558,8 +642,8 @@ module bist_edges_tb;
     ticks(8);
     if (pending.size() != 0)
       fail("reads still in flight at the end");
-    $display("bist_edges %s: %0d reads checked, %0d traced only, %0d writes, %0d cycles", test_name, reads_checked,
-             reads_traced, writes, cycle);
+    $display("bist_edges %s: %0d reads checked, %0d traced only, %0d ignored, %0d writes, %0d cycles", test_name,
+             reads_checked, reads_traced, reads_ignored, writes, cycle);
     $display("BENCH PASS");
     $finish;
   end
