@@ -72,6 +72,8 @@ PORT_SIDES = [
     (r"^scan_", "bottom", "east"),
 ]
 PIN_CORNER_CLEARANCE = 15.0
+# BIST return register in the middle of the south-west channel, away from its east mouth
+RETURN_WIDTH = 200.0
 # egress fence beside the east pins, clear of the edge so that port buffers can stand there
 EGRESS_WIDTH = 110.0
 EGRESS_HEIGHT = 400.0
@@ -605,6 +607,26 @@ def port_units(geo):
     }]
 
 
+def return_units(geo):
+    """The BIST return register in the middle of the south-west counter channel.
+
+    The eastern channels' return words enter that channel through its east mouth, where its own datapath
+    already crowds the wires, so the register and its last or stage stand halfway between the mouth and the
+    channel's west end, towards the BIST pins.
+    """
+    x0, y0, x1, y1 = geo["regions"]["channel_h0_b1"]
+    middle = (x0 + x1) / 2
+    core = geo["core"]
+    left = snap_down(middle - RETURN_WIDTH / 2 - core[0], SITE_WIDTH) + core[0]
+    right = snap_down(middle + RETURN_WIDTH / 2 - core[0], SITE_WIDTH) + core[0]
+    return [{
+        "name": "bist_return",
+        "pattern": r"^u_bist[./](bist_rdata|u_gate_return)",
+        "region": "channel_h0_b1",
+        "rects": [rect(left, y0, right, y1)],
+    }]
+
+
 def straps(geo):
     """TopMetal1 strap pairs with one pair centred in the middle gap and its neighbours over the macros.
 
@@ -633,6 +655,8 @@ def main():
                         help="leave the read-modify-write datapaths unfenced, to the timing-driven placer")
     parser.add_argument("--port-fences", action="store_true", help="fence the egress beside the east pins (needs --pins)")
     parser.add_argument("--clear-mouths", action="store_true", help="keep spare groups off the channel mouths")
+    parser.add_argument("--return-fence", action="store_true",
+                        help="fence the BIST return register into the middle of the south-west channel")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
@@ -653,6 +677,8 @@ def main():
             sys.exit("floorplan: --port-fences needs --pins")
         geo["pin_table"] = list(csv.DictReader(open(args.pins)))
         geo["units"] += port_units(geo)
+    if args.return_fence:
+        geo["units"] += return_units(geo)
     geo["straps"] = straps(geo)
 
     pins = []
