@@ -144,13 +144,16 @@ c0-image: $(C0_FINAL)/$(TOP).gds
 	cp $(C0_DIR)/$(C0_LEVEL)_layout.png doc/$(C0_LEVEL)_layout.png
 	ls -l doc/$(C0_LEVEL)_layout.png
 
-# the miter of C0's surviving mutant against C0's RTL; a task that must fail is marked so in its .sby file
+# the miters of C0's surviving mutants against C0's RTL: the channel's sweep-write copy, and A0's miter of the
+# sequencer's bank_ready mutant on C0's sources; a task that must fail is marked so in its .sby file
 .PHONY: c0-mutant-proofs
 
 c0-mutant-proofs: $(C0_SRC)/.patched
-	rm -rf $(C0_DIR)/formal/mutant_102_c0 $(C0_DIR)/formal/mutant_102_c0_*
+	rm -rf $(C0_DIR)/formal/mutant_102_c0 $(C0_DIR)/formal/mutant_102_c0_* $(C0_DIR)/formal/mutant_106 \
+		$(C0_DIR)/formal/mutant_106_*
 	mkdir -p $(C0_DIR)/formal
 	cd $(C0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(C0_DIR))/formal/mutant_102_c0 formal/mutant_102_c0.sby
+	cd $(C0_SRC) && sby -f -j 2 --sequential --prefix $(abspath $(C0_DIR))/formal/mutant_106 formal/mutant_106.sby
 
 # the extra bench on two RTL faults that the locked bench passes: each must fail its run with its own message,
 # and the same runs must pass on C0's RTL
