@@ -55,5 +55,9 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+# macro input slew, then setup and hold on the extracted wires, timed as the sign-off's extraction reads each
+# corner, with a margin for what remains
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hooks.tcl
+export CORNER_C_SCALE = slow 1.12 fast 0.88
+export TIMING_ECO_SETUP_MARGIN = 0.2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
