@@ -206,7 +206,7 @@ grt-overflow: $(PNR_RESULTS)/5_1_grt.odb
 route: $(PNR_RESULTS)/5_route.odb
 
 PNR_ROUTE_EXTRA ?=
-SOURCES_route = flow/route_eco.tcl $(PNR_ROUTE_EXTRA)
+SOURCES_route = flow/route_eco.tcl flow/timing_eco.tcl flow/route_hooks.tcl $(PNR_ROUTE_EXTRA)
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call pnr_content,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call STAGE_DEF,5_route)
