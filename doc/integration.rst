@@ -680,12 +680,16 @@ their function, inputs and loads.
 Reset
 -----
 
-``rst_n`` is active low. It clears every register asynchronously, and its
+``rst_n`` is active low. It clears every register asynchronously, apart
+from the mask-table write registers (interface description, Reset), and its
 release passes a two-flop synchronizer inside the block, so the chip may
 release it at any time. After release the block writes zero into every word
 of the eight counter macros, which takes 256 cycles, and ``edge_tready`` and
 ``cov_tvalid`` stay low until the sweep ends. The mask table keeps its
-contents through reset and must be loaded before the first edge.
+contents through reset and must be loaded before the first edge. A reset
+asserted at any time, also during a mask-table write, leaves every table
+word unchanged except the one that a write in flight targets, which may or
+may not be written.
 
 The wire from ``rst_n`` to the registers is bounded to one core period, and
 hold and removal from it are not timed. The timing models carry this bound
@@ -773,18 +777,20 @@ side (3.759 ns).
    * - 0 to 7
      - Counter macro of lane l, half h and buffer b, with ``bist_sel`` = 4b + 2h + l (``bist_port`` 0 selects port A, 1 port B)
    * - 8, 9
-     - Mask macro of lane 0, lane 1 (port A only, ``bist_wdata[15:0]``)
+     - Mask macro of lane 0, lane 1 (port A only, ``bist_wdata[15:0]``, a read returns the entry in bits 15:0 and 0 in bits 31:16)
    * - 10 to 15
      - None, and reads return 0
 
 The bus is registered. ``bist_en`` must be high for two cycles before the
-first strobe, and strobes in the first and last cycle of the macros' BIST
-enable are ignored. A write strobe in cycle t writes its word at the
-selected port. A read strobe in cycle t returns its word on ``bist_rdata`` in
-cycle t + 4, where it holds until the next read returns. The functional
-SRAM enables stay low while BIST is enabled and for two cycles after.
-Functional traffic during BIST is not supported, and a reset must follow
-BIST before functional use.
+first strobe. A strobe in cycle t acts only when ``bist_en`` is high in
+cycles t - 2, t - 1 and t. Any other strobe is ignored and changes neither
+a macro nor ``bist_rdata``. After a reset, strobes act from the one sampled
+at the fifth rising edge of ``clk`` with ``rst_n`` high. A write strobe in
+cycle t writes its word at the selected port. A read strobe in cycle t
+returns its word on ``bist_rdata`` in cycle t + 4, where it holds until the
+next read returns. The functional SRAM enables stay low while BIST is
+enabled and for two cycles after. Functional traffic during BIST is not
+supported, and a reset must follow BIST before functional use.
 
 Not covered
 -----------

@@ -260,13 +260,13 @@ coverage follows the exact geometry as closely as for any other edge.
      - Other bits ignored
    * - 2, 61:58 = 0
      - Fill rule
-     - Bit 0: 0 nonzero, 1 even-odd
+     - Bit 0: 0 nonzero, 1 even-odd. Other bits ignored
    * - 2, 61:58 = 1
      - Tile origin
-     - Bits 7:0 tile x, 15:8 tile y
+     - Bits 7:0 tile x, 15:8 tile y. Other bits ignored
    * - 2, 61:58 = 2
      - Mask-table write
-     - Bits 23:16 address, 15:0 entry
+     - Bits 23:16 address, 15:0 entry. Other bits ignored
    * - 2, 61:58 = 3
      - Status read
      - Other bits ignored
@@ -300,9 +300,10 @@ keeps sending, ``edge_tready`` is first low in the cycle in which the FIFO
 holds six entries. The beat in the input register, and the one on the pins
 in that cycle, then fill it to exactly eight, so a sender that keeps the
 rule never loses a beat. One more beat would be dropped. A beat that finds
-no room is dropped and sets the overflow flag. ``edge_tready`` is low during reset, the
-clear sweep that follows it and BIST, and a beat sent then is dropped and
-sets the overflow flag (except while ``rst_n`` is low, when it is ignored).
+no room is dropped and sets the overflow flag. ``edge_tready`` is low during
+reset, the clear sweep that follows it and BIST, and a beat sent then is
+dropped and sets the overflow flag (except while ``rst_n`` is low and at the
+first two rising edges of ``clk`` after it rises, when it is ignored).
 
 East port
 ---------
@@ -386,12 +387,15 @@ With the lanes holding no earlier update, the previous resolve finished and
 ``cov_tready`` high, the first beat of a tile leaves at most 8 cycles after
 its close record is on the west pins. A tile resolves in 16 x ``TILE_ROWS``
 cycles without back-pressure, and the east port carries one beat per cycle
-across tile boundaries. A pixel update is the read-modify-write that
-the walker issues for a pixel p of a row in which column p or column p - 1
-holds a crossing. Two pixel updates per cycle are sustained over many edges
-that cross two or more pixels in each row they cover. The mask of an update
-can be empty once the table has placed every crossing of those columns in
-the other pixel, so the count of updates that change a counter is lower. A single
+across tile boundaries. A status beat between two tiles adds four idle
+cycles before the first beat of the next tile. A pixel update is the
+read-modify-write that the walker issues for a pixel p of a row in which
+column p or column p - 1 holds a crossing. Two pixel updates per cycle are
+sustained over many edges that cross two or more pixels in each row they
+cover, where even and odd columns take equal shares of the updates, since
+each lane takes one update per cycle. The mask of an update can be empty
+once the table has placed every crossing of those columns in the other
+pixel, so the count of updates that change a counter is lower. A single
 edge whose rows each hold two even columns and one odd column runs at 1.5
 updates per cycle, because each lane takes one column parity.
 
@@ -399,16 +403,28 @@ Reset
 -----
 
 The block has one clock domain and one reset. ``rst_n`` low clears every
-register at once (asynchronously); it is released through a two-flop
-synchronizer, which ``scan_mode`` bypasses. After release the sequencer
-writes zero into all 256 words of all eight counter macros, which takes 256
-cycles, and ``edge_tready`` and ``cov_tvalid`` stay low until it ends. The
-left-cover counts, the tile origin and the sticky flags reset to zero, the
-fill rule to nonzero and the idle bit to 1. The mask table keeps its contents, which are
-undefined after power-up, BIST or scan shift and must be loaded before use.
+register at once (asynchronously), except that the mask-table write enable
+clears at the next rising edge of ``clk`` and the write address and data
+are not reset. The release passes a two-flop synchronizer, which
+``scan_mode`` bypasses. After release the sequencer writes zero into all
+256 words of all eight counter macros, which takes 256 cycles, and
+``edge_tready`` and ``cov_tvalid`` stay low until it ends. ``edge_tready``
+is first high after the 261st rising edge of ``clk`` with ``rst_n`` high.
+The left-cover counts, the tile origin and the sticky flags reset to zero,
+the fill rule to nonzero and the idle bit to 1.
+
 A reset in mid-traffic discards every record, update and beat in flight,
 and ``cov_tvalid`` falls with it. The first beat after the sweep that the
-sender may drive is taken.
+sender may drive is taken. A sender that is not reset with the block loses
+the beats that it sends in its ready latency after a reset begins, and any
+of them that arrives from the third rising edge of ``clk`` after ``rst_n``
+rises sets the overflow flag.
+
+The mask table keeps its contents through reset. A reset asserted at any
+time, also during a mask-table write, leaves every table word unchanged
+except the one that a write in flight targets, which may or may not be
+written. The table is undefined after power-up, BIST or scan shift and must
+be loaded before use.
 
 BIST access
 -----------
@@ -422,18 +438,20 @@ BIST access
    * - 0 to 7
      - Counter macro of lane l, half h and buffer b, with ``bist_sel`` = 4b + 2h + l
    * - 8, 9
-     - Mask macro of lane 0, lane 1 (port A only)
+     - Mask macro of lane 0, lane 1 (port A only, a read returns the entry in bits 15:0 and 0 in bits 31:16)
    * - 10 to 15
      - None; reads return 0
 
 The BIST bus is registered. The macros' BIST enable is the second register
 stage of ``bist_en``, so ``bist_en`` must be high for two cycles before the
-first strobe, and strobes in the first and last cycle of the macros' BIST
-enable are ignored. A read strobe in cycle t returns its word on
-``bist_rdata`` in cycle t + 4, which holds until the next read returns. A
-write strobe in cycle t writes its word at the selected port. The mask
-macros ignore ``bist_port``. Functional
-SRAM enables stay low while the registered ``bist_en`` is high and for two
+first strobe. A strobe in cycle t acts only when ``bist_en`` is high in
+cycles t - 2, t - 1 and t. Any other strobe is ignored and changes neither a
+macro nor ``bist_rdata``. After a reset, strobes act from the one sampled at
+the fifth rising edge of ``clk`` with ``rst_n`` high. A read strobe in cycle
+t returns its word on ``bist_rdata`` in cycle t + 4, which holds until the
+next read returns. A write strobe in cycle t writes its word at the
+selected port. The mask macros ignore ``bist_port``. Functional SRAM
+enables stay low while the registered ``bist_en`` is high and for two
 cycles after it falls; the clear sweep then starts again from word 0 when
 it was running or had not started. Functional traffic during BIST is not
 supported: ``edge_tready`` is low, records in flight are processed but their
@@ -463,23 +481,27 @@ in cycle t - 3, so three more beats can arrive once ``edge_tready`` is low.
 of cycle t, holds three entries or fewer (five or more free). When the FIFO
 stops draining and the sender keeps sending, ``edge_tready`` is first low in
 the cycle in which the FIFO holds four entries, and the beat in the input
-register and the three that follow fill it to exactly eight.
+register and the three that follow fill it to exactly eight. With a reset
+pulse shorter than the ready latency, a sender that is not reset with the
+block can deliver a beat at the third rising edge of ``clk`` after ``rst_n``
+rises (see `Reset`_), and the first status read then reports an overflow.
 
 Status bit 8 is set when a counter update saturates, that is when a sample
 under the update's mask holds 7 and the update adds +1, or holds -8 and the
-update adds -1. Left-cover counts do not set it. It is sticky, and is
-returned and cleared by the status read like bits 0 and 1, with a
-saturation in the cycle of the read kept for the next one. A saturation
-reaches the flag two cycles after its read-modify-write, and the status
-word is formed when the status beat is built, which waits for the beats of
-earlier tiles. Each saturation is therefore reported by exactly one status
-read, namely the first whose word is formed after it, and the stream fixes
-that read only within these bounds. It is never a read before the last
-close record that precedes the saturating edge, and never a read after the
-first status read that follows the close record of the edge's own tile.
-A status read that directly follows a close record, with no edge between
-them, reports every saturation of the tiles closed before it that no
-earlier read has reported.
+update adds -1. Left-cover counts do not set it. It is sticky and is
+returned by the status read like bits 0 and 1. Bits 0 to 2 are captured
+when the status read record is decoded, but bit 8 of the status word is
+taken, and its flag cleared, when the status beat is built, which waits for
+the beats of earlier tiles. A saturation in that cycle is kept for the next
+read. A saturation reaches the flag two cycles after its read-modify-write.
+Each saturation is therefore reported by exactly one status read, namely
+the first whose bit 8 is taken after it, and the stream fixes that read
+only within these bounds. It is never a read before the last close record
+that precedes the saturating edge, and never a read after the first status
+read that follows the close record of the edge's own tile. A status read
+that directly follows a close record, with no edge between them, reports
+every saturation of the tiles closed before it that no earlier read has
+reported.
 
 
 C0 stepping

@@ -250,15 +250,15 @@ Flat edges
 ~~~~~~~~~~
 
 ``edge_records`` in ``model/geometry.py`` turns the contours of a shape into
-edge records. An edge with abs(dx/dy) of 256 pixels per row or more, or with
-a slope that rounds to 256, does not fit the dxdy field. It is sent as the
-interface description requires, as one record per subscanline that it
-crosses, with y_first = y_last, dxdy = 0 and x the exact crossing rounded
-down to 1/256 pixel. Because 1/16 is a multiple of 1/256, the rounding never
-changes floor(16 x), so the representative crossing of each record lies
-within 1/32 pixel of the true one. ``edge_record`` in the model refuses a
-dxdy outside the field, so an edge that is not split raises an error instead
-of leaving with a clipped or wrapped slope.
+edge records. An edge with abs(dx/dy) of 256 pixels per row or more does
+not fit the dxdy field. It is sent as the interface description requires,
+as one record per subscanline that it crosses, with y_first = y_last,
+dxdy = 0 and x the exact crossing rounded down to 1/256 pixel. Because
+1/16 is a multiple of 1/256, the rounding never changes floor(16 x), so the
+representative crossing of each record lies within 1/32 pixel of the true
+one. ``edge_record`` in the model refuses a dxdy outside the field, so an
+edge that is not split raises an error instead of leaving with a clipped or
+wrapped slope.
 
 ``FLAT_BARS`` in ``model/geometry.py`` holds two tiles of long thin bars
 with slopes of 256 to 4096 pixels per row in both signs, some reaching far
