@@ -8,7 +8,7 @@ D0_VARS = C0_LEVEL=d0 C0_PATCHES="c0/rtl.patch $(wildcard d0/rtl.patch)" C0_CONF
 	C0_ROUTE_EXTRA="$(D0_ROUTE_EXTRA)" C0_FLOORPLAN_ARGS="$(D0_FLOORPLAN_ARGS)" C0_EXACT_FAULTS="$(D0_EXACT_FAULTS)" \
 	C0_OWN_CHECKS="$(D0_OWN_CHECKS)" C0_FLOORPLAN_INPUTS="doc/pins.csv tools/c0.mk tools/d0.mk"
 D0_PLACE_EXTRA := flow/reset_tree.tcl c0/place_hooks.tcl
-D0_ROUTE_EXTRA := flow/timing_eco.tcl c0/route_hooks.tcl
+D0_ROUTE_EXTRA :=
 D0_FLOORPLAN_ARGS := --clear-mouths --return-fence
 D0_EXACT_FAULTS := c0_flag_late c0_flag_drop c0_flag_clear c0_counter_six
 # C0's own checks, and the port traces against C0 on the locked bench and the BIST edge bench

@@ -21,11 +21,16 @@ $(B0_SRC)/.patched: $(call content,b0_src)
 	for patch in $(B0_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(B0_SRC) < $$patch || exit 1; done
 	touch $@
 
-# the committed connection table must be the one that A0's layout gives
+# the committed connection table must be the one that A0's layout gives, and the RTL patch must name its spare flops
 b0-plan-check: $(PNR_FINAL)/$(TOP).def
 	mkdir -p $(B0_DIR)
 	$(PYTHON) eco/b0_plan.py --def $(PNR_FINAL)/$(TOP).def --out $(B0_DIR)/b0_connections.txt
 	diff eco/b0_connections.txt $(B0_DIR)/b0_connections.txt
+	@table=$$(sed -n 's/^u_spare\[\([0-9]*\)\]\.u_group\.u_spare_flop D .*/\1/p' eco/b0_connections.txt | tr '\n' ' '); \
+	patch=$$(sed -n 's/^+  localparam int \(CHANNEL_[01]_[01]\|FLAG\) = \([0-9]*\);/\2/p' eco/b0_rtl.patch | tr '\n' ' '); \
+	test -n "$$table" && test "$$table" = "$$patch" \
+		|| { echo "B0 FAIL the RTL patch names spare groups $$patch, the connection table $$table"; exit 1; }; \
+	echo "B0 spare flops in the RTL patch and the connection table: $$table"
 
 # the metal change on A0's routed database, then the flow's own final stage on it
 b0-route: $(B0_RESULTS)/6_1_fill.odb

@@ -17,8 +17,8 @@ PNR_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 PNR_CONFIG ?= flow/config.mk
 # a stepping's own flow files and floorplan inputs, on top of A0's
 PNR_EXTRA_SOURCES ?=
-FLOORPLAN_INPUTS ?=
-FLOORPLAN_ARGS ?=
+FLOORPLAN_INPUTS ?= doc/pins.csv
+FLOORPLAN_ARGS ?= --pins doc/pins.csv
 PNR_FLOORPLAN_FILES := flow/config.mk $(PNR_EXTRA_SOURCES) $(addprefix flow/,spare_keep.tcl scan_swap.tcl make_tracks.tcl fastroute.tcl \
 	channel_fences.tcl spare_place.tcl pdn.tcl pdn_check.tcl)
 
