@@ -85,6 +85,7 @@ def main():
 
     lines = []
     channel_flops = []
+    status_gate = find("u_egress.u_status_saturation")
     for key in sorted(channels):
         # four neighbours along the channel into each nor4, the four nor4s into a nand4, then a flop
         # each nor4 sits halfway between its four nets and the middle of the channel, because a nor4_1 drives
@@ -104,12 +105,13 @@ def main():
         nand4 = take("nand4", middle, f"{channel}: any hit")
         for pin, nor4 in zip("ABCD", nor_cells):
             lines.append((nand4, pin, nor4, "Y"))
-        flop = take("flop", place(nand4), f"{channel}: registered hit")
+        # the registered hit stands halfway to the flag, so that neither the nand4 nor the flop drives the whole
+        # wire: from the south-west channel a flop beside its nand4 loaded its Q with 301 fF, over the 300 limit
+        flop = take("flop", centre([place(nand4), place(status_gate)]), f"{channel}: registered hit")
         lines.append((flop, "D", nand4, "Y"))
         channel_flops.append(flop)
 
     # sticky flag next to the status gate of the egress: next = set | (flag & !clear)
-    status_gate = find("u_egress.u_status_saturation")
     near = place(status_gate)
 
     # beat_status and every buffered copy of it but a few drive the fanout limit of 8 already, so the clear
