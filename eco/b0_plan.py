@@ -85,7 +85,6 @@ def main():
 
     lines = []
     channel_flops = []
-    status_gate = find("u_egress.u_status_saturation")
     for key in sorted(channels):
         # four neighbours along the channel into each nor4, the four nor4s into a nand4, then a flop
         # each nor4 sits halfway between its four nets and the middle of the channel, because a nor4_1 drives
@@ -105,13 +104,12 @@ def main():
         nand4 = take("nand4", middle, f"{channel}: any hit")
         for pin, nor4 in zip("ABCD", nor_cells):
             lines.append((nand4, pin, nor4, "Y"))
-        # the registered hit stands halfway to the flag, so that neither the nand4 nor the flop drives the whole
-        # wire: from the south-west channel a flop beside its nand4 loaded its Q with 301 fF, over the 300 limit
-        flop = take("flop", centre([place(nand4), place(status_gate)]), f"{channel}: registered hit")
+        flop = take("flop", place(nand4), f"{channel}: registered hit")
         lines.append((flop, "D", nand4, "Y"))
         channel_flops.append(flop)
 
     # sticky flag next to the status gate of the egress: next = set | (flag & !clear)
+    status_gate = find("u_egress.u_status_saturation")
     near = place(status_gate)
 
     # beat_status and every buffered copy of it but a few drive the fanout limit of 8 already, so the clear
@@ -140,7 +138,10 @@ def main():
     if not copies:
         sys.exit("b0_plan: no copy of beat_status has room for one more load")
     clear = min(copies)[2]
-    any_set = take("nor4", near, "saturation flag: no channel hit")
+    # the channel registers' nor4 stands at their centre, so that no drive-1 flop drives the whole way from its
+    # channel to the flag: from the south-west channel to the flag's group the wire loaded a flop's Q with
+    # 301 fF, over the 300 fF limit
+    any_set = take("nor4", centre([place(flop) for flop in channel_flops]), "saturation flag: no channel hit")
     for pin, flop in zip("ABCD", channel_flops):
         lines.append((any_set, pin, flop, "Q"))
     flag = take("flop", near, "saturation flag: sticky register, status bit 8")

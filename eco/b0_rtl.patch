@@ -100,10 +100,10 @@ diff -ru a/rtl/cov_raster.sv b/rtl/cov_raster.sv
 +  // saturation flag of the B0 stepping, held in spare flops: one per counter channel, where the two lanes'
 +  // datapaths of one buffer half meet, and the sticky flag beside the egress. A saturation therefore reaches
 +  // the flag two cycles after its update, and the status beat that clears the flag keeps a new one.
-+  localparam int CHANNEL_0_0 = 119;
-+  localparam int CHANNEL_0_1 = 144;
-+  localparam int CHANNEL_1_0 = 113;
-+  localparam int CHANNEL_1_1 = 146;
++  localparam int CHANNEL_0_0 = 168;
++  localparam int CHANNEL_0_1 = 186;
++  localparam int CHANNEL_1_0 = 175;
++  localparam int CHANNEL_1_1 = 195;
 +  localparam int FLAG = 134;
 +
 +  always_comb begin
