@@ -70,11 +70,12 @@ word, kept through synthesis and layout with their drivers. A net is high
 in the cycle in which the datapath applies a valid update that saturates
 its counter. The two lanes' datapaths of one buffer half lie in the same
 horizontal channel, so their 16 nets are combined where they lie: four nor4
-gates take four neighbouring nets each, a nand4 joins them, and the
-channel's spare flip-flop registers the result. The nets sit on the
+gates take four neighbouring nets each, a nand4 joins them, and a spare
+flip-flop beside the nand4 registers the result. The nets sit on the
 counter loop, which has the least slack of the design, and the channel
-register keeps the wires from there short. The four channel registers
-feed a nor4 beside the egress, whose spare group also holds the flag:
+register keeps the wires from there short. The four channel registers feed
+a nor4 at their centre, in the middle of the die, and the nor4 feeds the
+flag in a spare group beside the egress:
 
     flag next = any channel register, or (flag and not ``beat_status``)
 
@@ -82,13 +83,16 @@ built from the group's inv and o21ai. ``beat_status`` is high exactly in
 the cycle in which the egress builds a status beat, so the flag is read and
 cleared in the same cycle, and a saturation arriving then is kept. The
 ``sg13g2_and2_1`` that held status bit 8 low in A0 takes the flag on both
-inputs.
+inputs. The nor4 stands at the registers' centre because a drive-1 output
+may load at most 300 fF: beside the flag it would be 1,359 um from the
+south-west channel's register, and at the centre each register is 944 to
+1,061 um from it.
 
 A saturation therefore reaches the flag two cycles after the update. The
 patched RTL describes the same registers, named after the spare flip-flops
-that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[176]`` and
-``u_spare[194]`` for the channels of buffer 0 half 0, buffer 0 half 1,
-buffer 1 half 0 and buffer 1 half 1, ``u_spare[124]`` for the flag), so
+that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[175]`` and
+``u_spare[195]`` for the channels of buffer 0 half 0, buffer 0 half 1,
+buffer 1 half 0 and buffer 1 half 1, ``u_spare[134]`` for the flag), so
 that sign-off pairs them by name.
 
 Wiring
@@ -100,11 +104,12 @@ Wiring
    Metal2 (blue), Metal3 (red), Metal4 (green) and Metal5 (orange) shapes
    that differ between A0 and B0, widened for visibility, over A0's outline
    and macros. Drawn by ``make b0-image`` (``scripts/xor_image.py``) from
-   the layouts of run record 12.
+   the layouts of run record 25.
 
 The four channel ORs run along the counter channels, their registers send
-one net each down or up the middle gap to the flag beside the egress, and
-the ready logic sits at the west edge beside the ingress.
+one net each to the nor4 in the middle of the die, which sends one net on
+to the flag beside the egress, and the ready logic sits at the west edge
+beside the ingress.
 
 Flow
 ----
@@ -115,7 +120,8 @@ The change is a script on A0's database and is rebuilt by ``make``:
    change, the unused spare of that kind nearest to the nets it serves. It
    writes ``eco/b0_connections.txt``, one load pin and the driver it joins
    per line. The table is committed, and ``make b0-plan-check`` fails when
-   A0's layout no longer gives the same table.
+   A0's layout no longer gives the same table, or when ``eco/b0_rtl.patch``
+   names other spare flip-flops than the table.
 #. ``eco/b0_route.tcl`` moves each listed pin from its tie net to the
    driver's net, destroys the wires of every net that gained or lost a
    pin, and routes them again with incremental global routing and detailed

@@ -44,6 +44,8 @@ changes those listed below.
      - The exact check of status bit 8 on C0's RTL, and its four faults
    * - ``make c0-bypass-negative``
      - C0's extra bench on two faults that the locked bench passes
+   * - ``make c0-mutant-proofs``
+     - The proofs of C0's two surviving mutants
    * - ``make c0-clock-report``
      - The SRAM lead against the window of 0.7 to 1.15 ns
    * - ``make c0-handoff``, ``c0-handoff-negative``
@@ -118,38 +120,55 @@ generator takes four options for C0.
   them the worst slack after routing rose from -0.495 to -0.271 ns.
 
 - ``--planned-target`` holds the floorplan check to the utilization that
-  C0's netlist gives A0's outline (0.568; placed, 0.583), not to A0's 0.54,
+  C0's netlist gives A0's outline (0.569; placed, 0.588), not to A0's 0.54,
   since C0 may not change the outline.
 
-The placement density target is 0.56
-in place of 0.62, which spreads the channel mouths. After detailed routing,
-a repair of setup and hold on the extracted wires with a 0.4 ns setup
-margin, followed by a reroute of the nets that it touched
-(``flow/timing_eco.tcl``), takes the last misses out. The margin covers
-the sign-off's slow extraction, whose resistance and capacitance stand
-about 11% above the flow's nominal ones, which on a slow edge through a
-long wire costs up to 0.3 ns more than the flow sees. Run record 18 gives
-each step with its figures.
+The placement density target is 0.56 in place of 0.62, which spreads the
+channel mouths.
 
-The synchronized reset reaches 9,055 reset pins. Repair strung it into a
+Every stage times each corner with the wire capacitance that the
+sign-off's extraction gives it, 1.12 of nominal at the slow corner and
+0.88 at the fast (``CORNER_C_SCALE``): ``flow/layer_rc.tcl`` scales the
+layer parasitics for placement, the tree and global routing, and the
+repair after routing reads the extracted wires scaled the same way. After
+detailed routing, that repair of setup and hold, with a 0.2 ns setup
+margin (``TIMING_ECO_SETUP_MARGIN``), followed by a reroute of the nets
+that it touched (``flow/timing_eco.tcl``), takes the last misses out. The
+margin covers only what the scaling leaves between the flow and the
+sign-off. Timed on the nominal extraction, C0's layout leaves +0.34 ns
+after the repair in the flow and misses the sign-off's slow corner by
+0.052 ns on the BIST address wires to the far macros
+(``u_bist.macro_bist_addr[0]`` to ``A_BIST_ADDR[0]`` of the north-east
+macro, 8 endpoints, run record 25).
+
+On C0's final layout of run record 25 the repair leaves +0.248 ns of setup
+and +0.111 ns of hold in the flow, and the sign-off reads +0.243 ns of
+setup at the slow corner and +0.111 ns of hold at the fast.
+
+The macro-input slew repair after routing (floorplan description, section
+"Routing") gives a driver of drive 4 its drive-8 twin where a macro input
+needs it. With an inverter of drive 4, a BIST enable net of C0 reaches
+0.558 ns at its macro pins (run record 25).
+
+The synchronized reset reaches 9,031 reset pins. Repair strung it into a
 chain of buffers whose shift-mode recovery moved between -0.334 and +0.307 ns
 from one layout to the next, so ``flow/reset_tree.tcl`` removes those
 buffers after detailed placement and builds a tree from the reset bypass
 mux: clusters of at most eight pins, halved along their longer side, a
 ``sg13g2_buf_4`` at the centre of each leaf cluster and a ``sg13g2_buf_8``
 above, four levels in all, kept from later repair. Recovery is then
-+1.94 ns in the functional mode and +1.36 ns in shift at the slow corner.
++3.16 ns in the functional mode and +2.80 ns in shift at the slow corner
+(run record 25).
 
-The SRAM branch is A0's. Its lead over the registers grew to 1.108 ns at
-the slow corner with C0's deeper register tree, inside the window of 0.7
-to 1.15 ns that the clocking description derives.
+The SRAM branch is A0's. Its lead over the registers is 1.031 ns at the
+slow corner and 0.446 ns at the fast (run record 25), inside the window of
+0.7 to 1.15 ns that the clocking description derives.
 
 Results
 -------
 
-Figures of C0's whole sign-off and own checks on the layout of commit
-95c7719 (run record 18), which the release run of run record 19 rebuilt
-byte for byte and signed off again.
+Figures of C0's whole sign-off and own checks on the layout that ``make
+signoff`` built at commit 504e46f (run record 25).
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +182,16 @@ byte for byte and signed off again.
      - SIGNOFF PASS, 30 checks
    * - Setup slack, slow corner, functional mode
      - not negative at 6.25 ns
-     - +0.052 ns
+     - +0.243 ns
    * - Hold slack, fast corner (func, shift)
      - not negative
-     - +0.113 ns, +0.113 ns
+     - +0.111 ns, +0.111 ns
    * - Recovery, slow corner (func, shift)
      - not negative
-     - +1.938 ns, +1.363 ns
+     - +3.164 ns, +2.800 ns
    * - SRAM lead (slow, fast)
      - 0.7 to 1.15 ns, at least 0.3 ns
-     - 1.108 ns, 0.474 ns
+     - 1.031 ns, 0.446 ns
    * - Updates per cycle (workload; lane pairs, full width, short edges)
      - at least 1.95
      - 1.961; 1.985, 1.955, 1.973
@@ -184,13 +203,13 @@ byte for byte and signed off again.
      - A0's; pins, pin order and outline equal to A0's final layout
    * - Power at the workload, 160 MHz
      - none
-     - 101.4 mW
+     - 101.2 mW
    * - Static IR drop (VDD, VSS)
      - at most 3%
-     - 0.110%, 0.127%
+     - 0.096%, 0.101%
    * - Cells
      - at most 62,000
-     - 40,215 synthesized, 51,588 in the routed netlist
-   * - Global route overflow
+     - 40,260 synthesized, 52,861 placed
+   * - Global route overflow, first route / stored routes
      - none
-     - 76 tracks, 3.6% of the die over capacity; no router violation
+     - 4 / 6 tracks, the stored ones over the adjusted capacity on edges with free tracks; no router violation

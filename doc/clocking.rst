@@ -18,27 +18,34 @@ tree is bounded to 150 ps of skew. Without that bound the tree builder
 trades skew for data-path slack, and the stock settings (a buffer distance of
 100 um and no skew bound) gave a tree of 31 levels and 2,485 buffers with
 1.17 ns of skew. The run record "Clock tree with an early SRAM branch"
-describes both trees.
+describes the first two trees below, built on the same placement. The
+third is the tree of A0's final layout of run record 25, as the tree
+builder reports it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Property
      - Stock tree
      - Bounded tree
+     - A0, run record 25
    * - Buffers
      - 2,485
      - 1,422
+     - 1,403
    * - Levels
      - 19 to 31
      - 9 to 11
+     - 9 to 10
    * - Latency as built, slow corner (ns)
      - 1.55 to 2.72
      - 1.61 to 1.70
+     - 1.63 to 1.76
    * - Skew as built (ps)
      - 1,165
      - 94
+     - 128
 
 The clock gates sit one gated branch above their registers, so their clock
 pins are reached about 0.8 ns before the registers. Reports of skew that
@@ -54,14 +61,14 @@ Each counter macro has four clock pins (``A_CLK``, ``B_CLK``,
 macros need about 1.0 ns of hold on ``B_DIN`` and 0.85 ns on the address
 pins at the slow corner, and a write register beside the macro reaches its
 pin only about 0.3 ns after its clock edge. The macro clock pins are
-therefore clocked about 0.8 ns before the registers at the slow corner
+therefore clocked 0.9 to 1.1 ns before the registers at the slow corner
 (about 0.4 ns at the fast corner), and hold repair adds delay cells for the
 remainder. The same lead adds to the read paths out of the macros and takes
 from the paths into them, which keep over 1.5 ns of margin.
 
 The lead is the difference between the depths of two trees. The register
-tree reaches its flip-flops through seven to nine buffers. The SRAM branch
-is built by hand with exactly three, so the macros lead by four to six
+tree reaches its flip-flops through eight to ten buffers. The SRAM branch
+is built by hand with exactly three, so the macros lead by five to seven
 buffer stages whatever the tree builder makes of the register tree:
 
 1. Before the tree is built, the 36 macro clock pins are moved from ``clk``
@@ -120,34 +127,34 @@ arrivals.
      - Lead over the registers (ns)
    * - 8,704 register clock pins
      - slow
-     - 1.406 / 1.477 / 1.546
-     - 1.554 / 1.632 / 1.708
+     - 1.551 / 1.635 / 1.724
+     - 1.714 / 1.807 / 1.905
      -
    * - 36 macro clock pins
      - slow
-     - 0.629 / 0.647 / 0.663
-     - 0.696 / 0.715 / 0.733
-     - 0.917
+     - 0.641 / 0.661 / 0.677
+     - 0.708 / 0.730 / 0.749
+     - 1.077
    * - 8,704 register clock pins
      - fast
-     - 0.615 / 0.647 / 0.677
-     - 0.680 / 0.715 / 0.748
+     - 0.680 / 0.709 / 0.739
+     - 0.751 / 0.783 / 0.817
      -
    * - 36 macro clock pins
      - fast
-     - 0.272 / 0.291 / 0.310
-     - 0.301 / 0.322 / 0.342
-     - 0.393
+     - 0.276 / 0.298 / 0.318
+     - 0.305 / 0.329 / 0.352
+     - 0.455
 
-These figures are those of the final A0 layout of run record 12. B0 keeps
-the tree, and its report gives a lead of 0.913 ns slow and 0.391 ns fast.
-The macros' own arrivals spread over 37 ps at the slow corner, because every
-pin is three buffers from the port. The fast lead stays just under the
-plan's 0.4 ns and above the report's 0.3 ns.
+These figures are those of A0's final layout of run record 25, from the
+clock report that ``make signoff`` runs. B0 keeps the tree, and its report
+gives a lead of 1.072 ns slow and 0.452 ns fast. The macros' own arrivals spread over 41 ps at the slow corner, because
+every pin is three buffers from the port. The fast lead is above the plan's
+0.4 ns and the report's 0.3 ns.
 
-With the lead at 0.917 ns, hold repair put 25 cells on macro inputs, 196 in
-the whole block. The tree builder's branch of run record 10 (lead
-0.624 ns) needed 343 and 520.
+On the layout of run record 12, with a lead of 0.917 ns, hold repair put
+25 cells on macro inputs, 196 in the whole block. The tree builder's branch
+of run record 10 (lead 0.624 ns) needed 343 and 520.
 
 Sign-off of the routed layout found:
 
@@ -159,21 +166,21 @@ Sign-off of the routed layout found:
      - Slow
      - Fast
    * - Worst hold at a macro input, functional mode (ns)
-     - +0.200 (``B_DIN[15]``)
-     - +0.081 (``B_DIN[2]``)
+     - +0.270 (``B_DIN[31]``)
+     - +0.099 (``B_DIN[23]``)
    * - Macro hold requirement at that pin (ns)
-     - 0.865
-     - 0.342
+     - 0.932
+     - 0.346
    * - Macro ``B_CLK`` arrival on that path (ns)
-     - 0.803
-     - 0.371
+     - 0.761
+     - 0.385
    * - Mean register arrival, sign-off's figure (ns)
-     - 1.659
-     - 0.721
+     - 1.821
+     - 0.774
 
-The sign-off's clocks check passed, with a register skew of 157 ps, a
-port-register skew of 61 ps and a clock pin slew of 66 ps. These figures
-come from the whole sign-off of run record 12.
+The sign-off's clocks check passed, with a register skew of 190 ps, a
+port-register skew of 69 ps and a clock pin slew of 67 ps. These figures
+come from A0's whole sign-off of run record 25.
 
 C0 lead window
 --------------
@@ -185,13 +192,15 @@ bounded on both sides at the slow corner.
   repair grows on the macro inputs (343 cells at 0.624 ns in run record 12).
 - At most 1.15 ns, for setup into the macro pins. The lead takes its whole
   value from these paths, which are launched by the registers and
-  captured by the macros' earlier clock. On A0's layout the worst of them
-  kept +1.537 ns at 7.518 ns with a lead of 0.917 ns, so +0.269 ns at
-  6.25 ns, and the lead may grow by that much at most (1.186 ns). The
-  report stops 0.036 ns short of it for the derates on the extra lead.
+  captured by the macros' earlier clock. On A0's layout of run record 12
+  the worst of them kept +1.537 ns at 7.518 ns with a lead of 0.917 ns, so
+  +0.269 ns at 6.25 ns, and the lead may grow by that much at most
+  (1.186 ns). The report stops 0.036 ns short of it for the derates on the
+  extra lead.
 
 At the fast corner the bound stays 0.3 ns: the worst macro input hold of
-A0 (+0.081 ns at a lead of 0.371 ns) keeps about +0.01 ns there. The
+A0's layout of run record 12 (+0.081 ns at a lead of 0.371 ns) keeps about
++0.01 ns there. The
 read paths out of the macros gain what the lead adds and set no bound.
 ``make c0-clock-report`` holds C0's final layout to both slow bounds and
 to the fast one.
@@ -207,30 +216,31 @@ to the fast one.
      - Lead over the registers (ns)
    * - 9,057 register clock pins
      - slow
-     - 1.557 / 1.639 / 1.737
-     - 1.721 / 1.811 / 1.920
+     - 1.503 / 1.580 / 1.667
+     - 1.661 / 1.746 / 1.842
      -
    * - 36 macro clock pins
      - slow
-     - 0.615 / 0.636 / 0.655
-     - 0.680 / 0.703 / 0.724
-     - 1.108
+     - 0.626 / 0.647 / 0.672
+     - 0.691 / 0.715 / 0.743
+     - 1.031
    * - 9,057 register clock pins
      - fast
-     - 0.687 / 0.717 / 0.759
-     - 0.759 / 0.792 / 0.839
+     - 0.661 / 0.692 / 0.727
+     - 0.731 / 0.764 / 0.804
      -
    * - 36 macro clock pins
      - fast
      - 0.268 / 0.288 / 0.307
-     - 0.296 / 0.318 / 0.339
-     - 0.474
+     - 0.296 / 0.318 / 0.340
+     - 0.446
 
-C0's register tree is about 0.2 ns deeper than A0's at the slow corner
-(9,057 registers, and repair at 6.25 ns), so the lead grew from 0.917 to
-1.108 ns, inside the window with 0.042 ns to spare. On C0's final layout
-the paths into the macro pins keep +0.179 ns (a BIST enable) and the reads
-out of them +0.365 ns (run record 18).
+These figures are those of C0's final layout of run record 25 (``make
+c0-clock-report``). C0's register tree arrives 0.06 ns before A0's at the
+slow corner, and the lead of 1.031 ns lies inside the window with 0.119 ns
+to spare. At the sign-off's slow corner the paths into the macro pins keep
++0.567 ns (a BIST address) and the reads out of them +0.377 ns (a mask
+macro's read into ``p2_table``).
 
 D0 lead
 -------
@@ -243,7 +253,7 @@ C0's at the slow corner. With C0's three-buffer SRAM branch the lead was
 1.240 ns after the tree (design review D1). Three ``sg13g2_buf_8`` ahead
 of the branch's root (``SRAM_BRANCH_DELAY`` in ``d0/config.mk``) delay the
 macros by about 0.27 ns at the slow corner and 0.11 ns at the fast, which
-puts the lead at 0.924 to 0.975 ns after the tree, near the window's middle.
+puts the lead near the window's middle.
 
 .. list-table::
    :header-rows: 1
@@ -256,27 +266,27 @@ puts the lead at 0.924 to 0.975 ns after the tree, near the window's middle.
      - Lead over the registers (ns)
    * - 9,068 register clock pins
      - slow
-     - 1.604 / 1.720 / 1.903
-     - 1.773 / 1.901 / 2.104
+     - 1.572 / 1.713 / 1.900
+     - 1.737 / 1.893 / 2.100
      -
    * - 36 macro clock pins
      - slow
-     - 0.860 / 0.882 / 0.914
-     - 0.950 / 0.975 / 1.011
-     - 0.926
+     - 0.840 / 0.864 / 0.892
+     - 0.929 / 0.955 / 0.985
+     - 0.938
    * - 9,068 register clock pins
      - fast
-     - 0.694 / 0.748 / 0.824
-     - 0.767 / 0.826 / 0.911
+     - 0.674 / 0.732 / 0.816
+     - 0.745 / 0.809 / 0.902
      -
    * - 36 macro clock pins
      - fast
-     - 0.369 / 0.390 / 0.408
-     - 0.407 / 0.431 / 0.451
-     - 0.396
+     - 0.365 / 0.386 / 0.405
+     - 0.403 / 0.427 / 0.448
+     - 0.382
 
-The figures are those of D0's final layout (``make d0-clock-report``,
-run record 23). After the tree the lead was 0.975 ns slow and 0.449 ns
-fast (``make d0-clock-report C0_CLOCK_STAGE=4_cts``); on the layout of
-run record 21 it was 0.924 ns and 0.404 ns after the tree and 0.915 ns and
-0.385 ns on the final layout.
+The figures are those of D0's final layout of run record 25 (``make
+d0-clock-report``). The lead after the tree (``make d0-clock-report
+C0_CLOCK_STAGE=4_cts``) was not taken on this layout. On the layouts of
+run records 21 and 23 it was 0.924 and 0.975 ns slow and 0.404 and
+0.449 ns fast.

@@ -20,12 +20,13 @@ Build
 -----
 
 D0's RTL is C0's with ``d0/rtl.patch`` applied to a copy in
-``build/d0/src`` (``make d0-src``). A0's, B0's and C0's sources, constraints
-and flow files keep their release contents, and every shared flow change
-sits behind a variable that only D0 sets. D0's rules are C0's, run again
+``build/d0/src`` (``make d0-src``). A0's, B0's and C0's sources and
+constraints are not changed by it, and every shared flow change that D0
+alone uses sits behind a variable or floorplan option that only D0 sets.
+D0's rules are C0's, run again
 with D0's settings (``tools/d0.mk``): ``make d0-synth``, ``d0-place``,
 ``d0-cts``, ``d0-grt``, ``d0-final``, ``d0-signoff``, ``d0-handoff`` and
-the rest. ``d0/config.mk`` includes C0's settings and changes these:
+the rest. ``d0/config.mk`` includes C0's settings, and D0 changes these:
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +34,6 @@ the rest. ``d0/config.mk`` includes C0's settings and changes these:
    * - Setting
      - D0
      - Reason
-   * - ``CORNER_C_SCALE``, ``LAYER_PARASITICS_FILE``
-     - slow 1.12, fast 0.88
-     - Each stage times each corner with the wire capacitance that the
-       sign-off's extraction gives it (run record 20)
-   * - ``TIMING_ECO_SETUP_MARGIN``
-     - 0.2 ns
-     - What remained between the scaled flow and the sign-off on C0's
-       worst 100 endpoints was at most 0.164 ns (run record 20)
    * - ``SRAM_BRANCH_DELAY``
      - 3 buffers
      - The gated register tree arrives about 0.2 ns later than C0's, so
@@ -51,6 +44,11 @@ the rest. ``d0/config.mk`` includes C0's settings and changes these:
      - The fixed spare groups stood where the channels' wires fan out
        (review finding R-C0-2; the BIST return words are the RTL's part,
        section "BIST return")
+   * - ``--return-fence``
+     - BIST return register fenced into the middle of the south-west
+       counter channel
+     - Unfenced, the placer puts it at the channel's east mouth, where the
+       eastern channels' return words enter (section "Layout")
 
 Clock gating
 ------------
@@ -161,43 +159,57 @@ value at every clock edge, the egress payload included while
 gating fault that the locked bench passes (resolve's pop counts behind the
 carry gate). ``make d0-bist-trace`` does the same with the BIST edge bench
 (``tests/bist_edges_tb.sv``), which reads every macro port at each offset
-around the end of ``bist_en``, and across resets after and inside BIST
-sessions, checking each return that the interface description defines;
-``make d0-bist-trace-negative`` shows it failing on a return gate that
-also waits for the registered ``bist_en``, which the locked bench passes.
-C0's own checks run on D0 as on C0, with C0's extra bench, and the exact
-check of status bit 8 with its four faults.
+around the end of ``bist_en``, across resets after and inside BIST
+sessions and with strobes that the port ignores, checking each return that
+the interface description defines. ``make d0-bist-trace-negative`` shows it
+failing on a return gate that also waits for the registered ``bist_en``,
+which the locked bench passes. C0's own checks run on D0 as on C0, among
+them C0's extra bench, the exact check of status bit 8 with its four
+faults, the BIST edge bench on D0's sources and the mask-table write check
+of D0's final netlist, which notes the clock gate of the write address and
+data registers (verification description, section "Mask-table write
+check").
 
 Clock
 -----
 
 The tree builder hangs each gate below a leaf buffer of the register tree
-and builds a subtree under it. The registers' insertion delay at the slow
-corner rose from C0's 1.81 ns to about 2.0 ns, which put the SRAM lead at
-1.24 ns after the tree, over the window's top of 1.15 ns (design review
-D1). Three buffers ahead of the SRAM branch's root (``SRAM_BRANCH_DELAY``)
-delay the macros by the same amount. The lead window is derived in the
-clocking description.
+and builds a subtree under it. With C0's SRAM branch alone, that deeper
+tree put the SRAM lead at 1.24 ns after the tree, over the window's top of
+1.15 ns (design review D1). Three buffers ahead of the SRAM branch's root
+(``SRAM_BRANCH_DELAY``) delay the macros instead. On the layouts of run
+record 25 the registers' late mean arrival at the slow corner is 1.89 ns
+against C0's 1.75 ns, the macros' 0.96 ns against C0's 0.72 ns, and D0's
+lead is 0.938 ns. The lead window is derived in the clocking description.
 
 Layout
 ------
 
-D0 keeps C0's floorplan: A0's pins placed from ``doc/pins.csv``, the
-egress fenced at the east pins, the counter channels unfenced, placement
-density 0.56 and the reset's own tree. Two things change.
+D0 keeps C0's floorplan and flow: A0's pins placed from ``doc/pins.csv``,
+the egress fenced at the east pins, the counter channels unfenced,
+placement density 0.56, the reset's own tree, and every stage timed with
+the wire capacitance that the sign-off's extraction gives each corner
+(``flow/layer_rc.tcl`` for placement, the tree and global routing, the
+scaled SPEF in the repair after routing, with a 0.2 ns setup margin). On
+D0's final layout of run record 25 the repair leaves +0.258 ns of setup
+and +0.103 ns of hold in the flow, and the sign-off reads +0.277 ns of
+setup at the slow corner and +0.113 ns of hold at the fast. The endpoint
+by endpoint comparison of the flow with the sign-off was not made on this
+layout.
 
-- Each stage times each corner with the wire capacitance that the
-  sign-off's extraction gives it (``d0/layer_rc.tcl`` for placement, the
-  tree and global routing, the scaled SPEF in the repair after routing).
-  C0's repair had worked from the nominal extraction and stood in a
-  0.4 ns margin for the difference, which left its worst path at
-  +0.052 ns. On D0's final layout the flow and the sign-off agree within
-  0.178 ns on the sign-off's worst 100 endpoints, inside the 0.2 ns
-  margin.
+Two things change.
+
+- The BIST return register (``u_bist.bist_rdata`` and its clock gate) is
+  fenced into a region 200 um wide in the middle of the south-west
+  counter channel (``--return-fence``). The eastern channels' return
+  words enter that channel through its east mouth, where its own datapath
+  already crowds the wires. With the register placed at the mouth, the
+  global route overflowed by 20 tracks in the first route and 13 in the
+  stored routes. Fenced, it overflows by 8 and 4.
 - The spare groups are placed anew with the ends of the counter channels
   and the middle gaps' ends on the band kept clear (``--clear-mouths``).
   The generator drops grid points there and adds points where the reach is
-  least, so every cell stays within 75 um of a group (farthest 70.5 um).
+  least, so every cell stays within 75 um of a group (farthest 70.0 um).
 
 Results
 -------
@@ -209,38 +221,40 @@ Results
      - C0
      - D0
    * - Sign-off
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
    * - Setup, slow corner, 6.25 ns
-     - +0.052 ns
-     - +0.226 ns
+     - +0.243 ns
+     - +0.277 ns
    * - Hold, fast corner (func, shift)
+     - +0.111, +0.111 ns
      - +0.113, +0.113 ns
-     - +0.101, +0.101 ns
    * - Power at the workload, 160 MHz, typical corner
-     - 101.4 mW
-     - 64.6 mW (limit 80.8 mW)
+     - 101.2 mW
+     - 64.2 mW (limit 80.8 mW)
    * - Static IR drop, worst rail
-     - 0.127%
-     - 0.093%
+     - 0.101%
+     - 0.082%
    * - SRAM lead, slow / fast
-     - 1.108 / 0.474 ns
-     - 0.926 / 0.396 ns
+     - 1.031 / 0.446 ns
+     - 0.938 / 0.382 ns
    * - Global-route overflow, first route / stored routes after the repairs
-     - 76 / 2 tracks
-     - 2 / 0 tracks
-   * - Cells, synthesized / routed netlist
-     - 40,215 / 51,588
-     - 35,366 / 47,881
+     - 4 / 6 tracks
+     - 8 / 4 tracks
+   * - Cells, synthesized / placed
+     - 40,260 / 52,861
+     - 35,407 / 47,571
    * - Registers, clock gates
      - 9,057, 24
      - 9,068, 159
-   * - Coverage, mutants
-     - 100%, 100%; 30 of 30, 19 of 20
+   * - Coverage (lines, branches), mutants (all, control)
+     - 100%, 100%; 30 of 30, 18 of 20
      - 100%, 99.7%; 30 of 30, 19 of 20
 
-The figures come from D0's whole sign-off and own checks on the layout of
-commit 578051f (run record 23). The one uncovered branch is the hold of the
-walker's mask-write registers, whose gate opens on a superset of their
-load. The surviving mutant is C0's (a channel's sweep-write copy without
-reset), proved on D0's sources (``make d0-mutant-proofs``).
+The figures come from the whole sign-offs and own checks of C0 and D0 on
+the layouts that ``make signoff`` built at commit 504e46f (run record 25).
+D0's coverage is 1,002 of 1,002 lines and 394 of 395 branches. The one
+uncovered branch is the hold of the walker's mask-write registers, whose
+gate opens on a superset of their load. D0's surviving mutant, 102, is a channel's
+sweep-write copy without reset, as C0's mutant 101, and is proved on D0's
+sources (``make d0-mutant-proofs``).

@@ -250,3 +250,29 @@ reviewer had no part in either.
      - minor
      - Resolve's pop and beat stage registers stay free-running, so that the trace stays exact; the trace is seen to fail with ``pop_even`` gated
      - ``make d0-trace`` on every locked run, and ``make d0-trace-negative``: pop counts behind the carry gate pass the locked bench and change the workload trace at line 1,341
+
+Findings after release
+----------------------
+
+F1 and F2 were found after release in the RTL that every stepping shares.
+The fix of each is in A0's RTL, so every stepping carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A BIST read strobe that the port ignores still enters the read return, so ``bist_rdata`` takes the last output of the selected port. A strobe in the first cycle of the macros' BIST enable, or in the first cycle of ``bist_en`` low or later, changes ``bist_rdata``, which the interface description forbids for an ignored strobe
+     - minor
+     - ``read_d1`` of ``cov_bist`` takes the strobe only while the macros' access is allowed
+     - The ``ignored_reads`` run of the BIST edge bench on every stepping (``make bist-edges``, and each stepping's own checks); ``make bist-edges-negative`` undoes the fix, and ``ignored_reads``, ``empty_selects`` and ``reset_in_bist`` fail with ``bist_rdata`` changing, while ``edge_reads`` passes it as a listed miss
+   * - F2
+     - A reset asserted during a mask-table write clears the walker's write enable, address and data asynchronously, so ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of the mask macro move between clock edges. With the address multiplexer's other input from the lane's queue, the macro can write at a mixed address and corrupt a word that the interface description keeps through reset
+     - serious
+     - ``mask_we`` clears synchronously, and ``mask_addr`` and ``mask_wdata`` have no reset
+     - The mask-table write check on every stepping's final routed netlist (``make mask-write-check``) and on the synthesized netlists in ``make ci`` (``make mask-write-synth``); ``make mask-write-negative`` fails it on A0 synthesized with the asynchronous clear, on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros. A reset inside an edge's setup or hold window, and D0's clock gate of the write registers, are not covered (verification description, section "Mask-table write check")

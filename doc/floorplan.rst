@@ -49,9 +49,8 @@ a factor of 1.077. A_cells is therefore
 
 These figures are those of the netlist at the RTL freeze, and the core is
 fixed at them. ``flow/floorplan.py`` places every later netlist in the same
-core and reports what the rule would give it. After the walker's fix (run
-record 10) the netlist needs 893,305 um2, for which the rule would widen
-the core by one site to 1,992.48 um, and the planned utilization is 0.541.
+core and reports what the rule would give it. A0's netlist of run record
+25 needs 889,477 um2, a planned utilization of 0.539 in the fixed core.
 
 The core margin carries the pins and keeps cells off the die edge. It is a
 whole number of sites and rows, so that the rows and the Metal1 to Metal5
@@ -84,7 +83,7 @@ between the west strip, the middle gap and the east strip in the ratio
      - Buffer 0 banks and the north half of the middle gap
    * - band
      - 268.80 385.28 1838.88 881.02
-     - 0.56
+     - 0.57
      - Ingress, both mask macros, walker, lane front ends, left cover, resolve, sequencer, egress
    * - south row
      - 268.80 11.34 1838.88 385.28
@@ -92,11 +91,11 @@ between the west strip, the middle gap and the east strip in the ratio
      - Buffer 1 banks and the south half of the middle gap
    * - middle gap, north
      - 971.63 881.02 1136.05 1254.96
-     - 0.50
+     - 0.47
      - Lane broadcast into the east banks, resolve traffic
    * - middle gap, south
      - 971.63 11.34 1136.05 385.28
-     - 0.50
+     - 0.48
      - Clock and reset pins
    * - east strip
      - 1838.88 11.34 2002.08 1254.96
@@ -108,11 +107,11 @@ between the west strip, the middle gap and the east strip in the ratio
      - Both lanes' ``cov_rmw`` of samples 0 to 7, buffer 0
    * - channel, half 1, buffer 0
      - 1136.05 1017.99 1838.88 1117.99
-     - 0.65
+     - 0.66
      - Samples 8 to 15, buffer 0
    * - channel, half 0, buffer 1
      - 268.80 148.31 971.63 248.31
-     - 0.64
+     - 0.65
      - Samples 0 to 7, buffer 1
    * - channel, half 1, buffer 1
      - 1136.05 148.31 1838.88 248.31
@@ -120,10 +119,10 @@ between the west strip, the middle gap and the east strip in the ratio
      - Samples 8 to 15, buffer 1
 
 Density is the cell area inside a region over its area less macros and
-halos, measured on the placed layout. No region may exceed 0.70. The global
-placement density target is 0.62, a little above the start utilization, so
-that cells still gather by connectivity while every region stays under the
-limit.
+halos, measured on A0's placed layout of run record 25. No region may
+exceed 0.70. The global placement density target is 0.62, a little above
+the start utilization, so that cells still gather by connectivity while
+every region stays under the limit.
 
 Macros
 ------
@@ -301,10 +300,10 @@ Scan
 ----
 
 After the floorplan every plain flop is rebuilt as its scan twin under the
-same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,469 of them, and
-19 of ``sg13g2_dfrbpq_2``), with its shift enable on ``scan_en``. The 208
-spare flops are scan flops already. The twin has two more pins, so the
-database's master swap cannot be used.
+same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,482 of them in
+A0's netlist of run record 25, and 14 of ``sg13g2_dfrbpq_2``), with its
+shift enable on ``scan_en``. The 208 spare flops are scan flops already.
+The twin has two more pins, so the database's master swap cannot be used.
 
 The chains are stitched after a first global placement. The 8,704 flops are
 sorted by height and cut into eight horizontal stripes of 1,088 flops each.
@@ -372,11 +371,12 @@ farthest spots in turn.
 
 The outline needs 199 groups for the reach and 190 for 3% of the cell area,
 so the reach decides. The RTL holds 208, and the last nine go to the
-farthest spots. On the placed layout the groups hold 3.79% of the cell
-area, and the farthest cell centre lies 68.8 um from a group. Before the
-reach was measured from the packed groups, a group planned between the mask
-macros was packed outside the halos, and four cell centres in the slot
-between the halos lay up to 79.7 um from every group.
+farthest spots. On A0's placed layout of run record 25 the groups hold
+3.81% of the cell area, and the farthest cell centre lies 68.5 um from a
+group. Before the reach was measured from the packed groups, a group
+planned between the mask macros was packed outside the halos, and four
+cell centres in the slot between the halos lay up to 79.7 um from every
+group.
 
 Checks
 ------
@@ -505,7 +505,7 @@ the kit's own reduction of 0.05.
 
 With one strap pair in the middle gap and these reductions the global
 route has no overflow, and the detailed route no violation (run record
-12). Placement reads a flat reduction of 0.3 on every layer, which spreads
+25). Placement reads a flat reduction of 0.3 on every layer, which spreads
 cells a little more than routing needs.
 
 The placer is left to place the egress and the BIST controller. The egress
@@ -519,11 +519,13 @@ wires to the band and to the east macros then cross the block (run record
 Repair before routing sees estimated wires only. After detailed routing,
 ``flow/route_eco.tcl`` extracts the wires and gives the driver of any macro
 input over 0.50 ns of slew (the macros allow 0.595 ns at the slow corner,
-and sign-off's extraction with coupling reads about 8% higher) its drive-4
-twin. Only the resized cells may move while they are legalized, and their
-nets are routed again. On the layout of run record 12 it resizes none. On
-that of run record 10 it resized one hold buffer, whose wire to a counter
-macro's data pin the router had lengthened.
+and sign-off's extraction with coupling reads about 8% higher) a stronger
+twin: drive 4 for a buffer or inverter of drive 1 or 2, drive 8 for one of
+drive 4 and drive 16 for one of drive 8. Only the resized cells may move
+while they are legalized, and their nets are routed again. On the layouts
+of run record 25 it resizes none. On the layout of run record 10 it
+resized one hold buffer, whose wire to a counter macro's data pin the
+router had lengthened.
 
 Routed layout
 -------------
@@ -534,7 +536,7 @@ Routed layout
    The routed layout after ``make final``, drawn by ``make layout-image``
    at 5 um a pixel, supply nets hidden.
 
-The figures below are those of the whole sign-off of run record 12.
+The figures below are those of A0's whole sign-off of run record 25.
 
 .. list-table::
    :header-rows: 1
@@ -543,21 +545,31 @@ The figures below are those of the whole sign-off of run record 12.
    * - Figure
      - Value
    * - Cells, fill included
-     - 113,971 (47,782 without fill)
+     - 115,012 (48,257 without fill)
    * - Standard-cell area
-     - 922,163 um2
+     - 921,519 um2
    * - Utilization, cells and macros over the core
      - 70.6%
    * - Signal wire
-     - 3,554,056 um, 396,481 vias
+     - 3,669,207 um, 400,701 vias
    * - Router violations
      - 0
 
-C0 floorplan
-------------
+C0 and D0 floorplans
+--------------------
 
 C0 keeps this outline, core, macro placement and power grid. Its floorplan
 is written by the same generator with four options that fix its pins at
 A0's places, fence the egress at the east pins, leave the counter channels
 unfenced and take the utilization target from C0's netlist in this
 outline. The C0 description gives the reason for each.
+
+D0 uses C0's options and two more. ``--clear-mouths`` keeps the spare
+groups off the ends of the counter channels and the middle gap, as the D0
+description gives. ``--return-fence`` fences the BIST return register
+(``u_bist.bist_rdata`` and its clock gate) into a region 200 um wide,
+centred on the south-west counter channel and as high as the channel. The
+eastern channels' return words enter that channel through its east mouth,
+where its own datapath already crowds the wires. Placed there unfenced,
+the register left 20 tracks of overflow in the first global route and 13
+in the stored routes. Fenced, it leaves 8 and 4.

@@ -204,8 +204,10 @@ load of 25 fF:
      - 200
      - 200
 
-These figures come from ``make release`` in the release runs of run records
-14 and 15, which wrote the same values.
+These figures are those of the views of the layouts of release 1.1, which
+``make release`` wrote in the release runs of run records 14 and 15. The
+views of the layouts of run record 25 are written by the release run of
+release 1.2 (release notes).
 
 ``make handoff-check`` repeats the checks on written views.
 ``make handoff-negative`` (and ``make b0-handoff-negative`` for B0) requires
@@ -337,8 +339,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 3% of static drop on each rail of the block. The
-whole sign-off of run record 12 measured the block's own drop at the power
-of its workload (80.8 mW at the typical corner, 1.20 V, about 67 mA), with
+whole sign-off of run record 25 measured the block's own drop at the power
+of its workload (81.1 mW at the typical corner, 1.20 V, about 68 mA), with
 the supplies held ideal at the TopMetal1 pins. The workload never opens the
 left-cover row gates (2,304 flip-flops), so this and every power figure
 below are for scenes with no edge left of a tile; such edges load those
@@ -353,24 +355,25 @@ registers on top:
      - Share of 1.20 V
      - Where
    * - ``VDD``
-     - 1.62 mV
-     - 0.135%
-     - x 1,281.1, y 204.6 um
+     - 1.49 mV
+     - 0.124%
+     - x 987.3, y 301.9 um
    * - ``VSS``
-     - 1.01 mV
-     - 0.084%
-     - x 948.8, y 207.5 um
+     - 1.39 mV
+     - 0.115%
+     - x 1,127.9, y 298.9 um
 
-The block thus takes 0.14 of the 3% that the specification allows each
+The block thus takes 0.12 of the 3% that the specification allows each
 rail, and the chip's own drop, from its bumps to the block's TopMetal1
-pins, adds to these figures. B0 reads 0.136% on ``VDD``.
+pins, adds to these figures. B0 reads the same, 0.124% on ``VDD`` and
+0.115% on ``VSS``.
 
 Clock
 -----
 
 ``clk`` is the only clock port, and it drives two trees inside the block.
 The register tree reaches 8,704 flip-flops, those of gated registers through
-24 clock gates, through seven to nine buffers. The SRAM branch reaches the 36
+24 clock gates, through eight to ten buffers. The SRAM branch reaches the 36
 clock pins of the ten macros through exactly three buffers of its own, the
 first 20 um north of the pin, and arrives ahead of the registers so that the
 macros' input hold is met (see the clocking description). No clock leaves
@@ -390,39 +393,40 @@ registers that exchange data with the block, at each corner:
      - typ
      - fast
    * - Mean register clock arrival, the latency to use at the chip
-     - 1.659
-     - 1.064
-     - 0.721
+     - 1.821
+     - 1.159
+     - 0.774
    * - Macro clock pins, late mean arrival
-     - 0.715
+     - 0.730
      -
-     - 0.322
+     - 0.329
    * - Register skew (ps)
-     - 157
+     - 190
      -
      -
    * - Skew of the port registers from the mean (ps)
-     - 61
+     - 69
      - 38
-     - 30
+     - 35
    * - Clock pin slew, largest (ps)
      -
-     - 66
+     - 67
      -
 
-The register figures come from the whole sign-off of run record 12, with
+The register figures come from the whole sign-off of run record 25, with
 ``clk`` driven by an ``sg13g2_buf_2`` and the 5% derates of the
-constraints. B0's differ by less than 3 ps. The macro arrivals come from
+constraints. B0's differ by 3 ps at most. The macro arrivals come from
 ``make clock-report CLOCK_STAGE=6_final`` on the same layout. In the shift
-mode the port registers of the scan chains lie within 62 ps of the mean at
+mode the port registers of the scan chains lie within 51 ps of the mean at
 the slow corner.
 
 In the timing models the clock tree arcs of ``clk`` span both trees. Their
-minimum is the SRAM branch and their maximum the register tree, at zero
-input transition in A0's release models: 0.511 and 1.536 ns slow, 0.336 and
-0.995 ns typ, 0.236 and 0.704 ns fast (B0 within 8 ps). The port budgets count
-from the registers, so the chip balances its own registers against the
-sign-off's mean arrival above.
+minimum is the SRAM branch and their maximum the register tree. At zero
+input transition the models of A0's layout of release 1.1 give 0.511 and
+1.536 ns slow, 0.336 and 0.995 ns typ, 0.236 and 0.704 ns fast (B0 within
+8 ps). The models of the layouts of run record 25 are written by the
+release run. The port budgets count from the registers, so the chip
+balances its own registers against the sign-off's mean arrival above.
 
 Port timing
 -----------
@@ -508,7 +512,8 @@ port, and is an all-layer stepping that takes A0's place in the chip's
 floorplan (C0 description). ``make c0-handoff`` writes its views into
 ``build/handoff_c0/`` exactly as ``make handoff`` does for A0, and compares
 its LEF abstract with A0's: the size and every pin's direction, use, layer
-and shapes must be equal. What the chip sees of C0, against A0 and B0:
+and shapes must be equal. What the chip sees of C0, against A0 and B0
+(the layout figures of that column are A0's):
 
 .. list-table::
    :header-rows: 1
@@ -533,20 +538,20 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0:
      - 7.518 ns
      - 6.25 ns
    * - Mean register clock arrival, slow / typ / fast
-     - 1.659 / 1.064 / 0.721 ns
-     - 1.836 / 1.181 / 0.801 ns
+     - 1.821 / 1.159 / 0.774 ns
+     - 1.771 / 1.133 / 0.767 ns
    * - Skew of the port registers from the mean, slow / typ / fast
-     - 61 / 38 / 30 ps
-     - 79 / 47 / 26 ps
+     - 69 / 38 / 35 ps
+     - 74 / 53 / 51 ps
    * - Macro clock pins, late mean arrival, slow / fast
-     - 0.715 / 0.322 ns
-     - 0.703 / 0.318 ns
+     - 0.730 / 0.329 ns
+     - 0.715 / 0.318 ns
    * - Power at the workload (typical corner), no left-cover row gate open
-     - 80.8 mW at 133 MHz
-     - 101.4 mW at 160 MHz
+     - 81.1 mW at 133 MHz
+     - 101.2 mW at 160 MHz
    * - Static IR drop, VDD / VSS
-     - 0.135% / 0.084%
-     - 0.110% / 0.127%
+     - 0.124% / 0.115%
+     - 0.096% / 0.101%
    * - Registers, scan chains
      - 8,704, eight of 1,088
      - 9,057, eight of 1,132 or 1,133
@@ -557,16 +562,17 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0:
      - 208 groups; B0 uses 33 cells
      - 208 groups, all cells free
 
-The chip's clock tree must reach ``clk`` 0.18 ns earlier at the slow
-corner than for A0, because C0's register tree is deeper. C0's timing
-models give the clock tree arcs of ``clk`` as 0.503 and 1.755 ns slow, 0.328
-and 1.137 ns typ, 0.229 and 0.805 ns fast (minimum the SRAM branch, maximum
-the register tree, at zero input transition). The block takes
-0.13 of the 3% of static drop that the specification allows each rail, at
-its workload at 160 MHz. C0's ``cov_raster_func.sdc`` and timing models
-carry 6.25 ns; its shift constraints are A0's. The figures come from C0's
-whole sign-off on the layout of commit 95c7719 (run record 18), which the
-release 1.1 run rebuilt byte for byte (run record 19).
+C0's registers see the clock 0.05 ns before A0's at the slow corner, so
+the chip's clock tree may reach ``clk`` that much later than for A0. The
+timing models of C0's layout of release 1.1 give the clock tree arcs of
+``clk`` as 0.503 and 1.755 ns slow, 0.328 and 1.137 ns typ, 0.229 and
+0.805 ns fast (minimum the SRAM branch, maximum the register tree, at zero
+input transition). Those of the layout of run record 25 are written by the
+release run. The block takes 0.10 of the 3% of static drop that the
+specification allows each rail, at its workload at 160 MHz. C0's
+``cov_raster_func.sdc`` and timing models carry 6.25 ns, and its shift
+constraints are A0's. The layout figures come from C0's whole sign-off and
+own checks of run record 25.
 
 D0 stepping
 ~~~~~~~~~~~
@@ -592,23 +598,20 @@ C0:
      - 6.25 ns
      - the same
    * - Mean register clock arrival, slow / typ / fast
-     - 1.836 / 1.181 / 0.801 ns
-     - 1.932 / 1.236 / 0.832 ns
+     - 1.771 / 1.133 / 0.767 ns
+     - 1.908 / 1.201 / 0.797 ns
    * - Skew of the port registers from the mean, slow
-     - 79 ps
-     - 215 ps (``bist_rdata[0]``)
+     - 74 ps
+     - 200 ps (``u_bist.men_b_q[5]``)
    * - Macro clock pins, late mean arrival, slow / fast
-     - 0.703 / 0.318 ns
-     - 0.975 / 0.431 ns
-   * - Clock tree arcs of ``clk`` in the timing models, min / max, slow / typ / fast
-     - 0.503 / 1.755, 0.328 / 1.137, 0.229 / 0.805 ns
-     - 0.786 / 1.991, 0.501 / 1.268, 0.347 / 0.863 ns
+     - 0.715 / 0.318 ns
+     - 0.955 / 0.427 ns
    * - Power at the workload (typical corner, 160 MHz), no left-cover row gate open
-     - 101.4 mW
-     - 64.6 mW (about 54 mA at 1.20 V, 0.80 of A0's 67 mA)
+     - 101.2 mW
+     - 64.2 mW (about 53.5 mA at 1.20 V, 0.79 of A0's 67.6 mA)
    * - Static IR drop, VDD / VSS
-     - 0.110% / 0.127%
-     - 0.074% / 0.093%
+     - 0.096% / 0.101%
+     - 0.082% / 0.080%
    * - Registers, clock gates, scan chains
      - 9,057, 24 gates, eight of 1,132 or 1,133
      - 9,068, 159 gates, eight of 1,133 or 1,134
@@ -616,26 +619,30 @@ C0:
      - 208 groups, all cells free
      - 208 groups, all cells free, placed off the channel mouths
 
-The chip's clock tree must reach ``clk`` about 0.1 ns earlier at the slow
+The chip's clock tree must reach ``clk`` about 0.14 ns earlier at the slow
 corner than for C0, because D0's gated register tree is deeper. The SRAM
-branch leads the registers by 0.926 ns at the slow corner and 0.396 ns at
-the fast, inside C0's window (clocking description). D0 draws 64.6 mW at
-160 MHz against A0's 80.8 mW at 133 MHz, so it fits the supply, IR-drop
-and current budgets that the chip gives A0. The BIST return register
-stands in the south-west counter channel, away from its pins, and its
-clock arrives 0.215 ns after the registers' mean at the slow corner, the
-most of any port register, inside the port budgets of the constraints.
-Its shift constraints are A0's, and every gate's test enable is
-``scan_en``, so every gated flip-flop shifts. The figures come from D0's
-whole sign-off on the layout of commit 578051f (run record 23), which the
-release clones of run record 24 rebuilt byte for byte.
+branch leads the registers by 0.938 ns at the slow corner and 0.382 ns at
+the fast, inside C0's window (clocking description). D0 draws 64.2 mW at
+160 MHz against A0's 81.1 mW at 133 MHz, so it fits the supply, IR-drop
+and current budgets that the chip gives A0. The BIST return register is
+fenced in the middle of the south-west counter channel, and its clock
+arrives 0.04 to 0.07 ns after the registers' mean at the slow corner. The
+port register that the clock reaches last is the BIST port-B enable of
+macro 5 (``u_bist.men_b_q[5]``), 0.200 ns after the mean, inside the port
+budgets of the constraints and the clocks check's 0.5 ns. The timing
+models of D0's layout of run record 23 give the clock tree arcs of ``clk``
+as 0.786 and 1.991 ns slow, 0.501 and 1.268 ns typ, 0.347 and 0.863 ns
+fast, and those of the layout of run record 25 are written by the release
+run. D0's shift constraints are A0's, and every gate's test enable is
+``scan_en``, so every gated flip-flop shifts. The layout figures come from
+D0's whole sign-off and own checks of run record 25.
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~
 
 A0 holds 208 spare groups of nine cells each, every cell within 75 um of a
 group (the floorplan description gives their placement). B0 uses 33 cells
-in 21 groups, so 187 groups are untouched and 1,839 of the 1,872 cells are
+in 22 groups, so 186 groups are untouched and 1,839 of the 1,872 cells are
 free for a later metal change. ``spare_map.csv`` lists every cell with its
 group, instance, master, place and state, and for the cells that B0 uses
 their function, inputs and loads.
@@ -755,11 +762,12 @@ the reset synchronizer, and every functional SRAM enable is held low so that
 shifting writes nothing into the macros. The mask table is undefined after a
 shift and must be loaded again before functional use.
 
-The worst hold of the shift mode is +0.088 ns, at the fast corner from
-``scan_in[1]`` to the first flop of its chain (whole sign-off of run record
-12). The scan
-inputs are held to the budget's minimum input delay of 0.0 ns, so the chip
-must not let ``scan_in`` change before the mean register clock arrival.
+The worst hold of the shift mode from a scan input is +0.142 ns, at the
+fast corner from ``scan_in[5]`` to the first flop of its chain, and the
+worst between two flops of a chain +0.118 ns (whole sign-off of run record
+25). The scan inputs are held to the budget's minimum input delay of
+0.0 ns, so the chip must not let ``scan_in`` change before the mean
+register clock arrival.
 
 BIST access
 -----------
@@ -799,8 +807,8 @@ Not covered
   own and leaves it to the chip, whose fill covers the block's area too, so
   the kit's density check was not run on the block.
 - The timing models hold no on-chip-variation derate and no power data. The
-  block's power at its workload is the 80.8 mW given above (C0 101.4 mW,
-  D0 64.6 mW), with no left-cover row gate open.
+  block's power at its workload is the 81.1 mW given above (C0 101.2 mW,
+  D0 64.2 mW), with no left-cover row gate open.
 - The timing models cover the functional mode only. Shift timing of the
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.

@@ -5,10 +5,11 @@ The project's own checks cover targets that the sign-off command does not
 measure: a shift simulation through every scan chain of a gate netlist, a
 DC current density check of the power grid from the currents that the
 sign-off run writes, an antenna check that counts a protection diode only
-where it is already on the net, the layer XOR of B0 against A0, and a proof
-of the ingress's flow control. Each fails when it cannot run. A missing input, a line
-that cannot be read, or a simulator that exits without its closing line is a
-failure, never a pass.
+where it is already on the net, the layer XOR of B0 against A0, a proof of
+the ingress's flow control, a structural check of the mask-table write and
+the BIST edge bench. Each fails when it cannot run. A missing input, a line
+that cannot be read, or a simulator that exits without its closing line is
+a failure, never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,21 @@ failure, never a pass.
    * - ``antenna-negative``
      - ``ANTENNA_GDS``
      - The same with every limit at 2% of the kit's, which must find violations
+   * - ``mask-write-check``
+     - ``NETLIST``
+     - ``scripts/check_mask_write.py``: the write enable of both mask macros, and their enable, address, data, byte mask and BIST enable while it is high, traced to registers without an asynchronous clear or to allowed sources (verification description, section "Mask-table write check")
+   * - ``mask-write-synth``
+     - none
+     - The same on the synthesized netlists of A0, C0 and D0, and B0's where it has been synthesized
+   * - ``mask-write-negative``
+     - none
+     - The same on A0 synthesized with ``tests/faults/mask_write_async``, which must fail on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros for their asynchronous clear
+   * - ``bist-edges-a0`` to ``bist-edges-d0`` (all four: ``bist-edges``)
+     - ``BIST_EDGES_CPUS`` (``0-1``)
+     - The five runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on the stepping's sources at its period (verification description, section "BIST edge bench")
+   * - ``bist-edges-negative``
+     - none
+     - The same bench on a copy of each stepping's sources with ``tests/faults/bist_read_unqualified``; ``ignored_reads``, ``empty_selects`` and ``reset_in_bist`` must fail with ``bist_rdata`` changing, and ``edge_reads``, a listed miss, must pass
    * - ``b0-exact``
      - none
      - B0's twelve bench runs on the patched RTL with the probes of status bit 8 (verification description, section "Exact saturation check")
@@ -64,7 +80,7 @@ failure, never a pass.
      - The workload run on a copy of D0's RTL with ``tests/faults/d0_gate_enable``, which the locked bench passes; its trace must differ from C0's
    * - ``d0-bist-trace``
      - none
-     - The four runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on C0's RTL and on D0's, with the port trace bound in; each run must pass its own checks and its two traces must be the same file
+     - The five runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on C0's RTL and on D0's, with the port trace bound in; each run must pass its own checks and its two traces must be the same file
    * - ``d0-bist-trace-negative``
      - none
      - The ``edge_reads`` run on a copy of D0's RTL with ``tests/faults/d0_bist_return``, which the locked bench passes; its trace must differ from C0's
@@ -75,7 +91,13 @@ failure, never a pass.
      - none
      - Each clock gate's enabled cycles on the workload, from a counter bound into the gate wrapper (``tests/gate_activity.sv``); it fails when no gate reports
 
-Work goes to ``build/checks``. ``tools/README.rst`` names the simulator.
+Every stepping's sign-off in ``make signoff`` runs ``mask-write-check`` on
+its final routed netlist and the BIST edge bench on its own sources
+(``bist-edges-a0`` to ``bist-edges-d0``, which C0's and D0's sign-offs
+reach through ``c0-bist-edges``). Work goes to ``build/checks``, that of
+the BIST edge bench to ``build/bist_edges`` and that of
+``mask-write-negative`` to ``build/mask_write``. ``tools/README.rst`` names
+the simulator.
 
 Scan shift simulation
 ---------------------

@@ -5,26 +5,27 @@ Release 1.2
 -----------
 
 Release 1.2 adds the D0 stepping, C0's function at 160 MHz with clock
-gating, which draws 64.6 mW at the workload against A0's 80.8 mW at
-133 MHz, to A0, B0 and C0 of release 1.1, which it leaves as they were:
-``make signoff`` rebuilds their final DEF and netlist byte for byte, and
-every shared flow change stands behind a variable that only D0 sets.
-``make signoff`` runs the four steppings' sign-offs, ``make
-release`` writes all four steppings' views into ``build/release``, for D0
-with ``make d0-handoff`` into ``build/release/d0``, which also compares
-D0's abstract with A0's, and ``make release-verdict`` runs the four
-sign-offs with ``--release``; both targets run two sign-offs at a time
-(``SIGNOFF_AT_ONCE``), each at four cores. The first release run (run
-record 22) cloned commit 6db379b into an empty folder and ran ``make
-signoff`` to exit 0, with SIGNOFF PASS for the four steppings and every own
-check passing, and ``make release`` to exit 0 (58 files of four steppings,
-each read back, with one checksum file). Each of the four release
-sign-offs passed, but not within one ``make release-verdict``. D0 changed
-after it (run record 23), and the two release clones of run record 24
-rebuilt the four layouts byte for byte but did not finish the four
-sign-offs, the first for want of memory and the second for its two cores
-a sign-off. Release 1.2 is not yet tagged: the table gives the state of
-D0's deliverables on the layout of run record 23.
+gating, which draws 64.2 mW at the workload against A0's 81.1 mW at
+133 MHz. It also carries the mend of faults F1 and F2 (design review,
+Findings after release) in all four steppings. A0, B0 and C0 are rebuilt
+from the mended sources, so their final DEF and netlist are no longer
+those of release 1.1. A0 keeps its released die and pins, placed from the
+pin table of its release, and C0 and D0 keep A0's. ``make signoff`` runs
+the four steppings' sign-offs, ``make release`` writes all four steppings'
+views into ``build/release``, for D0 with ``make d0-handoff`` into
+``build/release/d0``, which also compares D0's abstract with A0's, and
+``make release-verdict`` runs the four sign-offs with ``--release``. Both
+sign-off targets run two sign-offs at a time (``SIGNOFF_AT_ONCE``), each at
+four cores.
+
+The layouts of run record 25 passed their whole sign-offs with SIGNOFF PASS
+for A0 (29 checks), B0 (30 checks), C0 (30 checks) and D0 (30 checks), and
+every own check of the four steppings passed.
+
+Release 1.2 is not tagged. Its release run, ``make signoff``, ``make
+release``, ``make release-verdict`` and the hand-off negatives from a fresh
+clone, is still to be made on these layouts. The table gives the state of
+each deliverable on the layouts of run record 25.
 
 .. list-table::
    :header-rows: 1
@@ -32,34 +33,37 @@ D0's deliverables on the layout of run record 23.
 
    * - Deliverable
      - Target
-     - State in release 1.2
+     - State on the layouts of run record 25
    * - D0 GDS, macros merged
      - ``make d0-final``, ``make release``
-     - Built, signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks), read back by the GDS check
+     - Built and signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks); to be written and read back by the GDS check in the release run
    * - D0 netlists, with and without supply pins
      - ``make release``
-     - Written from the routed database, read back by the parser and the timer
+     - To be written from the routed database and read back by the release run
    * - D0 routed database and DEF
      - ``make release``
-     - Copied from the flow's final stage, read back against the netlist and the die
+     - To be copied from the flow's final stage and read back by the release run
    * - D0 LEF abstract
      - ``make d0-handoff``, ``make release``
-     - Checked against the floorplan and compared with A0's abstract: size, pins, layers and shapes equal
+     - To be written and compared with A0's abstract by the release run. The sign-off's frozen check finds D0's pins, pin order and outline equal to A0's layout.
    * - D0 Liberty, slow, typ and fast
      - ``make release``
-     - One corner a session from that corner's sign-off extraction, at 6.25 ns
+     - To be written by the release run, one corner a session from that corner's sign-off extraction, at 6.25 ns
    * - D0 SPEF, slow, typ and fast
      - ``make release``
-     - The sign-off run's own extraction of each corner
+     - Extracted by D0's sign-off run; to be copied by the release run
    * - D0 SDC, functional and shift modes
      - ``make release``
-     - Read against the netlist with no unmatched object; the functional clock at 6.25 ns
+     - To be written and read against the netlist by the release run
+   * - A0, B0 and C0 layouts
+     - ``make final``, ``make b0-final``, ``make c0-final``
+     - Rebuilt from the mended sources; final DEF and netlist differ from those of release 1.1
+   * - A0, B0 and C0 views
+     - ``make release``
+     - To be written from the rebuilt layouts and read back by the release run
    * - Sign-off of every stepping
      - ``make signoff``, ``make release-verdict``
-     - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing, ``signoff/pending`` empty
-   * - A0, B0 and C0
-     - as in release 1.1
-     - Unchanged: final DEF and netlist byte for byte those of release 1.1
+     - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing; ``make release-verdict`` still to be run
 
 Release 1.1
 -----------
@@ -79,6 +83,8 @@ steppings and every own check passing, and then ``make release`` to exit 0.
 The commits after it add ``make c0-bypass-negative``, which neither target
 runs, and documents; a fresh clone of the tagged commit ran both targets
 to exit 0 as well, with the same layouts. The release is tagged ``v1.1``.
+Its tagged layouts carry faults F1 and F2 (design review, Findings after
+release), which the present sources mend.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +133,9 @@ only, and ran ``make signoff`` to exit 0, with SIGNOFF PASS for both
 steppings and every own check passing, and then ``make release``, which
 exited 0. The sign-off command also gave SIGNOFF PASS with ``--release``
 for each stepping on the same layouts (the commands of ``make
-release-verdict``, a target added after the release).
+release-verdict``, a target added after the release). The tagged layouts
+carry faults F1 and F2 (design review, Findings after release), which the
+present sources mend.
 
 Deliverables
 ~~~~~~~~~~~~

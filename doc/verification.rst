@@ -328,6 +328,10 @@ the whole height) are then closed in a tile that must cover pixels 4 to 19
 alone. A write that reached the mask macro of either lane would change the
 coverage next to the edges.
 
+Reads at the edges of ``bist_en``, strobes that the BIST port ignores, and
+resets in and after a session are left to the BIST edge bench (see `BIST
+edge bench`_).
+
 Figures
 -------
 
@@ -417,6 +421,30 @@ there from unknown register and memory contents. Each writes a log per run
 and a summary under ``build/sim``. A run passes there only when its last line
 of its own is ``BENCH PASS``, its log holds no failure and the simulator
 exits with 0. ``tools/README.rst`` names the simulators.
+
+The BIST edge bench and the mask-table write check (both below) have
+targets of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Runs
+   * - ``make bist-edges``
+     - The BIST edge bench on the sources of all four steppings (``bist-edges-a0`` to ``bist-edges-d0`` one at a time)
+   * - ``make bist-edges-negative``
+     - The same bench on each stepping with ``tests/faults/bist_read_unqualified.patch``, which must fail
+   * - ``make mask-write-check NETLIST=...``
+     - The mask-table write check on one netlist
+   * - ``make mask-write-synth``
+     - The same on the synthesized netlists of A0, C0, D0, and B0 where it has been synthesized
+   * - ``make mask-write-negative``
+     - The same on A0 synthesized with the write registers cleared asynchronously, which must fail
+
+``make ci`` runs ``bist-edges`` and ``mask-write-synth``. ``make signoff``
+runs the bench of each stepping and the mask-table write check of its
+final routed netlist among that stepping's own checks.
 
 Results
 -------
@@ -638,14 +666,30 @@ its stimulus or its expected values, chosen at run time, on the RTL.
      - ``overflow``
      - beat 576: expected tdata 00000004, got tdata 00000005
 
+The BIST edge bench and the mask-table write check each fail on a copy of
+the RTL with one fault from ``tests/faults``, kept as a make target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Fault
+     - Target
+     - Failure
+   * - ``bist_read_unqualified``: every BIST read strobe enters the read return, also one that the port ignores
+     - ``make bist-edges-negative``, on each stepping
+     - ``ignored_reads``, ``empty_selects`` and ``reset_in_bist`` fail with ``bist_rdata`` changing. ``ignored_reads``, strobe in E+1 with ``bist_en`` rising in E: bist_rdata changed from 33333333 to 11111111, 4 cycles after the ignored read strobe. ``edge_reads`` passes it and is a listed miss
+   * - ``mask_write_async``: the mask-table write enable, address and data clear asynchronously
+     - ``make mask-write-negative``, on A0's synthesized netlist
+     - ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros: clears asynchronously (RESET_B from u_reset_sync.u_bypass)
+
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off left four mutants that no run caught. One
-of them changes the east stream under a sequence that the interface
-description defines, and the last step of the ``bist`` run now catches it.
-The other three change no port value that the interface description
-defines, so no run can catch them.
+The mutant check of A0's sign-off leaves three mutants that no run catches.
+None of them changes a port value that the interface description defines,
+so no run can catch them, and each is proved so below. The proof files keep
+the number under which each mutant was first drawn, given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -654,34 +698,31 @@ defines, so no run can catch them.
    * - Mutant
      - Change
      - Outcome
-   * - 11
-     - The functional enable of lane 1's mask macro ignores ``sram_hold``
-     - Caught by the ``bist`` run, whose mask write with ``scan_mode`` high reaches lane 1's table
    * - 30
-     - ``r_bank`` of ``cov_resolve`` has no reset
+     - ``r_bank`` of ``cov_resolve`` has no reset (``formal/mutant_29.*``)
      - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
-   * - 98
-     - ``cov_resolve`` issues its left-cover read for a status beat as well
+   * - 97
+     - ``!r_status`` stuck at 1 in ``cov_resolve``, which issues its left-cover read for a status beat as well (``formal/mutant_98.*``)
      - Differs only in ``cov_tdata`` while ``cov_tvalid`` is low, proved by induction
-   * - 106
-     - The sequencer takes a close into buffer 0 without waiting for ``bank_ready[0]``
+   * - 105
+     - ``bank_ready[0]`` of ``cov_sequencer`` stuck at 1, so the sequencer takes a close into buffer 0 without waiting for it (``formal/mutant_106.*``)
      - Equivalent, proved by induction on ``cov_sequencer`` and ``cov_resolve``
 
 The draw replaces a mutant that its own proof removes with one drawn after
-the others, so a number can move between runs. In the draw of run record
-12, A0's mutant 10 (the egress FIFO without reset) was proved equivalent
-and replaced, and the mutant without the reset of ``r_bank``, number 29 in
-earlier draws, is number 30. Its proof files keep the earlier number
-(``formal/mutant_29.*``).
+the others, and it follows the RTL, so a number can move when either
+changes. The sign-off's own run proves mutant 10, the egress FIFO without
+reset, equivalent, so it does not survive.
 
-Mutant 11 acts only while ``sram_hold`` is high. That holds during BIST and
-in the cycles next to it, after which the table is undefined, and while
-``scan_mode`` is high. Records are still taken with ``scan_mode`` high and
-``scan_en`` low, so a mask write sent then reaches lane 1's macro in the
-mutant and neither macro in the design. The mutant fails the ``bist`` run at
-the beat of pixels 4 and 5 in the tile that follows.
+The last step of the ``bist`` run catches a mutant in which the functional
+enable of lane 1's mask macro ignores ``sram_hold``. Such a change acts only
+while ``sram_hold`` is high. That holds during BIST and in the cycles next
+to it, after which the table is undefined, and while ``scan_mode`` is high.
+Records are still taken with ``scan_mode`` high and ``scan_en`` low, so a
+mask write sent then reaches lane 1's macro in the mutant and neither macro
+in the design. The mutant fails the ``bist`` run at the beat of pixels 4
+and 5 in the tile that follows.
 
-Mutant 106 changes nothing. The sequencer takes a close only when no earlier
+Mutant 105 changes nothing. The sequencer takes a close only when no earlier
 close is pending. A close into buffer b is followed by one into the other
 buffer, which stays pending until the resolve of b has issued its last read.
 In the next cycle the resolve is free and reports the end of b's tile, which
@@ -696,7 +737,7 @@ two cycles after the clear sweep ends, before any report of buffer 0's
 tile. The proof therefore holds ``cov_sequencer`` and ``cov_resolve``
 together.
 
-Mutant 98 loads the left-cover data and the clear address of ``cov_left_cover`` again when a
+Mutant 97 loads the left-cover data and the clear address of ``cov_left_cover`` again when a
 status beat passes the read stage. The first word of every tile row loads both again at its own
 read, one cycle before the prefix stage and the clear use them, so a tile never sees the extra
 value. It reaches only the coverage sums that the prefix stage forms outside a coverage beat, and
@@ -711,7 +752,7 @@ testbench does not compare it.
 These statements are proved with Yosys and SBY (``make mutant-proofs``). Each miter holds the
 design and the mutant side by side and compares, in every cycle, every signal that leaves the
 blocks under check for the rest of the top, and ``cov_tdata`` only while ``cov_tvalid`` is high.
-The miter of mutant 106 holds ``cov_sequencer`` and ``cov_resolve`` and compares every output of
+The miter of mutant 105 holds ``cov_sequencer`` and ``cov_resolve`` and compares every output of
 both blocks in every cycle, the signals between the two blocks included.
 The mutant is made at run time from the committed RTL by a patch in ``formal/``, and the module
 name of the copy is changed so that both can be read together. The miters hold the blocks at
@@ -729,18 +770,18 @@ first clock edge, as at power-up. The model differs from the RTL in three points
   gives it any value, chosen anew in every cycle and separately for each copy.
 - The blocks' own assertions are removed, because they assume the rest of the top.
 
-Only the third point applies to mutant 106, whose miter holds no left cover. Its free inputs
+Only the third point applies to mutant 105, whose miter holds no left cover. Its free inputs
 include ``credit_return``, so the proof holds for any order of credit returns, including ones
 that the egress never makes.
 
 Asynchronous resets are modelled in one of two ways. A cycle model (SBY's default,
 ``async2sync``) covers resets that span a clock edge. A model with the clock as a free input
 (``multiclock on``) also covers a reset asserted and released between two edges, which is
-what the scan-mode bypass allows. Every flip-flop of the three blocks of mutant 98 has a reset
+what the scan-mode bypass allows. Every flip-flop of the three blocks of mutant 97 has a reset
 in both copies. After a pulse between two edges both copies are in their reset state, and the
 cycle model reaches the same state in the cycle that follows a reset held across an edge, so
 the cycle model covers the pulse. The free-clock model is proved as well, in two parts as for
-mutant 30. The same holds for mutant 106, which changes one term of ``seq_ready`` and no
+mutant 30. The same holds for mutant 105, which changes one term of ``seq_ready`` and no
 flip-flop, and every flip-flop of ``cov_sequencer`` and ``cov_resolve`` has a reset. Its miter is
 small enough that the free-clock model is proved in one piece. Mutant 30 removes one of the
 resets of the three blocks, so its pulse case rests on the free-clock model.
@@ -754,7 +795,7 @@ the read data and ``lc_busy`` stay equal when the copies receive the same inputs
 ``lc_rd_bank`` while ``lc_rd_en`` is low, with the read row taken from the first proof. The two
 parts together give the miter of all three blocks.
 
-Mutant 98's free-clock proof is split the same way, with the difference that the mutant
+Mutant 97's free-clock proof is split the same way, with the difference that the mutant
 reads the left cover in more cycles than the design. The miter of ``cov_resolve`` and
 ``cov_egress`` takes one left-cover read data input per copy, equal in the cycle after a read of
 the design. It shows that the mutant reads whenever the design does, that ``lc_rd_bank``,
@@ -775,15 +816,15 @@ They state which registers of the copies are equal, and under which condition th
 
    * - Mutant
      - Strengthening assertions
-   * - 98
+   * - 97
      - Every register of ``cov_resolve`` is equal except the coverage sums, which are equal with a coverage beat in the egress stage. The left-cover counts and change register are equal, and the read data and clear address are equal while the prefix stage holds the first word of a row. The FIFO, its pointers and count, and the output register except ``cov_tdata`` are equal. A tile's row (``row``, the issued address and ``r_row``) is below ``TILE_ROWS``
    * - 30
-     - As for 98, except that ``r_bank`` and ``p_bank`` are equal only with a valid beat in their stage, and the left-cover read data and clear address are equal in every cycle
+     - As for 97, except that ``r_bank`` and ``p_bank`` are equal only with a valid beat in their stage, and the left-cover read data and clear address are equal in every cycle
    * - 30, left cover alone
      - Every register of the two copies is equal
-   * - 98, free clock
-     - As for 98 without the left cover, with the read data taken as equal after a read of the design. The prefix stage holds the first word of a tile row only after a read of the design at the last edge. The two copies of ``cov_left_cover`` have equal counts and change register, and equal read data and clear address after a read of the design
-   * - 106
+   * - 97, free clock
+     - As for 97 without the left cover, with the read data taken as equal after a read of the design. The prefix stage holds the first word of a tile row only after a read of the design at the last edge. The two copies of ``cov_left_cover`` have equal counts and change register, and equal read data and clear address after a read of the design
+   * - 105
      - Every register of the two copies is equal. In the design copy, before the clear sweep ends no close is pending, ``next_bank`` is 0 and ``cov_resolve`` is idle with no read issued. A pending close is for the other buffer than ``next_bank``, and a tile's last read comes with ``res_read`` while the resolve is idle. After the sweep, the buffer of the last tile started is ready, or is the bank of the tile under way, or is reported done in this cycle, and with no close pending ``bank_ready[next_bank]`` is set
 
 .. list-table::
@@ -794,27 +835,27 @@ They state which registers of the copies are equal, and under which condition th
      - Check
      - Method
      - Result
-   * - 98
+   * - 97
      - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
      - k-induction, depth 1
      - Proved in 11 min 35 s
-   * - 98
+   * - 97
      - As above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
      - Bounded, 12 cycles
      - Differs in cycle 7, with ``cov_tvalid`` low (3 min 27 s)
-   * - 98
+   * - 97
      - ``cov_resolve`` and ``cov_egress``, free clock, read data equal after a read of the design
      - k-induction, depth 4 (two clock cycles)
      - Proved in 22 s
-   * - 98
+   * - 97
      - Two copies of ``cov_left_cover``, the mutant's reading in any further cycle, free clock
      - k-induction, depth 4
      - Proved in 7 min 13 s
-   * - 98
+   * - 97
      - As above with ``lc_clr`` free and ``TILE_ROWS`` of 2, which must fail
      - Bounded, 8 steps
      - The counts differ in step 5 (3 s)
-   * - 98
+   * - 97
      - ``cov_resolve`` and ``cov_egress``, free clock, read data of the copies free in every cycle, which must fail
      - Bounded, 12 steps
      - The coverage sums differ with a coverage beat in step 9 (22 s)
@@ -842,34 +883,36 @@ They state which registers of the copies are equal, and under which condition th
      - ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, free clock
      - k-induction, depth 4
      - Stopped unfinished after 17 minutes (an earlier run, not part of ``make mutant-proofs``)
-   * - 106
+   * - 105
      - ``cov_sequencer`` and ``cov_resolve``, cycle model
      - k-induction, depth 1
      - Proved in 4 s
-   * - 106
+   * - 105
      - As above, free clock
      - k-induction, depth 4 (two clock cycles)
      - Proved in 5 s
-   * - 106
+   * - 105
      - ``cov_sequencer`` alone with ``tile_ready``, ``tile_done`` and ``tile_done_bank`` free, which must fail
      - Bounded, 270 cycles
      - ``seq_ready`` differs in cycle 260, a close into buffer 0 with ``bank_ready`` at 00 (27 s)
 
 The times are those of ``make mutant-proofs`` in run record 16 (exit 0 in
-46 minutes on two CPUs).
+46 minutes on two CPUs). The proofs read only ``cov_resolve``,
+``cov_left_cover``, ``cov_egress`` and ``cov_sequencer``, whose sources
+are those of this checkout.
 
-The checks that must fail use ABC's bounded check. The one of mutant 98 runs at ``TILE_ROWS`` of
+The checks that must fail use ABC's bounded check. The one of mutant 97 runs at ``TILE_ROWS`` of
 2, because at 12 neither ABC nor the SMT solver got past cycle 5 in 30 minutes. In the failing
 trace of mutant 30, ``rst_n`` falls in the step of a rising edge and rises before the next one,
 ``p_bank`` of the mutant takes the ``r_bank`` of the tile before the
 pulse, and ``cov_tdata`` differs two edges later with ``cov_tvalid`` low.
 
-The earlier attempts, a bounded check of mutant 98 at ``TILE_ROWS`` of 2 and property-directed
-reachability of mutants 98 and 30 at 12 without strengthening assertions, are replaced by these
-proofs. The PDR runs stopped unfinished after 20 minutes. A bounded check of mutant 106's miter
+The earlier attempts, a bounded check of mutant 97 at ``TILE_ROWS`` of 2 and property-directed
+reachability of mutants 97 and 30 at 12 without strengthening assertions, are replaced by these
+proofs. The PDR runs stopped unfinished after 20 minutes. A bounded check of mutant 105's miter
 with the end-of-tile report delayed by one cycle in both copies, which makes the guard decide at
 the end of the first tile (near cycle 455), stopped unfinished at its 30-minute limit and is not
-kept, so the task that must fail for mutant 106 is the sequencer alone.
+kept, so the task that must fail for mutant 105 is the sequencer alone.
 
 Equivalence with the RTL
 ------------------------
@@ -1006,6 +1049,202 @@ lanes are left undecided by the proof and rest on the random runs. Which bits
 stay undecided changes from run to run. The figures come from runs of the
 ``rtl`` check alone on the routed A0 and B0 netlists of the sign-off build.
 
+BIST edge bench
+---------------
+
+The locked bench has no BIST read strobed in the last cycle of
+``bist_en``, whose return lands after ``bist_en`` has fallen, and no BIST
+read after a reset that follows a BIST session (design review D5).
+``tests/bist_edges_tb.sv`` is a bench of the block, written from the
+interface description (section "BIST access"), that has them, together
+with resets inside a session and read strobes that the port ignores
+(design review F1). ``make bist-edges`` runs its five runs on the sources
+of each stepping at that stepping's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Cases
+   * - ``edge_reads``
+     - Every macro and port; a read at each offset from six cycles before the last cycle of ``bist_en`` to two after it, each in a session of its own, after two writes
+   * - ``empty_selects``
+     - Selects 10 to 15 at the same offsets, each after a read of a nonzero word
+   * - ``reset_after_bist``
+     - A session that ends with a last-cycle read, a reset and its clear sweep, then a session that reads the old words (mask words kept, counters zero) and new ones; six variants of the second session's first read, one inside the sweep
+   * - ``reset_in_bist``
+     - A reset asserted inside a session, one to four cycles after a read, with ``bist_en`` falling during the reset, held across its release or falling on it; then a session after the sweep
+   * - ``ignored_reads``
+     - Reads leave 33333333 on ``bist_rdata`` and 11111111 at the output of macro 0, port A. A read of word 20 of that port (22222222) is then strobed where the port ignores it, once each in the cycle after ``bist_en`` rises, in the first cycle of ``bist_en`` low and after 21 cycles of ``bist_en`` low, and ``bist_rdata`` must hold 33333333 throughout. A read of the word inside a session must then return 22222222
+
+The bench classifies every strobe by the rule of the interface
+description. A strobe in cycle t acts only when ``bist_en`` is high in
+cycles t - 2, t - 1 and t, and not before the fifth rising edge of ``clk``
+after a release. A read that acts on a word that the bench knows is checked
+on ``bist_rdata`` four cycles later, and ``bist_rdata`` must then hold until
+the next return. A read that the rule ignores is no read, so the hold check
+stays armed through it. A read that acts on a word that the bench does not
+know is traced only, and the hold check is off until the next checked read.
+Such words are counter words between a reset and the end of its clear
+sweep, and words written in the three cycles before a reset.
+``bist_rdata`` must be zero during a reset and until the next return. A
+failing run ends with ``$finish``, so that the trace file is closed.
+
+Each run prints its reads checked, traced only and ignored, its writes and
+its cycles. The counts are the same on all four steppings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 14 14 16
+
+   * - Run
+     - Reads checked
+     - Traced only
+     - Ignored
+     - Writes
+     - Cycles
+   * - ``edge_reads``
+     - 342
+     - 0
+     - 144
+     - 324
+     - 4,737
+   * - ``empty_selects``
+     - 96
+     - 0
+     - 12
+     - 54
+     - 1,176
+   * - ``reset_after_bist``
+     - 404
+     - 16
+     - 0
+     - 261
+     - 2,744
+   * - ``reset_in_bist``
+     - 567
+     - 37
+     - 4
+     - 368
+     - 3,516
+   * - ``ignored_reads``
+     - 3
+     - 0
+     - 3
+     - 3
+     - 382
+
+``make bist-edges`` passes every run on every stepping, in about 75 s.
+
+``make bist-edges-negative`` applies ``tests/faults/bist_read_unqualified.patch``
+to a copy of each stepping's sources. With it every read strobe enters the
+read return, also one that the port ignores, so an ignored read loads
+``bist_rdata`` with the last output of the selected port.
+``ignored_reads``, ``empty_selects`` and ``reset_in_bist`` must fail with
+``bist_rdata`` changing. ``edge_reads`` passes the fault, since each of its
+ignored reads selects the port whose last word ``bist_rdata`` already
+holds. It is kept as a listed miss, and the target fails when it no longer
+passes the fault, so that the list stays true. Each stepping gives the same
+line, shown for A0:
+
+.. code-block:: text
+
+   a0: bist_read_unqualified fails ignored_reads empty_selects reset_in_bist with bist_rdata changing, and the listed miss edge_reads passes it. ignored_reads, strobe in E+1 with bist_en rising in E: bist_rdata changed from 33333333 to 11111111, 4 cycles after the ignored read strobe
+
+Ignored writes are not checked. The interface description's rule that an
+ignored strobe changes no macro is therefore held for reads alone, through
+``bist_rdata``. The bench has run only in Verilator.
+
+Mask-table write check
+----------------------
+
+The mask table keeps its words through a reset, and a reset during a table
+write may change only the word that the write targets (interface
+description, section "Reset"). The walker's write enable ``mask_we``
+therefore clears synchronously, and the write address and data
+(``mask_addr``, ``mask_wdata``) have no reset, so that a reset moves none
+of the mask macro's write inputs between clock edges. An asynchronous clear
+of these registers, together with the address multiplexer's other input
+from the lane's queue, could make the macro write a word at a mixed
+address.
+
+``scripts/check_mask_write.py`` holds a gate netlist to this for both mask
+macros, from the netlist and the Liberty functions of its cells and
+macros:
+
+#. ``A_WEN`` is traced back through logic cells to the flip-flops that
+   drive it, whose clear and preset must be tied inactive.
+#. ``A_WEN`` is set to 1 and the constants that follow are propagated.
+   ``A_MEN``, ``A_ADDR``, ``A_DIN``, ``A_BM`` and ``A_BIST_EN`` are then
+   traced through the cells whose outputs still vary.
+#. Every source reached must be such a flip-flop, clocked from ``clk`` on
+   the rising edge through buffers, inverters and clock gates, or be
+   allowed by name for its pin group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Pin group
+     - Allowed source
+     - Reason
+   * - ``A_MEN``
+     - ``u_bist.enable_q[*]``
+     - The BIST hold, which holds the functional enables low. It is nonzero only in a BIST session and the two cycles after it, when no table write can start, and the table is undefined after it
+   * - ``A_MEN``
+     - ``scan_mode``
+     - Static test mode, after which the table is undefined
+   * - ``A_BIST_EN``
+     - ``u_bist.enable_q[1]``
+     - The BIST select, the stage of the BIST hold that drives the macros
+
+An allowance that matches no source fails the check, so the list cannot
+grow wider than the netlist needs. A primary input, a latch or other
+sequential cell, a clock that is not ``clk`` or a falling-edge clock among
+the sources, a missing macro, an unconnected pin and a cell function that
+cannot be read also fail it. Each mask macro passes with these lines after
+its instance name:
+
+.. code-block:: text
+
+   A_WEN pass: u_walker.mask_we
+   A_MEN pass: allowed scan_mode, u_bist.enable_q[0..3]
+   A_ADDR pass: u_walker.mask_addr[0..7]
+   A_DIN pass: u_walker.mask_wdata[0..15]
+   A_BM pass: constant
+   A_BIST_EN pass: allowed u_bist.enable_q[1]
+
+On D0, ``A_ADDR`` and ``A_DIN`` add a note that their registers are clocked
+through ``u_walker.u_gate_mask_write``, whose enable comes from registers
+that clear asynchronously.
+
+``make mask-write-check NETLIST=...`` checks one netlist and is an own
+check of every stepping on its final routed netlist. ``make
+mask-write-synth`` checks the synthesized netlists of A0, C0 and D0, and
+B0's where it has been synthesized (it says so where it has not), and is
+part of ``make ci``. ``make mask-write-negative`` synthesizes A0 with
+``tests/faults/mask_write_async.patch``, which clears the three registers
+asynchronously, and requires the check to fail on ``A_WEN``, ``A_ADDR`` and
+``A_DIN`` of both macros for that clear. Each of the six fails with
+"clears asynchronously (RESET_B from u_reset_sync.u_bypass)".
+
+The check is structural and cannot see the following:
+
+- A reset that falls inside a clock edge's setup or hold window can leave a
+  register metastable. ``mask_we``'s synchronous clear takes the
+  asynchronously asserted reset on its data input, and ``mask_addr`` can
+  then load a mixture that the next edge writes.
+- On D0, a reset close to a rising edge can upset the latch of the clock
+  gate of the write registers. The check reports the gate and passes.
+- Glitches inside a cell are assumed absent.
+- An allowed source is accepted by its name and reason, not proved.
+- ``A_REN``, ``A_DLY``, the clock pins and the BIST-side pins are not
+  checked.
+
+Where the trace reaches more sources than the write can use, the result is
+a false FAIL, never a false pass.
+
 Limits
 ------
 
@@ -1022,10 +1261,11 @@ Limits
   simulation, not by this testbench.
 - The two-state simulator cannot see unknown values, so the unknown-value
   check acts only in the four-state runs.
-- Three mutants of each stepping's draw survive every run. None of them
-  changes a port value that the interface description defines, and each
-  is proved so on its own stepping's sources (see `Surviving mutants`_ and
-  `B0 stepping`_).
+- Mutants survive every run in each stepping's draw, three in A0, two in
+  B0 and C0 and one in D0. None of them changes a port value that the
+  interface description defines, and each is proved so on its own
+  stepping's sources (see `Surviving mutants`_, `B0 stepping`_,
+  `Surviving mutants of C0`_ and `Surviving mutant of D0`_).
 
 B0 stepping
 -----------
@@ -1473,14 +1713,18 @@ simulator and the sign-off's models loaded it. ``make sim`` therefore reads
 ``tb/models/sg13g2_sdfrbpq_1.v``, a functional model of the cell, ahead of
 the kit's. A0 uses no output of these flip-flops.
 
-The whole B0 sign-off (run records 11 and 12) caught 29 of 30 and 18 of 20
-mutants. Its draw differs from A0's because the patched RTL differs.
-Mutants 98 and 106 survive as in A0 (see `Surviving mutants`_), and
-``make b0-mutant-proofs`` proves both again on the B0 copy of the sources.
-B0 leaves ``cov_sequencer``, ``cov_resolve`` and ``cov_left_cover``
-unchanged, so the miter of mutant 106 runs there as it is. B0's egress has
-the saturation flag as an extra input, which the rest of the top drives.
-The B0 run of mutant 98 adds it to A0's miter at run time as one free input
+B0's sign-off of run record 25 catches 29 of its 30 mutants, with one more
+proved equivalent, and 18 of its 20 control mutants. B0's mutant draw
+differs from A0's because the patched RTL differs. The survivor of the
+whole draw is mutant 12, the clock of ``u_spare[195]`` (the channel
+register of buffer 1, half 1) inverted. No proof covers it, and it stands
+open. Mutants 97 and 105 survive B0's sign-off as in A0 (see `Surviving
+mutants`_), and ``make b0-mutant-proofs`` proves both again on the B0 copy
+of the sources. B0 leaves ``cov_sequencer``, ``cov_resolve`` and
+``cov_left_cover`` unchanged, so the miter of mutant 105 runs there as it
+is. B0's egress has the saturation flag as an extra input, which the rest
+of the top drives.
+The B0 run of mutant 97 adds it to A0's miter at run time as one free input
 shared by both egress copies, checks that the edit took, and compares the
 egress outputs as in A0. The first part of its free-clock proof, the miter
 of ``cov_resolve`` and ``cov_egress``, runs on B0's sources in the same way.
@@ -1488,8 +1732,9 @@ The second part holds only ``cov_left_cover``, which B0 leaves unchanged, so
 A0's run of it stands for B0.
 
 Mutant 10 takes the reset off the data of the egress's skid FIFO. An entry is read only after
-it has been written, because the read needs a non-zero count, so no port differs. This is
-proved by ``make b0-mutant-proofs`` on the B0 copy of the sources, with a miter of
+it has been written, because the read needs a non-zero count, so no port differs. The
+sign-off's own mutant run proves it equivalent on A0, B0 and C0, so it survives on none of
+them. ``make b0-mutant-proofs`` also proves it on the B0 copy of the sources, with a miter of
 ``cov_egress`` alone that compares all its outputs, ``cov_tdata`` only while ``cov_tvalid`` is
 high. Every input is free, so the proof holds even when the FIFO is pushed past its eight
 entries. The strengthening assertions count the entries written since the reset, up to eight,
@@ -1512,33 +1757,30 @@ pointer plus the count, and that the written entries are equal.
    * - 10, both copies altered to load the FIFO's head when it is empty as well, which must fail
      - Bounded, 8 cycles
      - Differs in cycle 2 (1 s)
-   * - 98, ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
+   * - 97, ``cov_resolve``, ``cov_left_cover`` and ``cov_egress``, cycle model
      - k-induction, depth 1
      - Proved in 10 min 31 s
-   * - 98, as above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
+   * - 97, as above with ``TILE_ROWS`` of 2 and ``cov_tdata`` compared in every cycle, which must fail
      - Bounded, 12 cycles
      - Differs in cycle 7, with ``cov_tvalid`` low (2 min 39 s)
-   * - 98, ``cov_resolve`` and ``cov_egress``, free clock, read data equal after a read of the design
+   * - 97, ``cov_resolve`` and ``cov_egress``, free clock, read data equal after a read of the design
      - k-induction, depth 4
      - Proved in 17 s
-   * - 98, as above with the read data of the copies free in every cycle, which must fail
+   * - 97, as above with the read data of the copies free in every cycle, which must fail
      - Bounded, 12 steps
      - The coverage sums differ in step 9 (6 s)
-   * - 106, ``cov_sequencer`` and ``cov_resolve``, cycle model
+   * - 105, ``cov_sequencer`` and ``cov_resolve``, cycle model
      - k-induction, depth 1
      - Proved in 5 s
-   * - 106, as above, free clock
+   * - 105, as above, free clock
      - k-induction, depth 4
      - Proved in 7 s
-   * - 106, ``cov_sequencer`` alone with the resolve's report free, which must fail
+   * - 105, ``cov_sequencer`` alone with the resolve's report free, which must fail
      - Bounded, 270 cycles
      - ``seq_ready`` differs in cycle 260 (36 s)
 
 The times are those of ``make b0-mutant-proofs`` in run record 16 (exit 0
 in 15 minutes on two CPUs).
-
-A0's own sign-off draw numbers the same change as its mutant 10 and proves it equivalent itself,
-so it does not survive there.
 
 Fault checks
 ~~~~~~~~~~~~
@@ -1690,16 +1932,16 @@ changed for C0; C0's configuration adds one bench of its own (below).
   after it (99.6% of lines). The extra bench's ``+gaps`` runs send short
   edges, closes, status reads and mask writes with idle gaps of 0 to 49
   cycles drawn from the seed, and reach that branch several times a run;
-  C0's coverage is then 100% of lines and branches. ``make
-  c0-bypass-negative`` shows a copy that takes the new head from the queue
+  C0's coverage is then 100% of lines (902 of 902) and branches (335 of
+  335). ``make c0-bypass-negative`` shows a copy that takes the new head from the queue
   there passing the locked bench and failing ``+gaps +seed=2`` at beat 969.
 
 Surviving mutants of C0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With the locked bench alone, the sign-off's mutation run on C0 passed its
-bars with two survivors in control logic, both in code that C0 added to
-``cov_rmw``.
+The sign-off's mutation run on C0 leaves two survivors, 101 and 109. A
+third change, in code that C0 added to ``cov_rmw``, passes the locked bench
+alone and is caught by C0's extra bench.
 
 - Bit 3 of the up step on the write register's sum (``count_write +
   4'd1``). C0 forms the saturating step twice, on the write register and
@@ -1714,15 +1956,15 @@ bars with two survivors in control logic, both in code that C0 added to
   return the winding to zero, cover a known span, or come only after every
   other row of the tile, and checks every beat and the status word against
   its own model. It passes on A0's, B0's and C0's RTL and fails on the
-  mutant, and the sign-off then catches 19 of 20 control mutants. ``make
-  c0-bypass-negative`` plants the same fault in one sample of that counter
-  and shows the locked bench passing it and the extra bench failing it
-  (beat 212 reads 06040100 for 06040000).
-- The reset of each channel's copy of the sweep write (``sweep_write``).
-  During reset ``sweep_write_next`` is 1 outside scan mode (the sweep
-  starts with the release), so the mutant leaves reset with ``sweep_write``
-  set where the design has it clear, and writes zero into word 0 of its
-  channel one cycle before the sweep does. The sweep writes word 0 in the
+  mutant. ``make c0-bypass-negative`` plants the same fault in one sample
+  of that counter and shows the locked bench passing it and the extra
+  bench failing it (beat 212 reads 06040100 for 06040000).
+- Mutant 101, the reset of each channel's copy of the sweep write
+  (``sweep_write``; ``formal/mutant_102_c0.*``). During reset
+  ``sweep_write_next`` is 1 outside scan mode (the sweep starts with the
+  release), so the mutant leaves reset with ``sweep_write`` set where the
+  design has it clear, and writes zero into word 0 of its channel one cycle
+  before the sweep does. The sweep writes word 0 in the
   next cycle, unless the SRAM hold (BIST or ``scan_mode``) starts in that
   cycle, and then the sweep starts again from word 0 after the hold. Until
   then a BIST read of word 0 of that macro returns zero in the mutant and
@@ -1732,11 +1974,21 @@ bars with two survivors in control logic, both in code that C0 added to
   has no defined value and no test written from the description can catch
   the mutant. It is not equivalent, and the proof below shows that it
   differs in nothing else.
+- Mutant 109, ``bank_ready[0]`` of ``cov_sequencer`` stuck at 1 (line 60
+  of C0's source; ``formal/mutant_106.*``). It is A0's mutant 105 on C0's
+  sequencer, and equivalent for the reason given for A0 (see `Surviving
+  mutants`_).
 
-The proof (``make c0-mutant-proofs``) is a miter of two copies of the
-channel, ``cov_rmw`` with ``BUFFER`` of 1, which is macro 5 of the BIST
-map (lane 1, buffer 1, half 0). The mutant is made at run time from C0's
-RTL by ``formal/mutant_102_c0.patch``. The miter holds one
+C0's sign-off of run record 25 catches 18 of its 20 control mutants, 17
+with the locked bench alone, and all 30 mutants of its whole draw, with one
+more proved equivalent.
+
+``make c0-mutant-proofs`` proves both on C0's sources. For mutant 109 it
+runs A0's miter of mutant 105 (``formal/mutant_106.sby``) on C0's
+``cov_sequencer`` and ``cov_resolve``. The proof of mutant 101 is a miter
+of two copies of the channel, ``cov_rmw`` with ``BUFFER`` of 1, which is
+macro 5 of the BIST map (lane 1, buffer 1, half 0). The mutant is made at
+run time from C0's RTL by ``formal/mutant_102_c0.patch``. The miter holds one
 ``cov_sequencer`` and one ``cov_resolve``, which drive the sweep and the
 resolve reads of both copies, and two copies of ``cov_bist``, whose return
 register takes each channel's read data as macro 5 and the same free data
@@ -1793,9 +2045,9 @@ differs only while it is undefined, with zero in the mutant and the
 design's sweep at word 0 or about to write it. The two BIST blocks are
 equal except in the return data.
 
-Both reset models are proved. After a reset pulse that spans no edge the
-mutant's ``sweep_write`` keeps its value from before the pulse, which the
-free-clock task covers directly.
+The proof covers both reset models. After a reset pulse that spans no edge
+the mutant's ``sweep_write`` keeps its value from before the pulse, which
+the free-clock task covers directly.
 
 .. list-table::
    :header-rows: 1
@@ -1805,25 +2057,39 @@ free-clock task covers directly.
      - Check
      - Method
      - Result
-   * - 102
+   * - 101
      - Two channels, ``cov_sequencer``, ``cov_resolve`` and two ``cov_bist``, cycle model
      - k-induction, depth 1
-     - Proved in 10 s
-   * - 102
+     - Proved in 9 s
+   * - 101
      - As above, free clock
      - k-induction, depth 4 (two clock cycles)
      - Proved in 14 s
-   * - 102
+   * - 101
      - As above, cycle model, ``bist_rdata`` compared in every cycle, which must fail
      - Bounded, 14 cycles
-     - Differs in cycle 8, the return of a BIST read of word 0 after a hold dropped the design's first sweep write (4 s)
+     - Differs in cycle 8, the return of a BIST read of word 0 after a hold dropped the design's first sweep write (3 s)
+   * - 109
+     - ``cov_sequencer`` and ``cov_resolve``, cycle model
+     - k-induction, depth 1
+     - Proved in 5 s
+   * - 109
+     - As above, free clock
+     - k-induction, depth 4 (two clock cycles)
+     - Proved in 6 s
+   * - 109
+     - ``cov_sequencer`` alone with the resolve's report free, which must fail
+     - Bounded, 270 cycles
+     - ``seq_ready`` differs in cycle 260 (28 s)
 
-The whole target took 29 s on two CPUs. ``read_data`` also reaches
-``cov_resolve``, which the miter holds once. After an undefined read the
-old value stays in port A's output register, through a reset, until the
-port's next read. The resolve's prefix stage forms sums from read data
+The times are those of ``make c0-mutant-proofs`` on the sources of run
+record 25, which exited 0 in 68 s on two CPUs.
+
+``read_data`` also reaches ``cov_resolve``, which the miter holds once.
+After an undefined read the old value stays in port A's output register,
+through a reset, until the port's next read. The resolve's prefix stage forms sums from read data
 outside coverage beats, and the egress loads those into ``cov_tdata``
-while ``cov_tvalid`` is low, as for mutants 30 and 98. That last step is
+while ``cov_tvalid`` is low, as for mutants 30 and 97. That last step is
 argued and not proved.
 
 D0 stepping
@@ -1855,53 +2121,13 @@ a copy of D0's RTL: resolve's pop counts clocked by the carry gate, so that
 they hold between valid beats. The locked bench passes that copy and its
 workload trace differs from C0's at line 1,341, as it must.
 
-BIST edge bench
-~~~~~~~~~~~~~~~
+BIST trace against C0
+~~~~~~~~~~~~~~~~~~~~~
 
-The locked bench has no BIST read strobed in the last cycle of ``bist_en``,
-whose return lands after ``bist_en`` has fallen, and no BIST read after a
-reset that follows a BIST session (design review D5). ``tests/bist_edges_tb.sv``
-is a bench of the block, written from the interface description, that has
-them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 56 12 12
-
-   * - Run
-     - Cases
-     - Cycles
-     - Reads checked / traced
-   * - ``edge_reads``
-     - Every macro and port; a read at each offset from six cycles before the last cycle of ``bist_en`` to two after it, each in a session of its own, after two writes
-     - 4,737
-     - 342 / 144
-   * - ``empty_selects``
-     - Selects 10 to 15 at the same offsets, each after a read of a nonzero word
-     - 1,176
-     - 96 / 12
-   * - ``reset_after_bist``
-     - A session that ends with a last-cycle read, a reset and its clear sweep, then a session that reads the old words (mask words kept, counters zero) and new ones; six variants of the second session's first read, one inside the sweep
-     - 2,744
-     - 404 / 16
-   * - ``reset_in_bist``
-     - A reset asserted inside a session, one to four cycles after a read, with ``bist_en`` falling during the reset, held across its release or falling on it; then a session after the sweep
-     - 3,516
-     - 559 / 49
-
-With ``bist_en`` high in cycles a to b, a strobe in cycles a + 2 to b is
-taken and its word is checked on ``bist_rdata`` four cycles later, and
-``bist_rdata`` must then hold until the next return; ``bist_rdata`` must be
-zero during a reset and until the next return. Strobes in cycle a + 1 or
-after b, accesses within eight cycles of a reset's release with
-``bist_en`` held high, and words that a reset may have cut are traced but
-not checked. Counting cycle a + 1 or b + 1 as taken, or the return at
-t + 5, fails the bench on C0's RTL. A failing run ends with ``$finish``, so
-that the trace file is closed.
-
-``make d0-bist-trace`` runs the four on C0's RTL and on D0's with the port
-trace bound in: every run passes its own checks on both, and each run's two
-traces are the same file. ``make d0-bist-trace-negative`` applies
+``make d0-bist-trace`` runs the five runs of the BIST edge bench (see
+`BIST edge bench`_) on C0's RTL and on D0's with the port trace bound in:
+every run passes its own checks on both, and each run's two traces are the
+same file. ``make d0-bist-trace-negative`` applies
 ``tests/faults/d0_bist_return.patch``, which also gates D0's return
 register on the first stage of the registered ``bist_en``. All twelve
 locked runs pass that copy with traces equal to C0's, but it loses the
@@ -1914,8 +2140,7 @@ cycle. Run through the same target with ``D0_BIST_TRACE_VARS`` given on
 make's command line, it left the ``edge_reads`` trace equal to C0's, so
 the bench does not catch it; whether it changes any port value that the
 interface description defines is not proved, and no target runs it. No
-fault aims at the select and pick gates, and the bench has run only in
-Verilator.
+fault aims at the select and pick gates.
 
 ``make d0-gates`` counts each gate's enabled cycles on the workload with a
 counter bound into the gate wrapper (``tests/gate_activity.sv``): 159 gates,
@@ -1924,10 +2149,11 @@ mean load rate 0.149. The D0 description lists them by unit.
 Surviving mutant of D0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-D0's sign-off mutation run leaves the same survivor as C0's, numbered 103
-there: a channel's ``sweep_write`` in ``cov_rmw`` without its reset. ``make
-d0-mutant-proofs`` repeats C0's proof on D0's sources with a miter of its
-own, and the mutant is made at run time by ``formal/mutant_103_d0.patch``.
+D0's sign-off mutation run leaves one survivor, 102, the change of C0's
+mutant 101: a channel's ``sweep_write`` in ``cov_rmw`` without its reset
+(``formal/mutant_103_d0.*``). ``make d0-mutant-proofs`` repeats C0's proof
+on D0's sources with a miter of its own, and the mutant is made at run time
+by ``formal/mutant_103_d0.patch``.
 The three assumptions are C0's. ``scan_en`` is a free input of the miter,
 like ``scan_mode``, and reaches every block that takes it.
 
@@ -1965,27 +2191,29 @@ are C0's.
      - Check
      - Method
      - Result
-   * - 103
+   * - 102
      - Two channels, ``cov_sequencer``, ``cov_resolve`` and two ``cov_bist``, gates as load enables, cycle model
      - k-induction, depth 1
-     - Proved in 9 s
-   * - 103
+     - Proved in 13 s
+   * - 102
      - As above, free clock
      - k-induction, depth 4 (two clock cycles)
-     - Proved in 20 s
-   * - 103
+     - Proved in 10 s
+   * - 102
      - The RTL with its gates, each a latch model, free clock
      - k-induction, depth 4
-     - Proved in 10 s
-   * - 103
+     - Proved in 9 s
+   * - 102
      - Gates as load enables, cycle model, ``bist_rdata`` compared in every cycle, which must fail
      - Bounded, 14 cycles
      - Differs in cycle 8, the return of a BIST read of word 0 of macro 5 (4 s)
 
-The whole target took 46 s on two CPUs. The same task with the mutant
-replaced by a second copy of the design passes all 14 cycles, and the
-``gates`` task fails its induction with a latch that is open while the
-clock is high. The latch model is written from the cell's function and is
+The times are those of ``make d0-mutant-proofs`` on the sources of run
+record 25, which exited 0 in 38 s on two CPUs.
+
+The same task with the mutant replaced by a second copy of the design
+passes all 14 cycles, and the ``gates`` task fails its induction with a
+latch that is open while the clock is high. The latch model is written from the cell's function and is
 not the kit's model. Registers of ``cov_resolve`` whose outputs the miter
 leaves open, with their gates, are removed by the tools, so their rewrite
 is checked only by the script. A high ``scan_en`` loads functional data

@@ -293,3 +293,11 @@ standard-cell area without fill.
      - 0, 0, 76, 2
      - 0 (DRC 0)
      - 922,163; 994,422; 972,573
+   * - Mend of two RTL faults, every stepping rebuilt and signed off (record 25)
+     - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing; D0 64.2 mW
+     - +0.341, +0.336, +0.243, +0.277
+     - 0
+     - +0.099, +0.094, +0.111, +0.113
+     - 0, 0, 4, 8 (stored routes 0, ECO, 6, 4)
+     - 0 (DRC 0)
+     - 921,519; 1,006,058; 968,650
