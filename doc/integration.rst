@@ -76,7 +76,8 @@ The sign-off extracts each corner on its own with the kit's rules, the slow
 corner at 1.12 times the nominal capacitance and the fast corner at 0.88
 times. The three SPEF files are those of the sign-off run, byte for byte, and
 the corner stands in each file's name. A net with a single pin (an unused
-output, 1,736 nets in A0 and 1,646 in B0) has no wire and no entry.
+output, 1,736 nets in A0, 1,646 in B0, 3,638 in C0 and 3,468 in D0) has no
+wire and no entry.
 
 Each timing model is written in a session of its own with only its corner's
 libraries and its corner's SPEF loaded, because a session with several
@@ -173,7 +174,9 @@ Every view is read back before the checksums are written, and
      - Every layer below Metal1 equal to A0's
 
 The clock-to-output is measured with an ideal edge at ``clk`` and the east
-load of 25 fF:
+load of 25 fF. The timer adds the capacitance that the model gives the pin
+itself, which at the slow corner is 85.9 fF at ``cov_tvalid`` in A0 and B0,
+11.0 fF in C0 and 8.5 fF in D0.
 
 .. list-table::
    :header-rows: 1
@@ -184,36 +187,83 @@ load of 25 fF:
      - typ
      - fast
    * - ``clk`` to ``cov_tvalid``, A0 (ns)
-     - 2.740
-     - 1.721
-     - 1.139
+     - 2.865
+     - 1.781
+     - 1.165
    * - ``clk`` to ``cov_tvalid``, B0 (ns)
-     - 2.741
-     - 1.721
-     - 1.139
+     - 2.870
+     - 1.786
+     - 1.168
+   * - ``clk`` to ``cov_tvalid``, C0 (ns)
+     - 2.296
+     - 1.451
+     - 0.975
+   * - ``clk`` to ``cov_tvalid``, D0 (ns)
+     - 2.482
+     - 1.555
+     - 1.040
    * - SPEF total capacitance, A0 (pF)
-     - 638.3
-     - 569.9
-     - 501.5
+     - 667.7
+     - 596.2
+     - 524.6
    * - SPEF total capacitance, B0 (pF)
-     - 643.4
-     - 574.5
-     - 505.5
-   * - Ports with arcs, of 204 (both)
+     - 672.6
+     - 600.5
+     - 528.5
+   * - SPEF total capacitance, C0 (pF)
+     - 699.0
+     - 624.1
+     - 549.2
+   * - SPEF total capacitance, D0 (pF)
+     - 639.9
+     - 571.3
+     - 502.7
+   * - Ports with arcs, of 204 (every stepping)
      - 200
      - 200
      - 200
 
-These figures are those of the views of the layouts of release 1.1, which
-``make release`` wrote in the release runs of run records 14 and 15. The
-views of the layouts of run record 25 are written by the release run of
-release 1.2 (release notes).
+These figures are those of the views that ``make release`` wrote from the
+layouts of run record 25 into ``build/release``, in the working copy and not
+in a fresh clone, and read back with every check passing. The abstracts of
+C0 and D0 compared equal to A0's, in size and in all 204 pins with their
+246 shapes.
 
 ``make handoff-check`` repeats the checks on written views.
-``make handoff-negative`` (and ``make b0-handoff-negative`` for B0) requires
-each check to fail on a damaged copy of a good view, for the fault put into
-it. In their runs on the release's views (run records 14 and 15) every copy failed
-for its own fault:
+``make handoff-negative`` for A0, ``make b0-handoff-negative``, ``make
+c0-handoff-negative`` and ``make d0-handoff-negative`` require each check
+to fail on a damaged copy of a good view, for the fault put into it. On the
+views of the layouts of run record 25 each target exited 0, and every copy
+failed for its own fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Views
+     - Damaged copies
+     - Time (s)
+   * - ``make handoff-negative``
+     - A0
+     - 25
+     - 69
+   * - ``make b0-handoff-negative``
+     - B0
+     - 29
+     - 196
+   * - ``make c0-handoff-negative``
+     - C0
+     - 26
+     - 76
+   * - ``make d0-handoff-negative``
+     - D0
+     - 26
+     - 72
+
+The damaged copies are listed below. B0's run also damages its spare-cell
+map and layer XOR, and the runs of C0 and D0 also move a pin of the
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +289,8 @@ for its own fault:
      - A load on a port that does not exist, the shift file without its case analysis, the shift file
        checked as the functional one
    * - Abstract
-     - 3.78 um too tall, ``edge_tvalid`` on Metal4, an obstruction on TopMetal2
+     - 3.78 um too tall, ``edge_tvalid`` on Metal4, an obstruction on TopMetal2, and for C0 and D0
+       ``edge_tvalid`` moved 0.42 um along the west edge, against A0's abstract
    * - Timing models
      - The slow model given as the fast one, a missing model
    * - Spare-cell map (B0)
@@ -317,7 +368,9 @@ and the paint stage sits across a channel from the east edge.
 
 Every pin with its direction, side, layer and centre is listed below. The
 table (``doc/pins.csv``) is written by ``scripts/pin_table.py`` from the
-summary that ``make release`` leaves, and it is the same for A0 and B0.
+summary that ``make release`` leaves. It is the same for all four
+steppings, and the summary of the views of run record 25 gives every pin
+as listed.
 
 .. csv-table::
    :file: pins.csv
@@ -422,11 +475,11 @@ the slow corner.
 
 In the timing models the clock tree arcs of ``clk`` span both trees. Their
 minimum is the SRAM branch and their maximum the register tree. At zero
-input transition the models of A0's layout of release 1.1 give 0.511 and
-1.536 ns slow, 0.336 and 0.995 ns typ, 0.236 and 0.704 ns fast (B0 within
-8 ps). The models of the layouts of run record 25 are written by the
-release run. The port budgets count from the registers, so the chip
-balances its own registers against the sign-off's mean arrival above.
+input transition the models that ``make release`` wrote from A0's layout of
+run record 25 give 0.518 and 1.723 ns slow, 0.338 and 1.091 ns typ, 0.235
+and 0.738 ns fast, and B0's are at most 11 ps later. The port budgets count
+from the registers, so the chip balances its own registers against the
+sign-off's mean arrival above.
 
 Port timing
 -----------
@@ -564,11 +617,10 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0
 
 C0's registers see the clock 0.05 ns before A0's at the slow corner, so
 the chip's clock tree may reach ``clk`` that much later than for A0. The
-timing models of C0's layout of release 1.1 give the clock tree arcs of
-``clk`` as 0.503 and 1.755 ns slow, 0.328 and 1.137 ns typ, 0.229 and
-0.805 ns fast (minimum the SRAM branch, maximum the register tree, at zero
-input transition). Those of the layout of run record 25 are written by the
-release run. The block takes 0.10 of the 3% of static drop that the
+timing models that ``make release`` wrote from C0's layout of run record 25
+give the clock tree arcs of ``clk`` as 0.489 and 1.651 ns slow, 0.317 and
+1.061 ns typ, 0.221 and 0.739 ns fast (minimum the SRAM branch, maximum the
+register tree, at zero input transition). The block takes 0.10 of the 3% of static drop that the
 specification allows each rail, at its workload at 160 MHz. C0's
 ``cov_raster_func.sdc`` and timing models carry 6.25 ns, and its shift
 constraints are A0's. The layout figures come from C0's whole sign-off and
@@ -630,10 +682,9 @@ arrives 0.04 to 0.07 ns after the registers' mean at the slow corner. The
 port register that the clock reaches last is the BIST port-B enable of
 macro 5 (``u_bist.men_b_q[5]``), 0.200 ns after the mean, inside the port
 budgets of the constraints and the clocks check's 0.5 ns. The timing
-models of D0's layout of run record 23 give the clock tree arcs of ``clk``
-as 0.786 and 1.991 ns slow, 0.501 and 1.268 ns typ, 0.347 and 0.863 ns
-fast, and those of the layout of run record 25 are written by the release
-run. D0's shift constraints are A0's, and every gate's test enable is
+models that ``make release`` wrote from D0's layout of run record 25 give
+the clock tree arcs of ``clk`` as 0.787 and 2.026 ns slow, 0.506 and
+1.302 ns typ, 0.352 and 0.909 ns fast. D0's shift constraints are A0's, and every gate's test enable is
 ``scan_en``, so every gated flip-flop shifts. The layout figures come from
 D0's whole sign-off and own checks of run record 25.
 

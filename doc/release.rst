@@ -20,12 +20,20 @@ four cores.
 
 The layouts of run record 25 passed their whole sign-offs with SIGNOFF PASS
 for A0 (29 checks), B0 (30 checks), C0 (30 checks) and D0 (30 checks), and
-every own check of the four steppings passed.
+every own check of the four steppings passed. ``make release`` then wrote
+the views of the four layouts into ``build/release`` in the working copy,
+not in a fresh clone, and read every view back. It exited 0 with 58 files
+and their checksums, each layout the one that its sign-off run read, and
+with the abstracts of C0 and D0 equal to A0's. The four hand-off negatives
+exited 0 on these views, every damaged copy failing for its own fault (25
+copies for A0, 29 for B0, 26 each for C0 and D0). The integration
+description gives the figures of these views.
 
-Release 1.2 is not tagged. Its release run, ``make signoff``, ``make
-release``, ``make release-verdict`` and the hand-off negatives from a fresh
-clone, is still to be made on these layouts. The table gives the state of
-each deliverable on the layouts of run record 25.
+Release 1.2 is not tagged. No sign-off of these layouts has run with
+``--release``. What remains is the release run from a fresh clone, ``make
+signoff``, ``make release``, ``make release-verdict`` and the hand-off
+negatives, and then the tag. The table gives the state of each deliverable
+on the layouts of run record 25.
 
 .. list-table::
    :header-rows: 1
@@ -33,37 +41,49 @@ each deliverable on the layouts of run record 25.
 
    * - Deliverable
      - Target
-     - State on the layouts of run record 25
+     - State on the layouts of run record 25 (working copy)
    * - D0 GDS, macros merged
      - ``make d0-final``, ``make release``
-     - Built and signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks); to be written and read back by the GDS check in the release run
+     - Built and signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks), written by
+       ``make release`` and read back by the GDS check
    * - D0 netlists, with and without supply pins
      - ``make release``
-     - To be written from the routed database and read back by the release run
+     - Written from the routed database, read back by the parser and the timer
    * - D0 routed database and DEF
      - ``make release``
-     - To be copied from the flow's final stage and read back by the release run
+     - Copied from the flow's final stage, read back against the netlist and the die
    * - D0 LEF abstract
      - ``make d0-handoff``, ``make release``
-     - To be written and compared with A0's abstract by the release run. The sign-off's frozen check finds D0's pins, pin order and outline equal to A0's layout.
+     - Checked against the floorplan and compared with A0's abstract: size and 204 pins with their 246
+       shapes equal. The sign-off's frozen check finds D0's pins, pin order and outline equal to A0's
+       layout.
    * - D0 Liberty, slow, typ and fast
      - ``make release``
-     - To be written by the release run, one corner a session from that corner's sign-off extraction, at 6.25 ns
+     - One corner a session from that corner's sign-off extraction, at 6.25 ns, 200 of 204 ports with
+       arcs at each corner
    * - D0 SPEF, slow, typ and fast
      - ``make release``
-     - Extracted by D0's sign-off run; to be copied by the release run
+     - The sign-off run's own extraction of each corner, copied unchanged
    * - D0 SDC, functional and shift modes
      - ``make release``
-     - To be written and read against the netlist by the release run
+     - Read against the netlist with no unmatched object; the functional clock at 6.25 ns
    * - A0, B0 and C0 layouts
      - ``make final``, ``make b0-final``, ``make c0-final``
      - Rebuilt from the mended sources; final DEF and netlist differ from those of release 1.1
    * - A0, B0 and C0 views
      - ``make release``
-     - To be written from the rebuilt layouts and read back by the release run
+     - Written from the rebuilt layouts and read back, C0's abstract equal to A0's, B0's spare-cell map
+       and base-layer XOR passing
+   * - Hand-off negatives
+     - ``make handoff-negative``, ``make b0-handoff-negative``, ``make c0-handoff-negative``,
+       ``make d0-handoff-negative``
+     - Exited 0 on the views above, with 25, 29, 26 and 26 damaged copies each failing for its own fault
    * - Sign-off of every stepping
      - ``make signoff``, ``make release-verdict``
      - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing; ``make release-verdict`` still to be run
+   * - Release run from a fresh clone
+     - ``make signoff``, ``make release``, ``make release-verdict``, the hand-off negatives
+     - Not made, so release 1.2 is not tagged
 
 Release 1.1
 -----------

@@ -206,6 +206,20 @@ against +0.277). A0's slack is lower than in the releases because its
 worst path is now the BIST read multiplexer, which the repair holds to its
 margin.
 
+Views
+-----
+
+After the sign-offs, ``make release`` in the working copy wrote the views
+of all four layouts and read each back, exit 0 in 4 minutes::
+
+    PASS abstract: size 2012.16 x 1266.3 um and 204 pins (246 shapes) equal to build/release/d0/work/a0.lef
+    PASS release: 58 files of a0, b0, c0, d0 with their checksums, each layout the one that its sign-off run read
+
+The hand-off negatives on those views each exited 0, every damaged copy
+failing for its own fault: ``make handoff-negative`` (A0, 25 copies),
+``make b0-handoff-negative`` (29), ``make c0-handoff-negative`` (26) and
+``make d0-handoff-negative`` (26).
+
 Mutants and proofs
 ------------------
 
@@ -243,7 +257,10 @@ What remains
   registers takes an enable from registers that reset clears.
 - Ignored BIST writes are not checked by the bench.
 - B0's mutant 12 survives with no test that kills it.
+- In A0's and B0's views ``cov_tvalid`` carries 85.9 fF at the slow corner
+  (C0 11.0 fF, D0 8.5 fF), a long wire from the unfenced egress to the east
+  pin, which adds about 0.38 ns to its clock-to-output; the port budget
+  holds.
 - The release run of release 1.2 on these layouts (fresh clone, ``make
   signoff``, ``make release``, ``make release-verdict`` and the hand-off
-  negatives) has not been made, and the hand-off views of these layouts
-  have not been written.
+  negatives) has not been made.
