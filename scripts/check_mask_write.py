@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from check_netlist import NetlistError, statements
+from check_netlist import NetlistError, connections, statements
 
 MACRO = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 WRITE_ENABLE = "A_WEN"
@@ -380,26 +380,7 @@ def read_netlist(path):
         elif statement[0][0] == "name" and len(statement) >= 3 and statement[1][0] == "name" \
                 and statement[2] == ("symbol", "("):
             master, name = words[0], words[1]
-            pins = {}
-            index = 3
-            while index < len(statement) - 1:
-                if statement[index] == ("symbol", ","):
-                    index += 1
-                    continue
-                if statement[index] != ("symbol", ".") or statement[index + 2] != ("symbol", "("):
-                    raise NetlistError(f"{path}: instance {name}: unreadable connection")
-                pin = statement[index + 1][1]
-                depth, end = 0, index + 2
-                while True:
-                    if statement[end] == ("symbol", "("):
-                        depth += 1
-                    elif statement[end] == ("symbol", ")"):
-                        depth -= 1
-                        if depth == 0:
-                            break
-                    end += 1
-                pins[pin] = expand(statement[index + 3:end], design["vectors"])
-                index = end + 1
+            pins = {pin: expand(tokens, design["vectors"]) for pin, tokens in connections(statement, path, name)}
             design["instances"].append((name, master, pins))
         else:
             raise NetlistError(f"{path}: unknown statement '{' '.join(words[:4])}'")

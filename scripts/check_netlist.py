@@ -44,6 +44,31 @@ def tokens(text):
             yield "symbol", symbol
 
 
+def connections(statement, path, name):
+    """The named connections of an instance statement, as (pin, tokens inside its parentheses)."""
+    result = []
+    index = 3
+    while index < len(statement) - 1:
+        if statement[index] == ("symbol", ","):
+            index += 1
+            continue
+        if statement[index] != ("symbol", ".") or statement[index + 2] != ("symbol", "("):
+            raise NetlistError(f"{path}: instance {name}: unreadable connection")
+        pin = statement[index + 1][1]
+        depth, end = 0, index + 2
+        while True:
+            if statement[end] == ("symbol", "("):
+                depth += 1
+            elif statement[end] == ("symbol", ")"):
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        result.append((pin, statement[index + 3:end]))
+        index = end + 1
+    return result
+
+
 def statements(text):
     statement = []
     for token in tokens(text):
@@ -121,26 +146,7 @@ def read_netlist(path):
             master, name = statement[0][1], statement[1][1]
             if name in design["instances"]:
                 raise NetlistError(f"{path}: instance {name} twice")
-            pins = {}
-            index = 3
-            while index < len(statement) - 1:
-                if statement[index] == ("symbol", ","):
-                    index += 1
-                    continue
-                if statement[index] != ("symbol", ".") or statement[index + 2] != ("symbol", "("):
-                    raise NetlistError(f"{path}: instance {name}: unreadable connection")
-                pin = statement[index + 1][1]
-                depth, end = 0, index + 2
-                while True:
-                    if statement[end] == ("symbol", "("):
-                        depth += 1
-                    elif statement[end] == ("symbol", ")"):
-                        depth -= 1
-                        if depth == 0:
-                            break
-                    end += 1
-                pins[pin] = bits(statement[index + 3:end])
-                index = end + 1
+            pins = {pin: bits(tokens) for pin, tokens in connections(statement, path, name)}
             design["instances"][name] = {"master": master, "pins": pins}
         else:
             raise NetlistError(f"{path}: unknown statement '{' '.join(v for _, v in statement[:4])}'")
