@@ -403,15 +403,17 @@ Reset
 -----
 
 The block has one clock domain and one reset. ``rst_n`` low clears every
-register at once (asynchronously), except that the mask-table write enable
-clears at the next rising edge of ``clk`` and the write address and data
-are not reset. The release passes a two-flop synchronizer, which
-``scan_mode`` bypasses. After release the sequencer writes zero into all
-256 words of all eight counter macros, which takes 256 cycles, and
-``edge_tready`` and ``cov_tvalid`` stay low until it ends. ``edge_tready``
-is first high after the 261st rising edge of ``clk`` with ``rst_n`` high.
-The left-cover counts, the tile origin and the sticky flags reset to zero,
-the fill rule to nonzero and the idle bit to 1.
+register at once (asynchronously), except the two stages of the mask-table
+write register. The first stage is not reset. In the second, which drives
+the mask macros and loads only from the first, the write enable clears at
+the next rising edge of ``clk`` and the address and data are not reset. The
+release passes a two-flop synchronizer, which ``scan_mode`` bypasses. After
+release the sequencer writes zero into all 256 words of all eight counter
+macros, which takes 256 cycles, and ``edge_tready`` and ``cov_tvalid`` stay
+low until it ends. ``edge_tready`` is first high after the 261st rising
+edge of ``clk`` with ``rst_n`` high. The left-cover counts, the tile origin
+and the sticky flags reset to zero, the fill rule to nonzero and the idle
+bit to 1.
 
 A reset in mid-traffic discards every record, update and beat in flight,
 and ``cov_tvalid`` falls with it. The first beat after the sweep that the

@@ -327,12 +327,14 @@ RTL freeze
 The RTL is frozen at commit 6c9f8df, after the first full pass from RTL to
 a routed GDS and a whole sign-off run found no fault of the RTL. Since the
 freeze, a change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/``. Two such changes were made:
+failing test, and is recorded in ``runs/``. Three such changes were made:
 the walker's rule for passing a close, after a testbench sweep found
-updates of a third tile in the buffer of the first (run record 10), and the
+updates of a third tile in the buffer of the first (run record 10), the
 mend of an ignored BIST read strobe that loaded ``bist_rdata`` and of the
 asynchronous clear of the mask-table write registers (design review,
-findings F1 and F2; run record 25). At the freeze the placed scan
+findings F1 and F2; run record 25), and the second stage of the mask-table
+write register, which a reset at the edge that loads a write can no longer
+leave with a mix of two writes (finding F3; run record 26). At the freeze the placed scan
 netlist holds 891,342 um2 of standard cells before the clock tree. With
 the 826,387 um2 of macros, 54% starting utilization gives a core of
 2,477,291 um2, placed as 1,992.00 x 1,243.62 um inside a die of

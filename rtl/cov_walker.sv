@@ -243,21 +243,38 @@ module cov_walker #(
         end
     end
 
-    // mask table write
-    // a reset must not move the macro's write inputs between clock edges, so the
-    // enable clears synchronously and the address and data have no reset
+    // mask table write, in two register stages
+    // the first stage loads from registers that the reset clears asynchronously, so at the edge where a reset
+    // arrives it can take any mix of two writes. The macros take the second stage, which loads only from the
+    // first and whose enable clears synchronously, so a reset leaves it with the write in flight or none.
+    // The first stage has no reset, because no head entry can be written while rst_n is low
+    logic        table_we;
+    logic [7:0]  table_addr;
+    logic [15:0] table_wdata;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            mask_we <= 1'b0;
-        end else begin
-            mask_we <= head_mask_write;
-        end
+        table_we <= head_mask_write;
     end
 
     always_ff @(posedge clk) begin
         if (head_mask_write) begin
-            mask_addr <= q_start[head_index][23:16];
-            mask_wdata <= q_start[head_index][15:0];
+            table_addr <= q_start[head_index][23:16];
+            table_wdata <= q_start[head_index][15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mask_we <= 1'b0;
+        end else begin
+            mask_we <= table_we;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_we) begin
+            mask_addr <= table_addr;
+            mask_wdata <= table_wdata;
         end
     end
 
