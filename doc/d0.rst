@@ -166,9 +166,9 @@ failing on a return gate that also waits for the registered ``bist_en``,
 which the locked bench passes. C0's own checks run on D0 as on C0, among
 them C0's extra bench, the exact check of status bit 8 with its four
 faults, the BIST edge bench on D0's sources and the mask-table write check
-of D0's final netlist, which notes the clock gate of the write address and
-data registers (verification description, section "Mask-table write
-check").
+of D0's final netlist, which traces the enable of the clock gate of the
+second write stage to the first stage's enable (verification description,
+section "Mask-table write check").
 
 Clock
 -----

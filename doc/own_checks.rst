@@ -38,13 +38,13 @@ a failure, never a pass.
      - The same with every limit at 2% of the kit's, which must find violations
    * - ``mask-write-check``
      - ``NETLIST``
-     - ``scripts/check_mask_write.py``: the write enable of both mask macros, and their enable, address, data, byte mask and BIST enable while it is high, traced to registers without an asynchronous clear or to allowed sources (verification description, section "Mask-table write check")
+     - ``scripts/check_mask_write.py``: the write enable of both mask macros, and their enable, address, data, byte mask and BIST enable while it is high, traced to registers without an asynchronous clear or to allowed sources, and what the write enable, address and data registers load from and their clock gates' enables traced again to such registers (verification description, section "Mask-table write check")
    * - ``mask-write-synth``
      - none
      - The same on the synthesized netlists of A0, C0 and D0, and B0's where it has been synthesized
    * - ``mask-write-negative``
      - none
-     - The same on A0 synthesized with ``tests/faults/mask_write_async``, which must fail on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros for their asynchronous clear
+     - The same on A0 synthesized with ``tests/faults/mask_write_async`` and with ``tests/faults/mask_write_one_stage``, each of which must fail on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros for its own reason
    * - ``bist-edges-a0`` to ``bist-edges-d0`` (all four: ``bist-edges``)
      - ``BIST_EDGES_CPUS`` (``0-1``)
      - The five runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on the stepping's sources at its period (verification description, section "BIST edge bench")

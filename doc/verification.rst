@@ -1160,14 +1160,19 @@ Mask-table write check
 ----------------------
 
 The mask table keeps its words through a reset, and a reset during a table
-write may change only the word that the write targets (interface
-description, section "Reset"). The walker's write enable ``mask_we``
-therefore clears synchronously, and the write address and data
-(``mask_addr``, ``mask_wdata``) have no reset, so that a reset moves none
-of the mask macro's write inputs between clock edges. An asynchronous clear
-of these registers, together with the address multiplexer's other input
-from the lane's queue, could make the macro write a word at a mixed
-address.
+write may change only the word that the write in flight targets (interface
+description, section "Reset"). The walker therefore writes the table from
+two register stages. The first (``table_we``, ``table_addr``,
+``table_wdata``) loads the head entry from registers that the reset clears
+asynchronously, so a reset that arrives inside the setup or hold window of
+its edge can leave it with any mix of two writes. The second (``mask_we``,
+``mask_addr``, ``mask_wdata``) drives the macros and loads only from the
+first. Its enable clears synchronously, and its address and data have no
+reset. At the edge where a reset arrives, the second stage therefore takes
+the write that the first stage held a cycle earlier, or no write, and what
+the first stage takes at that edge is never written, because ``mask_we``
+clears at the next one. On D0 the second stage's clock gate takes its
+enable from ``table_we``.
 
 ``scripts/check_mask_write.py`` holds a gate netlist to this for both mask
 macros, from the netlist and the Liberty functions of its cells and
@@ -1181,6 +1186,12 @@ macros:
 #. Every source reached must be such a flip-flop, clocked from ``clk`` on
    the rising edge through buffers, inverters and clock gates, or be
    allowed by name for its pin group.
+#. For ``A_WEN``, ``A_ADDR`` and ``A_DIN``, the data inputs of those
+   flip-flops and the enables of the clock gates on their clocks are traced
+   again, with ``scan_en`` and ``scan_mode`` held low. Every source must
+   again be a flip-flop without an asynchronous clear or preset. The one
+   exception is a source of the write enable's flip-flop whose reset value
+   alone makes that flip-flop load 0, which is a synchronous clear.
 
 .. list-table::
    :header-rows: 1
@@ -1209,38 +1220,44 @@ its instance name:
 .. code-block:: text
 
    A_WEN pass: u_walker.mask_we
+   A_WEN stage pass: loads from u_walker.table_we; cleared synchronously by u_reset_sync.second_q
    A_MEN pass: allowed scan_mode, u_bist.enable_q[0..3]
    A_ADDR pass: u_walker.mask_addr[0..7]
+   A_ADDR stage pass: loads from u_walker.table_we, u_walker.mask_addr[0..7], u_walker.table_addr[0..7]
    A_DIN pass: u_walker.mask_wdata[0..15]
+   A_DIN stage pass: loads from u_walker.table_we, u_walker.mask_wdata[0..15], u_walker.table_wdata[0..15]
    A_BM pass: constant
    A_BIST_EN pass: allowed u_bist.enable_q[1]
 
-On D0, ``A_ADDR`` and ``A_DIN`` add a note that their registers are clocked
-through ``u_walker.u_gate_mask_write``, whose enable comes from registers
-that clear asynchronously.
+On D0 the address and data registers are clocked through
+``u_walker.u_gate_mask_write`` and load from ``table_addr`` and
+``table_wdata`` alone, and their stage lines add "clock gate enables from
+u_walker.table_we".
 
 ``make mask-write-check NETLIST=...`` checks one netlist and is an own
 check of every stepping on its final routed netlist. ``make
 mask-write-synth`` checks the synthesized netlists of A0, C0 and D0, and
 B0's where it has been synthesized (it says so where it has not), and is
-part of ``make ci``. ``make mask-write-negative`` synthesizes A0 with
-``tests/faults/mask_write_async.patch``, which clears the three registers
-asynchronously, and requires the check to fail on ``A_WEN``, ``A_ADDR`` and
-``A_DIN`` of both macros for that clear. Each of the six fails with
-"clears asynchronously (RESET_B from u_reset_sync.u_bypass)".
+part of ``make ci``. ``make mask-write-negative`` synthesizes A0 with each
+of two faults and requires the check to fail on ``A_WEN``, ``A_ADDR`` and
+``A_DIN`` of both macros for the fault's own reason:
+
+- ``tests/faults/mask_write_async.patch`` clears the second stage
+  asynchronously. Each of the six fails with "clears asynchronously
+  (RESET_B from u_reset_sync.u_bypass)".
+- ``tests/faults/mask_write_one_stage.patch`` drives the macros from one
+  stage that loads the head entry, as the design did before the second
+  stage was added. Each of the six fails its stage line, for example
+  "u_walker.mask_we loads from g_lane[0].u_lane.mask_busy, ...,
+  u_walker.q_head[0..3], ... which clears asynchronously".
 
 The check is structural and cannot see the following:
 
-- A reset that falls inside a clock edge's setup or hold window can leave a
-  register metastable. ``mask_we``'s synchronous clear takes the
-  asynchronously asserted reset on its data input, and ``mask_addr`` can
-  then load a mixture that the next edge writes.
-- On D0, a reset close to a rising edge can upset the latch of the clock
-  gate of the write registers. The check reports the gate and passes.
-- Glitches inside a cell are assumed absent.
+- Glitches inside a cell are assumed absent, and a reset is taken to reach
+  every register that it clears before the next rising edge.
 - An allowed source is accepted by its name and reason, not proved.
 - ``A_REN``, ``A_DLY``, the clock pins and the BIST-side pins are not
-  checked.
+  checked, nor what the registers of the first stage load from.
 
 Where the trace reaches more sources than the write can use, the result is
 a false FAIL, never a false pass.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the write inputs of every mask-table macro of a gate netlist to registers that change only at clock edges."""
+"""Holds the write inputs of every mask-table macro of a gate netlist to registers that change only at clock edges,
+and that load only from such registers."""
 
 import argparse
 import itertools
@@ -13,6 +14,7 @@ from check_netlist import NetlistError, connections, statements
 MACRO = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 WRITE_ENABLE = "A_WEN"
 QUALIFIED = ("A_MEN", "A_ADDR", "A_DIN", "A_BM", "A_BIST_EN")
+WRITE_GROUPS = (WRITE_ENABLE, "A_ADDR", "A_DIN")
 ASSIGN = "<assign>"
 LIB_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 EXPRESSION_TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\].]*|[01]|[!'*&+|^()])")
@@ -182,6 +184,7 @@ class Cell:
         self.buses = {}
         self.functions = {}
         self.flop = None
+        self.state = None
         self.clock_pin = None
         self.problem = None
 
@@ -255,8 +258,9 @@ def interpret_cell(group, types, path):
             cell.kind, cell.problem = "other", "flip-flop group without its two variables and clock"
             return cell
         cell.kind = "flop"
-        cell.flop = {key: Expression(ff.attributes[key]) for key in ("clear", "preset", "clocked_on")
+        cell.flop = {key: Expression(ff.attributes[key]) for key in ("clear", "preset", "clocked_on", "next_state")
                      if key in ff.attributes}
+        cell.state = tuple(ff.args)
         for pin in outputs:
             function = cell.functions.get(pin)
             if function is None or function.names not in ([ff.args[0]], [ff.args[1]]) \
@@ -579,9 +583,10 @@ def compress(names):
 
 
 class Checker:
-    def __init__(self, circuit, constants, clocks, allowances):
+    def __init__(self, circuit, constants, functional, clocks, allowances):
         self.circuit = circuit
         self.constants = constants
+        self.functional = functional
         self.clocks = clocks
         self.allowances = allowances
         self.used = set()
@@ -683,7 +688,7 @@ class Checker:
         instance = self.circuit.instances[name]
         nets = [net for pin, net in instance.nets.items()
                 if instance.cell.directions.get(pin) == "input" and pin != instance.cell.clock_pin]
-        _, _, _, problems = self.trace(None, nets, self.constants)
+        _, _, _, problems, _ = self.trace(None, nets, self.constants)
         cleared = {name for reason, names in problems.items() if "asynchronously" in reason for name in names}
         inputs = problems.get("is a primary input", set())
         other = [reason for reason in problems if "asynchronously" not in reason and reason != "is a primary input"]
@@ -702,9 +707,9 @@ class Checker:
                 return True
         return False
 
-    def trace(self, group, nets, constants):
-        """Sources of the nets through cells whose outputs are not constant, and what is wrong with them."""
-        registers, allowed, gates, problems = set(), set(), set(), defaultdict(set)
+    def sources(self, group, nets, constants):
+        """Registers behind the nets through cells whose outputs are not constant, with what is wrong with them."""
+        found, allowed, problems = {}, set(), defaultdict(set)
         seen, stack = set(), list(nets)
         while stack:
             net = stack.pop()
@@ -729,19 +734,103 @@ class Checker:
                 if self.allowed(group, name):
                     allowed.add(name)
                     continue
-                found, through = self.register(instance)
-                for text in found:
-                    problems[text].add(name)
-                if not found:
-                    registers.add(name)
-                    gates.update(through)
+                found[instance.name] = (instance, pin)
             else:
                 reason = instance.cell.problem or kind
                 problems[f"is an output of {instance.cell.name} ({reason})"].add(instance.name)
-        return registers, allowed, gates, problems
+        return found, allowed, problems
+
+    def trace(self, group, nets, constants):
+        """Source registers of the nets, the clock gates on their clocks, and what is wrong with them."""
+        registers, instances, gates = set(), [], set()
+        found, allowed, problems = self.sources(group, nets, constants)
+        for instance, _ in found.values():
+            name = register_name(instance)
+            wrong, through = self.register(instance)
+            for text in wrong:
+                problems[text].add(name)
+            if not wrong:
+                registers.add(name)
+                instances.append(instance)
+                gates.update(through)
+        return registers, allowed, gates, problems, instances
+
+    def cleared_output(self, instance, pin):
+        """The value of a register output while its asynchronous clear or preset holds, None if not one value."""
+        values = set()
+        for key, state in (("clear", 0), ("preset", 1)):
+            if key in instance.cell.flop:
+                values.add(state)
+        if len(values) != 1:
+            return None
+        state = values.pop()
+        internal, inverse = instance.cell.state
+        return instance.cell.functions[pin].evaluate({internal: state, inverse: 1 - state})
+
+    def clears(self, register, source, pin):
+        """Whether the source, held at its reset value, makes the register load 0."""
+        value = self.cleared_output(source, pin)
+        if value is None:
+            return False
+        constants = dict(self.functional)
+        try:
+            propagate(self.circuit, constants, [(source.nets[pin], value)])
+        except Contradiction:
+            return False
+        next_state = register.cell.flop["next_state"]
+        known = {name: constants[register.nets[name]] for name in next_state.names
+                 if register.nets.get(name) in constants}
+        free = [name for name in next_state.names if name not in known]
+        return all(next_state.evaluate({**known, **dict(zip(free, values))}) == 0
+                   for values in itertools.product((0, 1), repeat=len(free)))
+
+    def loads(self, group, registers):
+        """What the registers on a write pin load from, and the enables of the clock gates on their clocks. Every
+        source must change only at clock edges, except that a source of the write enable's register may be a
+        register that clears asynchronously where its reset value makes the enable load 0."""
+        loaded, cleared, enabled = set(), set(), set()
+        problems = defaultdict(lambda: (set(), set()))
+        for register in registers:
+            name = register_name(register)
+            next_state = register.cell.flop.get("next_state")
+            if next_state is None:
+                problems[("has no next state in its Liberty cell", "")][0].add(name)
+                continue
+            data = [register.nets[pin] for pin in next_state.names if pin in register.nets]
+            found, _, other = self.sources(None, data, self.functional)
+            for text, nets in other.items():
+                problems[("loads from", text)][0].add(name)
+                problems[("loads from", text)][1].update(net for net in nets if net)
+            for source, pin in found.values():
+                wrong, _ = self.register(source)
+                if not wrong:
+                    loaded.add(register_name(source))
+                elif group == WRITE_ENABLE and self.clears(register, source, pin):
+                    cleared.add(register_name(source))
+                else:
+                    problems[("loads from", ", ".join(wrong))][0].add(name)
+                    problems[("loads from", ", ".join(wrong))][1].add(register_name(source))
+            _, gates = self.register(register)
+            for gate in gates:
+                instance = self.circuit.instances[gate]
+                nets = [net for pin, net in instance.nets.items()
+                        if instance.cell.directions.get(pin) == "input" and pin != instance.cell.clock_pin]
+                found, _, other = self.sources(None, nets, self.functional)
+                verb = f"is clocked through {gate}, enabled from"
+                for text, nets in other.items():
+                    problems[(verb, text)][0].add(name)
+                    problems[(verb, text)][1].update(net for net in nets if net)
+                for source, _ in found.values():
+                    wrong, _ = self.register(source)
+                    if wrong:
+                        problems[(verb, ", ".join(wrong))][0].add(name)
+                        problems[(verb, ", ".join(wrong))][1].add(register_name(source))
+                    else:
+                        enabled.add(register_name(source))
+        return loaded, cleared, enabled, problems
 
 
-def report(checker, macro, group, registers, allowed, gates, problems):
+def report(checker, macro, group, registers, allowed, gates, problems, instances):
     sources = []
     if registers:
         sources.append(compress(registers))
@@ -756,6 +845,23 @@ def report(checker, macro, group, registers, allowed, gates, problems):
     reasons = "; ".join(f"{compress(name for name in names if name)} {reason}".strip()
                         for reason, names in sorted(problems.items()))
     print(f"{macro} {group} FAIL: {reasons}" + (f" (also {text})" if sources else ""))
+    return False
+
+
+def report_loads(checker, macro, group, instances):
+    loaded, cleared, enabled, problems = checker.loads(group, instances)
+    parts = [f"loads from {compress(loaded)}" if loaded else "loads from no register"]
+    if cleared:
+        parts.append(f"cleared synchronously by {compress(cleared)}")
+    if enabled:
+        parts.append(f"clock gate enables from {compress(enabled)}")
+    text = "; ".join(parts)
+    if not problems:
+        print(f"{macro} {group} stage pass: {text}")
+        return True
+    reasons = "; ".join(f"{compress(loaders)} {verb} {compress(sources) or 'a net'}, which {wrong}"
+                        for (verb, wrong), (loaders, sources) in sorted(problems.items()))
+    print(f"{macro} {group} stage FAIL: {reasons} (also {text})")
     return False
 
 
@@ -780,6 +886,8 @@ def main():
     parser.add_argument("--macro", default=MACRO)
     parser.add_argument("--count", type=int, default=2, help="mask macros the netlist must hold")
     parser.add_argument("--clock", nargs="+", default=["clk"], help="clock inputs of the source registers")
+    parser.add_argument("--functional", nargs="+", default=[], metavar="INPUT=VALUE",
+                        help="inputs held in functional operation, for what the write registers load from")
     parser.add_argument("--allow", nargs=3, action="append", metavar=("GROUP", "PATTERN", "REASON"),
                         help="a source accepted on a pin group: register or input name, * for any text "
                              "without a dot")
@@ -793,6 +901,14 @@ def main():
             raise CheckError(f"module {design['module']}, not {args.top}")
         circuit = Circuit(design, cells)
         constants = baseline(circuit)
+        functional = dict(constants)
+        held = []
+        for item in args.functional:
+            name, _, value = item.partition("=")
+            if value not in ("0", "1") or name not in circuit.inputs:
+                raise CheckError(f"--functional {item} is not an input of the netlist held at 0 or 1")
+            held.append((name, int(value)))
+        propagate(circuit, functional, held)
     except (OSError, CheckError, NetlistError, Contradiction, ValueError) as error:
         print(f"MASK WRITE FAIL cannot read the inputs: {error}")
         sys.exit(1)
@@ -802,7 +918,7 @@ def main():
     print(f"{args.netlist}: {len(macros)} instances of {args.macro}")
     for group, pattern, reason in args.allow or []:
         print(f"allowed on {group}: {pattern} ({reason})")
-    checker = Checker(circuit, constants, set(args.clock), allowances)
+    checker = Checker(circuit, constants, functional, set(args.clock), allowances)
     failed = []
     if len(macros) != args.count:
         failed.append(f"{len(macros)} mask macros, not {args.count}")
@@ -817,8 +933,11 @@ def main():
             print(f"{macro.name} {WRITE_ENABLE} FAIL: tied to 0, so the table is never written")
             failed.append(f"{macro.name} {WRITE_ENABLE}")
             continue
-        if not report(checker, macro.name, WRITE_ENABLE, *checker.trace(WRITE_ENABLE, [enable], constants)):
+        traced = checker.trace(WRITE_ENABLE, [enable], constants)
+        if not report(checker, macro.name, WRITE_ENABLE, *traced):
             failed.append(f"{macro.name} {WRITE_ENABLE}")
+        if not report_loads(checker, macro.name, WRITE_ENABLE, traced[4]):
+            failed.append(f"{macro.name} {WRITE_ENABLE} stage")
         writing = dict(constants)
         try:
             propagate(circuit, writing, [(enable, 1)])
@@ -831,8 +950,12 @@ def main():
             if not nets:
                 print(f"{macro.name} {group} FAIL: pin not connected")
                 failed.append(f"{macro.name} {group}")
-            elif not report(checker, macro.name, group, *checker.trace(group, nets, writing)):
+                continue
+            traced = checker.trace(group, nets, writing)
+            if not report(checker, macro.name, group, *traced):
                 failed.append(f"{macro.name} {group}")
+            if group in WRITE_GROUPS and not report_loads(checker, macro.name, group, traced[4]):
+                failed.append(f"{macro.name} {group} stage")
 
     for index, (group, pattern, _) in enumerate(args.allow or []):
         if index not in checker.used:
