@@ -86,14 +86,15 @@ antenna-negative:
 
 MASK_DIR := $(BUILD)/mask_write
 MASK_CPUS ?= 0-1
-MASK_FAULT := tests/faults/mask_write_async.patch
 # the BIST hold (u_bist.enable_q) and scan_mode hold the functional SRAM enables low. enable_q is nonzero only in a
 # BIST session and the two cycles after it, when no table write can start and after which the table is undefined
 # (interface description, Reset and BIST access), so its clear moves nothing that a table write relies on
 MASK_ALLOW := --allow A_MEN 'u_bist.enable_q[*]' 'BIST hold, nonzero only in and just after a BIST session' \
 	--allow A_MEN scan_mode 'static test mode, after which the table is undefined' \
 	--allow A_BIST_EN 'u_bist.enable_q[1]' 'BIST select, the BIST hold stage that drives the macros'
-MASK_CHECK = taskset -c $(MASK_CPUS) $(PYTHON) scripts/check_mask_write.py --liberty $(SYNTH_LIBERTY) $(MASK_ALLOW)
+# what the write registers load from is traced in functional operation, since the table is undefined after scan
+MASK_CHECK = taskset -c $(MASK_CPUS) $(PYTHON) scripts/check_mask_write.py --liberty $(SYNTH_LIBERTY) $(MASK_ALLOW) \
+	--functional scan_en=0 scan_mode=0
 MASK_SYNTH_NETLISTS = $(SYNTH_DIR)/$(TOP).v $(BUILD)/c0/synth/$(TOP).v $(D0_DIR)/synth/$(TOP).v
 
 .PHONY: mask-write-check mask-write-synth mask-write-negative
@@ -111,28 +112,39 @@ mask-write-synth:
 	test -f $(B0_DIR)/synth/$(TOP).v || echo "B0 not checked: $(B0_DIR)/synth/$(TOP).v has not been synthesized"; \
 	exit $$status
 
-# A0 with the walker's write registers cleared asynchronously again
-SOURCES_mask_write = $(MASK_FAULT) tools/synth.tcl $(SDC_FILE) rtl/files.f $(RTL_FILES)
-$(MASK_DIR)/synth/$(TOP).v: $(call content,mask_write)
-	rm -rf $(MASK_DIR)/src $(MASK_DIR)/synth
-	mkdir -p $(MASK_DIR)/src $(MASK_DIR)/synth
-	cp -r rtl $(MASK_DIR)/src/
-	patch -s -p1 --no-backup-if-mismatch -d $(MASK_DIR)/src < $(MASK_FAULT)
-	MODE=func taskset -c $(MASK_CPUS) gatesyn tools/synth.tcl $(TOP) $(MASK_DIR)/synth $(SDC_FILE) "$(TILE_ROWS)" \
-		$(addprefix $(MASK_DIR)/src/,$(RTL_FILES)) > $(MASK_DIR)/synth/synth.log 2>&1 \
-		|| { rm -f $@; tail -20 $(MASK_DIR)/synth/synth.log; exit 1; }
-	if grep -E '^(ERROR|Warning): \[SDC-' $(MASK_DIR)/synth/synth.log; then rm -f $@; exit 1; fi
-	grep -E 'FLOW-040' $(MASK_DIR)/synth/synth.log
+# A0 with one fault each: the macros' write registers cleared asynchronously (async), and the macros written from a
+# single register stage that loads from registers the reset clears (one_stage)
+MASK_FAULTS := async one_stage
+MASK_FAULT_PATTERN_async := FAIL: .*clears asynchronously
+MASK_FAULT_PATTERN_one_stage := stage FAIL: .*clears asynchronously
 
-# the check must fail the faulted netlist on A_WEN, A_ADDR and A_DIN of both macros, for the asynchronous clear
-mask-write-negative: $(MASK_DIR)/synth/$(TOP).v
-	@log=$(MASK_DIR)/negative.log; \
-	if $(MASK_CHECK) --netlist $< > $$log 2>&1; then \
-		cat $$log; echo "MASK WRITE FAIL the check passed $(MASK_FAULT)"; exit 1; fi; \
-	cat $$log; \
-	for lane in 0 1; do for group in A_WEN A_ADDR A_DIN; do \
-		grep -qE "^g_lane\[$$lane\]\.u_lane\.u_mask\.u_macro $$group FAIL: .*clears asynchronously" $$log \
-			|| { echo "MASK WRITE FAIL lane $$lane $$group did not fail for its asynchronous clear"; exit 1; }; \
-	done; done; \
-	grep -q '^MASK WRITE FAIL' $$log || { echo "MASK WRITE FAIL no verdict line in the faulted run"; exit 1; }; \
-	echo "mask-write-negative: $(MASK_FAULT) failed as it must"
+define mask_fault_netlist
+SOURCES_mask_write_$(1) = tests/faults/mask_write_$(1).patch tools/synth.tcl $$(SDC_FILE) rtl/files.f $$(RTL_FILES)
+$$(MASK_DIR)/$(1)/synth/$$(TOP).v: $$(call content,mask_write_$(1))
+	rm -rf $$(MASK_DIR)/$(1)
+	mkdir -p $$(MASK_DIR)/$(1)/src $$(MASK_DIR)/$(1)/synth
+	cp -r rtl $$(MASK_DIR)/$(1)/src/
+	patch -s -p1 --no-backup-if-mismatch -d $$(MASK_DIR)/$(1)/src < tests/faults/mask_write_$(1).patch
+	MODE=func taskset -c $$(MASK_CPUS) gatesyn tools/synth.tcl $$(TOP) $$(MASK_DIR)/$(1)/synth $$(SDC_FILE) "$$(TILE_ROWS)" \
+		$$(addprefix $$(MASK_DIR)/$(1)/src/,$$(RTL_FILES)) > $$(MASK_DIR)/$(1)/synth/synth.log 2>&1 \
+		|| { rm -f $$@; tail -20 $$(MASK_DIR)/$(1)/synth/synth.log; exit 1; }
+	if grep -E '^(ERROR|Warning): \[SDC-' $$(MASK_DIR)/$(1)/synth/synth.log; then rm -f $$@; exit 1; fi
+	grep -E 'FLOW-040' $$(MASK_DIR)/$(1)/synth/synth.log
+endef
+$(foreach fault,$(MASK_FAULTS),$(eval $(call mask_fault_netlist,$(fault))))
+
+# the check must fail each faulted netlist on A_WEN, A_ADDR and A_DIN of both macros, for the fault's own reason
+mask-write-negative: $(foreach fault,$(MASK_FAULTS),$(MASK_DIR)/$(fault)/synth/$(TOP).v)
+	@for fault in $(MASK_FAULTS); do \
+		log=$(MASK_DIR)/$$fault/negative.log; \
+		case $$fault in async) pattern='$(MASK_FAULT_PATTERN_async)';; *) pattern='$(MASK_FAULT_PATTERN_one_stage)';; esac; \
+		if $(MASK_CHECK) --netlist $(MASK_DIR)/$$fault/synth/$(TOP).v > $$log 2>&1; then \
+			cat $$log; echo "MASK WRITE FAIL the check passed mask_write_$$fault"; exit 1; fi; \
+		grep -E '(FAIL|MASK WRITE)' $$log | cut -c1-240; \
+		for lane in 0 1; do for group in A_WEN A_ADDR A_DIN; do \
+			grep -qE "^g_lane\[$$lane\]\.u_lane\.u_mask\.u_macro $$group $$pattern" $$log \
+				|| { echo "MASK WRITE FAIL lane $$lane $$group did not fail mask_write_$$fault for its own reason"; exit 1; }; \
+		done; done; \
+		grep -q '^MASK WRITE FAIL' $$log || { echo "MASK WRITE FAIL no verdict line in the mask_write_$$fault run"; exit 1; }; \
+		echo "mask-write-negative: mask_write_$$fault failed as it must"; \
+	done
