@@ -84,15 +84,15 @@ the cycle in which the egress builds a status beat, so the flag is read and
 cleared in the same cycle, and a saturation arriving then is kept. The
 ``sg13g2_and2_1`` that held status bit 8 low in A0 takes the flag on both
 inputs. The nor4 stands at the registers' centre because a drive-1 output
-may load at most 300 fF: beside the flag it would be 1,359 um from the
+may load at most 300 fF: beside the flag it would be 1,260 um from the
 south-west channel's register, and at the centre each register is 944 to
-1,061 um from it.
+973 um from it.
 
 A saturation therefore reaches the flag two cycles after the update. The
 patched RTL describes the same registers, named after the spare flip-flops
-that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[175]`` and
-``u_spare[195]`` for the channels of buffer 0 half 0, buffer 0 half 1,
-buffer 1 half 0 and buffer 1 half 1, ``u_spare[134]`` for the flag), so
+that hold them (``u_spare[168]``, ``u_spare[186]``, ``u_spare[176]`` and
+``u_spare[194]`` for the channels of buffer 0 half 0, buffer 0 half 1,
+buffer 1 half 0 and buffer 1 half 1, ``u_spare[138]`` for the flag), so
 that sign-off pairs them by name.
 
 Wiring

@@ -102,9 +102,9 @@ diff -ru a/rtl/cov_raster.sv b/rtl/cov_raster.sv
 +  // the flag two cycles after its update, and the status beat that clears the flag keeps a new one.
 +  localparam int CHANNEL_0_0 = 168;
 +  localparam int CHANNEL_0_1 = 186;
-+  localparam int CHANNEL_1_0 = 175;
-+  localparam int CHANNEL_1_1 = 195;
-+  localparam int FLAG = 134;
++  localparam int CHANNEL_1_0 = 176;
++  localparam int CHANNEL_1_1 = 194;
++  localparam int FLAG = 138;
 +
 +  always_comb begin
 +    spare_d = '0;
