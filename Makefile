@@ -39,6 +39,7 @@ include tools/eco.mk
 include tools/c0.mk
 include tools/d0.mk
 include tools/bist_edges.mk
+include tools/reset_window.mk
 
 # reference model self-test; it also holds tests/cases to a fresh run of the generator
 model-test:
@@ -86,13 +87,15 @@ early-check: $(PNR_RESULTS)/3_place.def
 ci: model-test formal function-check place place-check check-floorplan check-spares place-netlist early-check c0-ci d0-ci \
 	mask-write-synth bist-edges
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PNR_RESULTS)/3_place.v EQ_REMOVE_PORTS=scan_out
+	$(MAKE) --no-print-directory reset-window NETLIST=$(SYNTH_DIR)/$(TOP).v
 
 # the whole sign-off from a clean checkout, A0, its B0 metal change and the C0 stepping, each followed by the
 # project's own checks; an own check may fail only where signoff/pending lists its name
 FINAL_NETLIST ?= $(BUILD)/pnr/final/$(TOP).v
-OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict mask-write-check bist-edges-a0
+OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check clock-report antenna-strict mask-write-check bist-edges-a0 \
+	reset-window
 B0_OWN_CHECKS := xcheck scan-sim em-check b0-clock-report antenna-strict b0-xor b0-equiv b0-exact mask-write-check \
-	bist-edges-b0
+	bist-edges-b0 reset-window
 B0_BENCH := $(B0_SRC)/tb/$(TOP)_tb.sv $(B0_SRC)/tb/$(TOP)_tb_probes.sv
 B0_CHECK_VARS := SIM_RTL="$(B0_RTL_FILES)" SIM_TB="$(B0_BENCH)" SIM_DIR=$(B0_DIR)/sim \
 	NETLIST=$(B0_FINAL)/$(TOP).v SCAN_DIR=$(B0_DIR)/scan_shift EM_DEF=$(B0_FINAL)/$(TOP).def ANTENNA_GDS=$(B0_FINAL)/$(TOP).gds \

@@ -254,7 +254,7 @@ reviewer had no part in either.
 Findings after release
 ----------------------
 
-F1 and F2 were found after release in the RTL that every stepping shares.
+F1 to F3 were found after release in the RTL that every stepping shares.
 The fix of each is in A0's RTL, so every stepping carries it.
 
 .. list-table::
@@ -275,4 +275,9 @@ The fix of each is in A0's RTL, so every stepping carries it.
      - A reset asserted during a mask-table write clears the walker's write enable, address and data asynchronously, so ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of the mask macro move between clock edges. With the address multiplexer's other input from the lane's queue, the macro can write at a mixed address and corrupt a word that the interface description keeps through reset
      - serious
      - ``mask_we`` clears synchronously, and ``mask_addr`` and ``mask_wdata`` have no reset
-     - The mask-table write check on every stepping's final routed netlist (``make mask-write-check``) and on the synthesized netlists in ``make ci`` (``make mask-write-synth``); ``make mask-write-negative`` fails it on A0 synthesized with the asynchronous clear, on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros. A reset inside an edge's setup or hold window, and D0's clock gate of the write registers, are not covered (verification description, section "Mask-table write check")
+     - The mask-table write check on every stepping's final routed netlist (``make mask-write-check``) and on the synthesized netlists in ``make ci`` (``make mask-write-synth``); ``make mask-write-negative`` fails it on A0 synthesized with the asynchronous clear, on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros
+   * - F3
+     - A reset that arrives inside the setup or hold window of the edge at which the write register loads a table write leaves each of its bits with either the new write or the held one, because that register loads from registers that the reset clears asynchronously (and, in D0, is clocked through a gate enabled by them). The next edge then writes a mix of two writes at a mixed address, a word that no write targets
+     - serious
+     - The macros take the write from a second register stage that loads only from the first; its enable clears synchronously, its address and data have no reset, and in D0 its clock gate is enabled by the first stage's enable
+     - The mask-table write check's second trace, of what the write registers and their clock gates load from, on every stepping (``make mask-write-check``, ``make mask-write-synth``); the reset-window simulation of every stepping's routed netlist (``make reset-window``); ``make mask-write-negative`` and ``make reset-window-negative`` fail both on A0 with one write stage, the simulation on words 0x5B and 0x58 at the edge that loads the second write

@@ -6,8 +6,9 @@ measure: a shift simulation through every scan chain of a gate netlist, a
 DC current density check of the power grid from the currents that the
 sign-off run writes, an antenna check that counts a protection diode only
 where it is already on the net, the layer XOR of B0 against A0, a proof of
-the ingress's flow control, a structural check of the mask-table write and
-the BIST edge bench. Each fails when it cannot run. A missing input, a line
+the ingress's flow control, a structural check of the mask-table write, a
+gate-level simulation of a reset inside the window of a table write's edges
+and the BIST edge bench. Each fails when it cannot run. A missing input, a line
 that cannot be read, or a simulator that exits without its closing line is
 a failure, never a pass.
 
@@ -45,6 +46,12 @@ a failure, never a pass.
    * - ``mask-write-negative``
      - none
      - The same on A0 synthesized with ``tests/faults/mask_write_async`` and with ``tests/faults/mask_write_one_stage``, each of which must fail on ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of both mask macros for its own reason
+   * - ``reset-window``
+     - ``NETLIST``, ``RESET_WINDOW_CPUS`` (``4-7``)
+     - ``tests/reset_window_tb.sv``: a reset opened inside the window of every edge around two mask-table writes, every sequential cell taking its input from before or after it, must leave every table word that no record addresses unchanged (verification description, section "Reset-window simulation")
+   * - ``reset-window-negative``
+     - none
+     - The same on A0 synthesized with ``tests/faults/mask_write_one_stage``, which must fail on a word that no record addresses, and with one cell model taken away, which must stop before the simulation
    * - ``bist-edges-a0`` to ``bist-edges-d0`` (all four: ``bist-edges``)
      - ``BIST_EDGES_CPUS`` (``0-1``)
      - The five runs of the BIST edge bench (``tests/bist_edges_tb.sv``) on the stepping's sources at its period (verification description, section "BIST edge bench")

@@ -1262,6 +1262,86 @@ The check is structural and cannot see the following:
 Where the trace reaches more sources than the write can use, the result is
 a false FAIL, never a false pass.
 
+Reset-window simulation
+-----------------------
+
+``tests/reset_window_tb.sv`` runs a gate netlist in the four-state
+simulator with the kit's models of its logic cells and macros, and with the
+project's own models of its sequential cells (``tests/models``), which let
+the testbench open a window around one rising edge of ``clk``. The
+testbench records the input of every flip-flop and clock-gate latch with
+``rst_n`` high, then drops ``rst_n`` a quarter period before the edge. At
+that edge every such cell whose asynchronous clear is not asserted takes
+either the recorded input or its input at the edge, chosen from its
+instance name, the pattern and the edge. A cell that the reset clears takes
+its reset value as usual. This is a reset that arrives inside the setup or
+hold window of the edge, where every register whose input changes can
+settle to either value.
+
+The testbench drives the pins only. After reset and the clear sweep it
+loads all 256 words of both mask macros with e(a) = {a, a} XOR 0x149A
+(0x4FC1 at 0x5B) and reads them back through BIST. Two mask-table write
+records sent in consecutive cycles without a reset (0x59 with 0xAAAA, then
+0x5A with 0x5555) show at which edges the writes reach the macros. Then,
+for every edge from the one that takes the first record (edge 0) to edge
+15, and for 12 patterns (every cell takes the recorded input, every cell
+takes the input at the edge, and ten seeded draws), it sends the two
+records, opens the window at that edge, holds ``rst_n`` low for three
+cycles, waits for the clear sweep and reads both macros through BIST. Every
+word that neither record addresses must read its loaded entry, and words
+0x59 and 0x5A their old or their new entry. The block is then reset after
+BIST and the two words are written back. The run fails if the window ends
+less than four edges after the last write.
+
+``scripts/reset_window.py`` prepares each run. It takes the cell types from
+the netlist, fails on any flip-flop, latch or clock gate of the kit's
+Liberty files that has no model in ``tests/models`` and on any cell that is
+in none of the Liberty files, and writes a copy of the kit's cell models
+without the modelled cells into the run's build folder.
+
+``make reset-window NETLIST=...`` runs one netlist and passes only on
+"RESET WINDOW PASS" with no failure line. It is an own check of every
+stepping on its final routed netlist, and ``make ci`` runs it on A0's
+synthesized netlist. ``make reset-window-negative`` synthesizes A0 with
+``tests/faults/mask_write_one_stage.patch``, the single write register
+stage, and requires the run to fail on a word that neither record
+addresses. It also requires the run to stop before the simulation when the
+model of ``sg13g2_dfrbpq_1`` is taken away. The synthesized netlists gave
+(run record 26):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Netlist
+     - Writes at edges
+     - Result
+   * - A0, one write stage (the negative)
+     - 5, 8
+     - Fails in 10 of 192 scenarios, all at edge 4. Words 0x5B and 0x58, which no record addresses, read for example 0x2E88 for 0x4FC1 (seeds 1, 6, 8 and 10)
+   * - C0 and D0 before the second stage
+     - 5, 8
+     - Fail at edge 4 on 0x5B and 0x58 in the same way (C0 with the same seeds as A0, D0 with seeds 1, 7, 8 and 10)
+   * - A0, B0, C0 and D0
+     - 6, 9
+     - Pass, 192 of 192 scenarios. Cells differ between their two inputs at edges 4, 5, 7 and 8
+
+The model is limited as follows:
+
+- Whether a draw lands on a word that no record addresses is a matter of
+  chance, about one in four for A0's single stage and one in eight for
+  D0's gated one. The draws are fixed, so a netlist always gives the same
+  result, and ``RESET_WINDOW_SEEDS`` adds draws.
+- The macros' own inputs are never in the window; they take the values at
+  the edge. A macro pin driven by a register that the reset clears shows
+  only as a cancelled write here, and the mask-table write check covers
+  that case.
+- A value that resolves late, a reset that arrives at any other point of
+  the cycle, the reset's release, edge records or BIST beside the table
+  writes and latches other than the clock gates' are not modelled.
+- ``sg13g2_lgcp_1`` is in none of the netlists, and the models follow the
+  kit's only approximately while ``rst_n`` is unknown.
+
 Limits
 ------
 
