@@ -84,7 +84,7 @@ c0-exact-negative: $(C0_SRC)/.patched
 # A0's own checks on C0's final layout and RTL, and C0's exact check
 C0_FINAL = $(C0_PNR_DIR)/final
 C0_OWN_CHECKS := xcheck check-floorplan check-spares scan-sim em-check c0-clock-report antenna-strict c0-exact \
-	mask-write-check c0-bist-edges
+	mask-write-check c0-bist-edges reset-window
 C0_CHECK_VARS = $(C0_PNR_VARS) SIM_RTL="$(C0_RTL_FILES)" SIM_TB="$(C0_BENCH)" SIM_DIR=$(C0_DIR)/sim \
 	SIM_PERIOD=$(C0_PERIOD) NETLIST=$(C0_FINAL)/$(TOP).v SCAN_DIR=$(C0_DIR)/scan_shift EM_DEF=$(C0_FINAL)/$(TOP).def \
 	ANTENNA_GDS=$(C0_FINAL)/$(TOP).gds SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_$(C0_LEVEL) CHECK_DIR=$(C0_DIR)/checks
