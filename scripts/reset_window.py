@@ -87,10 +87,17 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     try:
         text = Path(args.kit_cells).read_text()
-        for master in sequential:
+        modelled = list(sequential)
+        for master in modelled:
             model = (models / f"{master}.v").read_text()
             if not re.search(r"^\s*module\s+%s\s*\(" % re.escape(master), model, flags=re.M):
                 raise WindowError(f"{models / master}.v does not define module {master}")
+            # a drive variant instantiates the model of another drive, which then replaces the kit's cell too
+            for used in re.findall(r"^\s*(sg13g2_\w+)\s+\w+\s*\(", model, flags=re.M):
+                if used not in modelled:
+                    if not (models / f"{used}.v").is_file():
+                        raise WindowError(f"{models / master}.v uses {used}, which has no model")
+                    modelled.append(used)
             start, end = module_span(text, master)
             text = text[:start] + text[end:]
     except (WindowError, OSError) as error:
@@ -106,7 +113,7 @@ def main():
               f"=== 1'b1;" for index, name in enumerate(macros)]
     (out / "reset_window_probes.svh").write_text("\n".join(probes) + "\n")
 
-    files = [models / PACKAGE] + [models / f"{master}.v" for master in sequential] + [out / "kit_cells.v"]
+    files = [models / PACKAGE] + [models / f"{master}.v" for master in modelled] + [out / "kit_cells.v"]
     (out / "cells.f").write_text("".join(f"{path.absolute()}\n" for path in files))
 
     print(f"sequential cells: {sum(masters[master] for master in sequential)} in {len(sequential)} types, each "
