@@ -784,6 +784,19 @@ class Checker:
         return all(next_state.evaluate({**known, **dict(zip(free, values))}) == 0
                    for values in itertools.product((0, 1), repeat=len(free)))
 
+    def loaded_pins(self, register):
+        """Input pins that can change what the register loads in functional operation, such as D and not the scan
+        data while the scan enable is held low."""
+        next_state = register.cell.flop["next_state"]
+        known = {name: self.functional[register.nets[name]] for name in next_state.names
+                 if register.nets.get(name) in self.functional}
+        free = [name for name in next_state.names if name not in known]
+        table = {values: next_state.evaluate({**known, **dict(zip(free, values))})
+                 for values in itertools.product((0, 1), repeat=len(free))}
+        return [name for index, name in enumerate(free)
+                if any(table[values] != table[values[:index] + (1 - values[index],) + values[index + 1:]]
+                       for values in table)]
+
     def loads(self, group, registers):
         """What the registers on a write pin load from, and the enables of the clock gates on their clocks. Every
         source must change only at clock edges, except that a source of the write enable's register may be a
@@ -796,7 +809,7 @@ class Checker:
             if next_state is None:
                 problems[("has no next state in its Liberty cell", "")][0].add(name)
                 continue
-            data = [register.nets[pin] for pin in next_state.names if pin in register.nets]
+            data = [register.nets[pin] for pin in self.loaded_pins(register)]
             found, _, other = self.sources(None, data, self.functional)
             for text, nets in other.items():
                 problems[("loads from", text)][0].add(name)
