@@ -1186,9 +1186,10 @@ macros:
 #. Every source reached must be such a flip-flop, clocked from ``clk`` on
    the rising edge through buffers, inverters and clock gates, or be
    allowed by name for its pin group.
-#. For ``A_WEN``, ``A_ADDR`` and ``A_DIN``, the data inputs of those
-   flip-flops and the enables of the clock gates on their clocks are traced
-   again, with ``scan_en`` and ``scan_mode`` held low. Every source must
+#. For ``A_WEN``, ``A_ADDR`` and ``A_DIN``, the inputs that set what those
+   flip-flops load and the enables of the clock gates on their clocks are
+   traced again, with ``scan_en`` and ``scan_mode`` held low, so that a
+   scan flip-flop's scan data is left out. Every source must
    again be a flip-flop without an asynchronous clear or preset. The one
    exception is a source of the write enable's flip-flop whose reset value
    alone makes that flip-flop load 0, which is a synchronous clear.
