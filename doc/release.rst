@@ -5,8 +5,8 @@ Release 1.2
 -----------
 
 Release 1.2 adds the D0 stepping, C0's function at 160 MHz with clock
-gating, which draws 64.2 mW at the workload against A0's 81.1 mW at
-133 MHz. It also carries the mend of faults F1 and F2 (design review,
+gating, which draws 64.0 mW at the workload against A0's 81.5 mW at
+133 MHz. It also carries the mend of faults F1 to F3 (design review,
 Findings after release) in all four steppings. A0, B0 and C0 are rebuilt
 from the mended sources, so their final DEF and netlist are no longer
 those of release 1.1. A0 keeps its released die and pins, placed from the
@@ -18,7 +18,7 @@ views into ``build/release``, for D0 with ``make d0-handoff`` into
 sign-off targets run two sign-offs at a time (``SIGNOFF_AT_ONCE``), each at
 four cores.
 
-The layouts of run record 25 passed their whole sign-offs with SIGNOFF PASS
+The layouts of run record 26 passed their whole sign-offs with SIGNOFF PASS
 for A0 (29 checks), B0 (30 checks), C0 (30 checks) and D0 (30 checks), and
 every own check of the four steppings passed. ``make release`` then wrote
 the views of the four layouts into ``build/release`` in the working copy,
@@ -33,7 +33,7 @@ Release 1.2 is not tagged. No sign-off of these layouts has run with
 ``--release``. What remains is the release run from a fresh clone, ``make
 signoff``, ``make release``, ``make release-verdict`` and the hand-off
 negatives, and then the tag. The table gives the state of each deliverable
-on the layouts of run record 25.
+on the layouts of run record 26.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ on the layouts of run record 25.
 
    * - Deliverable
      - Target
-     - State on the layouts of run record 25 (working copy)
+     - State on the layouts of run record 26 (working copy)
    * - D0 GDS, macros merged
      - ``make d0-final``, ``make release``
      - Built and signed off at 6.25 ns with its power goal (SIGNOFF PASS, 30 checks), written by
@@ -103,7 +103,7 @@ steppings and every own check passing, and then ``make release`` to exit 0.
 The commits after it add ``make c0-bypass-negative``, which neither target
 runs, and documents; a fresh clone of the tagged commit ran both targets
 to exit 0 as well, with the same layouts. The release is tagged ``v1.1``.
-Its tagged layouts carry faults F1 and F2 (design review, Findings after
+Its tagged layouts carry faults F1 to F3 (design review, Findings after
 release), which the present sources mend.
 
 .. list-table::
@@ -154,7 +154,7 @@ steppings and every own check passing, and then ``make release``, which
 exited 0. The sign-off command also gave SIGNOFF PASS with ``--release``
 for each stepping on the same layouts (the commands of ``make
 release-verdict``, a target added after the release). The tagged layouts
-carry faults F1 and F2 (design review, Findings after release), which the
+carry faults F1 to F3 (design review, Findings after release), which the
 present sources mend.
 
 Deliverables

@@ -301,3 +301,11 @@ standard-cell area without fill.
      - 0, 0, 4, 8 (stored routes 0, ECO, 6, 4)
      - 0 (DRC 0)
      - 921,519; 1,006,058; 968,650
+   * - Second mask-table write stage, every stepping rebuilt and signed off (record 26)
+     - SIGNOFF PASS for A0, B0, C0 and D0, every own check passing; D0 64.0 mW
+     - +0.504, +0.499, +0.176, +0.297
+     - 0
+     - +0.116, +0.114, +0.116, +0.106
+     - 2, 0, 41, 7 (stored routes 0, ECO, 28, 5)
+     - 0 (DRC 0)
+     - 925,602; 999,308; 978,531
