@@ -104,7 +104,7 @@ Wiring
    Metal2 (blue), Metal3 (red), Metal4 (green) and Metal5 (orange) shapes
    that differ between A0 and B0, widened for visibility, over A0's outline
    and macros. Drawn by ``make b0-image`` (``scripts/xor_image.py``) from
-   the layouts of run record 25.
+   the layouts of run record 26.
 
 The four channel ORs run along the counter channels, their registers send
 one net each to the nor4 in the middle of the die, which sends one net on

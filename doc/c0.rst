@@ -120,7 +120,7 @@ generator takes four options for C0.
   them the worst slack after routing rose from -0.495 to -0.271 ns.
 
 - ``--planned-target`` holds the floorplan check to the utilization that
-  C0's netlist gives A0's outline (0.569; placed, 0.588), not to A0's 0.54,
+  C0's netlist gives A0's outline (0.569; placed, 0.587), not to A0's 0.54,
   since C0 may not change the outline.
 
 The placement density target is 0.56 in place of 0.62, which spreads the
@@ -141,9 +141,9 @@ after the repair in the flow and misses the sign-off's slow corner by
 (``u_bist.macro_bist_addr[0]`` to ``A_BIST_ADDR[0]`` of the north-east
 macro, 8 endpoints, run record 25).
 
-On C0's final layout of run record 25 the repair leaves +0.248 ns of setup
-and +0.111 ns of hold in the flow, and the sign-off reads +0.243 ns of
-setup at the slow corner and +0.111 ns of hold at the fast.
+On C0's final layout of run record 26 the repair leaves +0.172 ns of setup
+and +0.113 ns of hold in the flow, and the sign-off reads +0.176 ns of
+setup at the slow corner and +0.116 ns of hold at the fast.
 
 The macro-input slew repair after routing (floorplan description, section
 "Routing") gives a driver of drive 4 its drive-8 twin where a macro input
@@ -157,18 +157,18 @@ buffers after detailed placement and builds a tree from the reset bypass
 mux: clusters of at most eight pins, halved along their longer side, a
 ``sg13g2_buf_4`` at the centre of each leaf cluster and a ``sg13g2_buf_8``
 above, four levels in all, kept from later repair. Recovery is then
-+3.16 ns in the functional mode and +2.80 ns in shift at the slow corner
-(run record 25).
++2.07 ns in the functional mode and +1.93 ns in shift at the slow corner
+(run record 26).
 
-The SRAM branch is A0's. Its lead over the registers is 1.031 ns at the
-slow corner and 0.446 ns at the fast (run record 25), inside the window of
+The SRAM branch is A0's. Its lead over the registers is 1.063 ns at the
+slow corner and 0.456 ns at the fast (run record 26), inside the window of
 0.7 to 1.15 ns that the clocking description derives.
 
 Results
 -------
 
 Figures of C0's whole sign-off and own checks on the layout that ``make
-signoff`` built at commit 504e46f (run record 25).
+signoff`` built at commit 6aa04b8 (run record 26).
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +182,16 @@ signoff`` built at commit 504e46f (run record 25).
      - SIGNOFF PASS, 30 checks
    * - Setup slack, slow corner, functional mode
      - not negative at 6.25 ns
-     - +0.243 ns
+     - +0.176 ns
    * - Hold slack, fast corner (func, shift)
      - not negative
-     - +0.111 ns, +0.111 ns
+     - +0.116 ns, +0.116 ns
    * - Recovery, slow corner (func, shift)
      - not negative
-     - +3.164 ns, +2.800 ns
+     - +2.065 ns, +1.925 ns
    * - SRAM lead (slow, fast)
      - 0.7 to 1.15 ns, at least 0.3 ns
-     - 1.031 ns, 0.446 ns
+     - 1.063 ns, 0.456 ns
    * - Updates per cycle (workload; lane pairs, full width, short edges)
      - at least 1.95
      - 1.961; 1.985, 1.955, 1.973
@@ -203,13 +203,13 @@ signoff`` built at commit 504e46f (run record 25).
      - A0's; pins, pin order and outline equal to A0's final layout
    * - Power at the workload, 160 MHz
      - none
-     - 101.2 mW
+     - 101.7 mW
    * - Static IR drop (VDD, VSS)
      - at most 3%
-     - 0.096%, 0.101%
+     - 0.120%, 0.153%
    * - Cells
      - at most 62,000
-     - 40,260 synthesized, 52,861 placed
+     - 40,265 synthesized, 51,808 placed
    * - Global route overflow, first route / stored routes
      - none
-     - 4 / 6 tracks, the stored ones over the adjusted capacity on edges with free tracks; no router violation
+     - 41 / 28 tracks, the stored ones over the adjusted capacity on edges with free tracks; no router violation

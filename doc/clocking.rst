@@ -11,7 +11,7 @@ clock tree stage, and neither is described in the RTL.
 Register tree
 -------------
 
-The register tree reaches 8,704 flip-flops, those of gated registers
+The register tree reaches 8,729 flip-flops, those of gated registers
 through 24 ``sg13g2_slgcp_1`` clock gates. The kit's Liberty sets a fanout limit of 8,
 and it binds clock nets too, so leaf clusters hold at most eight sinks. The
 tree is bounded to 150 ps of skew. Without that bound the tree builder
@@ -19,7 +19,7 @@ trades skew for data-path slack, and the stock settings (a buffer distance of
 100 um and no skew bound) gave a tree of 31 levels and 2,485 buffers with
 1.17 ns of skew. The run record "Clock tree with an early SRAM branch"
 describes the first two trees below, built on the same placement. The
-third is the tree of A0's final layout of run record 25, as the tree
+third is the tree of A0's final layout of run record 26, as the tree
 builder reports it.
 
 .. list-table::
@@ -29,15 +29,15 @@ builder reports it.
    * - Property
      - Stock tree
      - Bounded tree
-     - A0, run record 25
+     - A0, run record 26
    * - Buffers
      - 2,485
      - 1,422
-     - 1,403
+     - 1,461
    * - Levels
      - 19 to 31
      - 9 to 11
-     - 9 to 10
+     - 8 to 10
    * - Latency as built, slow corner (ns)
      - 1.55 to 2.72
      - 1.61 to 1.70
@@ -45,7 +45,7 @@ builder reports it.
    * - Skew as built (ps)
      - 1,165
      - 94
-     - 128
+     - 122
 
 The clock gates sit one gated branch above their registers, so their clock
 pins are reached about 0.8 ns before the registers. Reports of skew that
@@ -61,10 +61,10 @@ Each counter macro has four clock pins (``A_CLK``, ``B_CLK``,
 macros need about 1.0 ns of hold on ``B_DIN`` and 0.85 ns on the address
 pins at the slow corner, and a write register beside the macro reaches its
 pin only about 0.3 ns after its clock edge. The macro clock pins are
-therefore clocked 0.9 to 1.1 ns before the registers at the slow corner
+therefore clocked 0.9 to 1.15 ns before the registers at the slow corner
 (about 0.4 ns at the fast corner), and hold repair adds delay cells for the
 remainder. The same lead adds to the read paths out of the macros and takes
-from the paths into them, which keep over 1.5 ns of margin.
+from the paths into them, which keep over 1.1 ns of margin.
 
 The lead is the difference between the depths of two trees. The register
 tree reaches its flip-flops through eight to ten buffers. The SRAM branch
@@ -125,30 +125,30 @@ arrivals.
      - Early, min / mean / max (ns)
      - Late, min / mean / max (ns)
      - Lead over the registers (ns)
-   * - 8,704 register clock pins
+   * - 8,729 register clock pins
      - slow
-     - 1.551 / 1.635 / 1.724
-     - 1.714 / 1.807 / 1.905
+     - 1.546 / 1.637 / 1.705
+     - 1.708 / 1.809 / 1.885
      -
    * - 36 macro clock pins
      - slow
-     - 0.641 / 0.661 / 0.677
-     - 0.708 / 0.730 / 0.749
-     - 1.077
-   * - 8,704 register clock pins
+     - 0.595 / 0.616 / 0.640
+     - 0.658 / 0.681 / 0.708
+     - 1.128
+   * - 8,729 register clock pins
      - fast
-     - 0.680 / 0.709 / 0.739
-     - 0.751 / 0.783 / 0.817
+     - 0.662 / 0.701 / 0.767
+     - 0.732 / 0.775 / 0.848
      -
    * - 36 macro clock pins
      - fast
-     - 0.276 / 0.298 / 0.318
-     - 0.305 / 0.329 / 0.352
-     - 0.455
+     - 0.260 / 0.281 / 0.301
+     - 0.287 / 0.311 / 0.332
+     - 0.464
 
-These figures are those of A0's final layout of run record 25, from the
+These figures are those of A0's final layout of run record 26, from the
 clock report that ``make signoff`` runs. B0 keeps the tree, and its report
-gives a lead of 1.072 ns slow and 0.452 ns fast. The macros' own arrivals spread over 41 ps at the slow corner, because
+gives a lead of 1.129 ns slow and 0.465 ns fast. The macros' own arrivals spread over 50 ps at the slow corner, because
 every pin is three buffers from the port. The fast lead is above the plan's
 0.4 ns and the report's 0.3 ns.
 
@@ -166,21 +166,21 @@ Sign-off of the routed layout found:
      - Slow
      - Fast
    * - Worst hold at a macro input, functional mode (ns)
-     - +0.270 (``B_DIN[31]``)
-     - +0.099 (``B_DIN[23]``)
+     - +0.363 (``B_DIN[31]``)
+     - +0.122 (``B_DIN[31]``)
    * - Macro hold requirement at that pin (ns)
-     - 0.932
-     - 0.346
+     - 0.952
+     - 0.363
    * - Macro ``B_CLK`` arrival on that path (ns)
-     - 0.761
-     - 0.385
+     - 0.711
+     - 0.312
    * - Mean register arrival, sign-off's figure (ns)
-     - 1.821
-     - 0.774
+     - 1.826
+     - 0.762
 
-The sign-off's clocks check passed, with a register skew of 190 ps, a
+The sign-off's clocks check passed, with a register skew of 228 ps, a
 port-register skew of 69 ps and a clock pin slew of 67 ps. These figures
-come from A0's whole sign-off of run record 25.
+come from A0's whole sign-off of run record 26.
 
 C0 lead window
 --------------
@@ -214,46 +214,46 @@ to the fast one.
      - Early, min / mean / max (ns)
      - Late, min / mean / max (ns)
      - Lead over the registers (ns)
-   * - 9,057 register clock pins
+   * - 9,082 register clock pins
      - slow
-     - 1.503 / 1.580 / 1.667
-     - 1.661 / 1.746 / 1.842
+     - 1.534 / 1.607 / 1.707
+     - 1.696 / 1.776 / 1.887
      -
    * - 36 macro clock pins
      - slow
-     - 0.626 / 0.647 / 0.672
-     - 0.691 / 0.715 / 0.743
-     - 1.031
-   * - 9,057 register clock pins
+     - 0.624 / 0.645 / 0.663
+     - 0.690 / 0.713 / 0.733
+     - 1.063
+   * - 9,082 register clock pins
      - fast
-     - 0.661 / 0.692 / 0.727
-     - 0.731 / 0.764 / 0.804
+     - 0.682 / 0.706 / 0.746
+     - 0.753 / 0.780 / 0.825
      -
    * - 36 macro clock pins
      - fast
-     - 0.268 / 0.288 / 0.307
-     - 0.296 / 0.318 / 0.340
-     - 0.446
+     - 0.272 / 0.294 / 0.314
+     - 0.301 / 0.325 / 0.347
+     - 0.456
 
-These figures are those of C0's final layout of run record 25 (``make
-c0-clock-report``). C0's register tree arrives 0.06 ns before A0's at the
-slow corner, and the lead of 1.031 ns lies inside the window with 0.119 ns
+These figures are those of C0's final layout of run record 26 (``make
+c0-clock-report``). C0's register tree arrives 0.03 ns before A0's at the
+slow corner, and the lead of 1.063 ns lies inside the window with 0.087 ns
 to spare. At the sign-off's slow corner the paths into the macro pins keep
-+0.567 ns (a BIST address) and the reads out of them +0.377 ns (a mask
-macro's read into ``p2_table``).
++0.729 ns (a BIST enable) and the reads out of them +0.176 ns (a counter
+macro's BIST read into ``bist_port_b_data``).
 
 D0 lead
 -------
 
 D0 has C0's period, so C0's window holds: at least 0.7 ns and at most
-1.15 ns at the slow corner, at least 0.3 ns at the fast. D0's 135 clock
+1.15 ns at the slow corner, at least 0.3 ns at the fast. D0's 136 clock
 gates each hang below a leaf buffer of the register tree with a subtree of
 their own, and the registers behind them arrive about 0.2 ns later than
 C0's at the slow corner. With C0's three-buffer SRAM branch the lead was
 1.240 ns after the tree (design review D1). Three ``sg13g2_buf_8`` ahead
 of the branch's root (``SRAM_BRANCH_DELAY`` in ``d0/config.mk``) delay the
 macros by about 0.27 ns at the slow corner and 0.11 ns at the fast, which
-puts the lead near the window's middle.
+puts the lead inside the window.
 
 .. list-table::
    :header-rows: 1
@@ -264,28 +264,28 @@ puts the lead near the window's middle.
      - Early, min / mean / max (ns)
      - Late, min / mean / max (ns)
      - Lead over the registers (ns)
-   * - 9,068 register clock pins
+   * - 9,093 register clock pins
      - slow
-     - 1.572 / 1.713 / 1.900
-     - 1.737 / 1.893 / 2.100
+     - 1.527 / 1.644 / 1.752
+     - 1.687 / 1.817 / 1.936
      -
    * - 36 macro clock pins
      - slow
-     - 0.840 / 0.864 / 0.892
-     - 0.929 / 0.955 / 0.985
-     - 0.938
-   * - 9,068 register clock pins
+     - 0.911 / 0.935 / 0.960
+     - 1.006 / 1.033 / 1.061
+     - 0.784
+   * - 9,093 register clock pins
      - fast
-     - 0.674 / 0.732 / 0.816
-     - 0.745 / 0.809 / 0.902
+     - 0.673 / 0.725 / 0.771
+     - 0.743 / 0.801 / 0.853
      -
    * - 36 macro clock pins
      - fast
-     - 0.365 / 0.386 / 0.405
-     - 0.403 / 0.427 / 0.448
-     - 0.382
+     - 0.394 / 0.415 / 0.433
+     - 0.435 / 0.458 / 0.479
+     - 0.343
 
-The figures are those of D0's final layout of run record 25 (``make
+The figures are those of D0's final layout of run record 26 (``make
 d0-clock-report``). The lead after the tree (``make d0-clock-report
 C0_CLOCK_STAGE=4_cts``) was not taken on this layout. On the layouts of
 run records 21 and 23 it was 0.924 and 0.975 ns slow and 0.404 and

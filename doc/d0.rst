@@ -178,9 +178,9 @@ and builds a subtree under it. With C0's SRAM branch alone, that deeper
 tree put the SRAM lead at 1.24 ns after the tree, over the window's top of
 1.15 ns (design review D1). Three buffers ahead of the SRAM branch's root
 (``SRAM_BRANCH_DELAY``) delay the macros instead. On the layouts of run
-record 25 the registers' late mean arrival at the slow corner is 1.89 ns
-against C0's 1.75 ns, the macros' 0.96 ns against C0's 0.72 ns, and D0's
-lead is 0.938 ns. The lead window is derived in the clocking description.
+record 26 the registers' late mean arrival at the slow corner is 1.82 ns
+against C0's 1.78 ns, the macros' 1.03 ns against C0's 0.71 ns, and D0's
+lead is 0.784 ns. The lead window is derived in the clocking description.
 
 Layout
 ------
@@ -191,9 +191,9 @@ placement density 0.56, the reset's own tree, and every stage timed with
 the wire capacitance that the sign-off's extraction gives each corner
 (``flow/layer_rc.tcl`` for placement, the tree and global routing, the
 scaled SPEF in the repair after routing, with a 0.2 ns setup margin). On
-D0's final layout of run record 25 the repair leaves +0.258 ns of setup
-and +0.103 ns of hold in the flow, and the sign-off reads +0.277 ns of
-setup at the slow corner and +0.113 ns of hold at the fast. The endpoint
+D0's final layout of run record 26 the repair leaves +0.249 ns of setup
+and +0.110 ns of hold in the flow, and the sign-off reads +0.297 ns of
+setup at the slow corner and +0.106 ns of hold at the fast. The endpoint
 by endpoint comparison of the flow with the sign-off was not made on this
 layout.
 
@@ -205,11 +205,11 @@ Two things change.
   words enter that channel through its east mouth, where its own datapath
   already crowds the wires. With the register placed at the mouth, the
   global route overflowed by 20 tracks in the first route and 13 in the
-  stored routes. Fenced, it overflows by 8 and 4.
+  stored routes (run record 25). Fenced, it overflows by 7 and 5.
 - The spare groups are placed anew with the ends of the counter channels
   and the middle gaps' ends on the band kept clear (``--clear-mouths``).
   The generator drops grid points there and adds points where the reach is
-  least, so every cell stays within 75 um of a group (farthest 70.0 um).
+  least, so every cell stays within 75 um of a group (farthest 69.8 um).
 
 Results
 -------
@@ -224,37 +224,37 @@ Results
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - Setup, slow corner, 6.25 ns
-     - +0.243 ns
-     - +0.277 ns
+     - +0.176 ns
+     - +0.297 ns
    * - Hold, fast corner (func, shift)
-     - +0.111, +0.111 ns
-     - +0.113, +0.113 ns
+     - +0.116, +0.116 ns
+     - +0.106, +0.111 ns
    * - Power at the workload, 160 MHz, typical corner
-     - 101.2 mW
-     - 64.2 mW (limit 80.8 mW)
+     - 101.7 mW
+     - 64.0 mW (limit 80.8 mW)
    * - Static IR drop, worst rail
-     - 0.101%
-     - 0.082%
+     - 0.153%
+     - 0.120%
    * - SRAM lead, slow / fast
-     - 1.031 / 0.446 ns
-     - 0.938 / 0.382 ns
+     - 1.063 / 0.456 ns
+     - 0.784 / 0.343 ns
    * - Global-route overflow, first route / stored routes after the repairs
-     - 4 / 6 tracks
-     - 8 / 4 tracks
+     - 41 / 28 tracks
+     - 7 / 5 tracks
    * - Cells, synthesized / placed
-     - 40,260 / 52,861
-     - 35,407 / 47,571
+     - 40,265 / 51,808
+     - 35,315 / 47,995
    * - Registers, clock gates
-     - 9,057, 24
-     - 9,068, 159
+     - 9,082, 24
+     - 9,093, 160
    * - Coverage (lines, branches), mutants (all, control)
      - 100%, 100%; 30 of 30, 18 of 20
      - 100%, 99.7%; 30 of 30, 19 of 20
 
 The figures come from the whole sign-offs and own checks of C0 and D0 on
-the layouts that ``make signoff`` built at commit 504e46f (run record 25).
-D0's coverage is 1,002 of 1,002 lines and 394 of 395 branches. The one
-uncovered branch is the hold of the walker's mask-write registers, whose
-gate opens on a superset of their load. D0's surviving mutant, 102, is a channel's
+the layouts that ``make signoff`` built at commit 6aa04b8 (run record 26).
+D0's coverage is 1,007 of 1,007 lines and 394 of 395 branches. The one
+uncovered branch is the hold of the walker's first mask-write stage, whose
+gate opens on a superset of its load. D0's surviving mutant, 102, is a channel's
 sweep-write copy without reset, as C0's mutant 101, and is proved on D0's
 sources (``make d0-mutant-proofs``).

@@ -50,7 +50,7 @@ a factor of 1.077. A_cells is therefore
 These figures are those of the netlist at the RTL freeze, and the core is
 fixed at them. ``flow/floorplan.py`` places every later netlist in the same
 core and reports what the rule would give it. A0's netlist of run record
-25 needs 889,477 um2, a planned utilization of 0.539 in the fixed core.
+26 needs 893,587 um2, a planned utilization of 0.541 in the fixed core.
 
 The core margin carries the pins and keeps cells off the die edge. It is a
 whole number of sites and rows, so that the rows and the Metal1 to Metal5
@@ -91,11 +91,11 @@ between the west strip, the middle gap and the east strip in the ratio
      - Buffer 1 banks and the south half of the middle gap
    * - middle gap, north
      - 971.63 881.02 1136.05 1254.96
-     - 0.47
+     - 0.42
      - Lane broadcast into the east banks, resolve traffic
    * - middle gap, south
      - 971.63 11.34 1136.05 385.28
-     - 0.48
+     - 0.47
      - Clock and reset pins
    * - east strip
      - 1838.88 11.34 2002.08 1254.96
@@ -107,11 +107,11 @@ between the west strip, the middle gap and the east strip in the ratio
      - Both lanes' ``cov_rmw`` of samples 0 to 7, buffer 0
    * - channel, half 1, buffer 0
      - 1136.05 1017.99 1838.88 1117.99
-     - 0.66
+     - 0.65
      - Samples 8 to 15, buffer 0
    * - channel, half 0, buffer 1
      - 268.80 148.31 971.63 248.31
-     - 0.65
+     - 0.64
      - Samples 0 to 7, buffer 1
    * - channel, half 1, buffer 1
      - 1136.05 148.31 1838.88 248.31
@@ -119,7 +119,7 @@ between the west strip, the middle gap and the east strip in the ratio
      - Samples 8 to 15, buffer 1
 
 Density is the cell area inside a region over its area less macros and
-halos, measured on A0's placed layout of run record 25. No region may
+halos, measured on A0's placed layout of run record 26. No region may
 exceed 0.70. The global placement density target is 0.62, a little above
 the start utilization, so that cells still gather by connectivity while
 every region stays under the limit.
@@ -300,15 +300,15 @@ Scan
 ----
 
 After the floorplan every plain flop is rebuilt as its scan twin under the
-same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,482 of them in
-A0's netlist of run record 25, and 14 of ``sg13g2_dfrbpq_2``), with its
+same name (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 8,506 of them in
+A0's netlist of run record 26, and 15 of ``sg13g2_dfrbpq_2``), with its
 shift enable on ``scan_en``. The 208 spare flops are scan flops already.
 The twin has two more pins, so the database's master swap cannot be used.
 
-The chains are stitched after a first global placement. The 8,704 flops are
-sorted by height and cut into eight horizontal stripes of 1,088 flops each.
-Each stripe is walked in an even number of passes about 20 um high, east to
-west and back, so every chain starts and ends at the east strip near the
+The chains are stitched after a first global placement. The 8,729 flops are
+sorted by height and cut into eight horizontal stripes of 1,091 or 1,092
+flops. Each stripe is walked in an even number of passes about 20 um high,
+east to west and back, so every chain starts and ends at the east strip near the
 scan pins, and its long hops run east to west, where Metal5 may cross the
 macros. The tie that holds ``scan_out`` low in the RTL is removed when the
 chain's last flop takes its place. A chain never ends on the reset
@@ -318,7 +318,7 @@ flow's reports.
 
 The flow reads the constraints in their flow mode, which gives ``scan_en``
 an input delay, so the repair builds its buffer tree. After placement the
-tree reaches all 8,704 flops and 24 clock gates with a fanout of 8 or less.
+tree reaches all 8,729 flops and 24 clock gates with a fanout of 8 or less.
 
 Spare cells
 -----------
@@ -371,8 +371,8 @@ farthest spots in turn.
 
 The outline needs 199 groups for the reach and 190 for 3% of the cell area,
 so the reach decides. The RTL holds 208, and the last nine go to the
-farthest spots. On A0's placed layout of run record 25 the groups hold
-3.81% of the cell area, and the farthest cell centre lies 68.5 um from a
+farthest spots. On A0's placed layout of run record 26 the groups hold
+3.82% of the cell area, and the farthest cell centre lies 69.3 um from a
 group. Before the reach was measured from the packed groups, a group
 planned between the mask macros was packed outside the halos, and four
 cell centres in the slot between the halos lay up to 79.7 um from every
@@ -503,10 +503,11 @@ the kit's own reduction of 0.05.
      - 0.05
      - horizontal
 
-With one strap pair in the middle gap and these reductions the global
-route has no overflow, and the detailed route no violation (run record
-25). Placement reads a flat reduction of 0.3 on every layer, which spreads
-cells a little more than routing needs.
+With one strap pair in the middle gap and these reductions the first
+global route leaves 2 tracks of overflow, the stored routes none, and the
+detailed route no violation (run record 26). Placement reads a flat
+reduction of 0.3 on every layer, which spreads cells a little more than
+routing needs.
 
 The placer is left to place the egress and the BIST controller. The egress
 lies in the north half of the middle gap and the BIST controller in its
@@ -523,7 +524,7 @@ and sign-off's extraction with coupling reads about 8% higher) a stronger
 twin: drive 4 for a buffer or inverter of drive 1 or 2, drive 8 for one of
 drive 4 and drive 16 for one of drive 8. Only the resized cells may move
 while they are legalized, and their nets are routed again. On the layouts
-of run record 25 it resizes none. On the layout of run record 10 it
+of run record 26 it resizes none. On the layout of run record 10 it
 resized one hold buffer, whose wire to a counter macro's data pin the
 router had lengthened.
 
@@ -536,7 +537,7 @@ Routed layout
    The routed layout after ``make final``, drawn by ``make layout-image``
    at 5 um a pixel, supply nets hidden.
 
-The figures below are those of A0's whole sign-off of run record 25.
+The figures below are those of A0's whole sign-off of run record 26.
 
 .. list-table::
    :header-rows: 1
@@ -545,13 +546,13 @@ The figures below are those of A0's whole sign-off of run record 25.
    * - Figure
      - Value
    * - Cells, fill included
-     - 115,012 (48,257 without fill)
+     - 115,794 (48,589 without fill)
    * - Standard-cell area
-     - 921,519 um2
+     - 925,602 um2
    * - Utilization, cells and macros over the core
-     - 70.6%
+     - 70.7%
    * - Signal wire
-     - 3,669,207 um, 400,701 vias
+     - 3,652,658 um, 399,909 vias
    * - Router violations
      - 0
 
@@ -572,4 +573,5 @@ centred on the south-west counter channel and as high as the channel. The
 eastern channels' return words enter that channel through its east mouth,
 where its own datapath already crowds the wires. Placed there unfenced,
 the register left 20 tracks of overflow in the first global route and 13
-in the stored routes. Fenced, it leaves 8 and 4.
+in the stored routes (run record 25). Fenced, it leaves 7 and 5 (run
+record 26).

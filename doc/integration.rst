@@ -76,7 +76,7 @@ The sign-off extracts each corner on its own with the kit's rules, the slow
 corner at 1.12 times the nominal capacitance and the fast corner at 0.88
 times. The three SPEF files are those of the sign-off run, byte for byte, and
 the corner stands in each file's name. A net with a single pin (an unused
-output, 1,736 nets in A0, 1,646 in B0, 3,638 in C0 and 3,468 in D0) has no
+output, 1,736 nets in A0, 1,646 in B0, 3,625 in C0 and 3,479 in D0) has no
 wire and no entry.
 
 Each timing model is written in a session of its own with only its corner's
@@ -175,8 +175,8 @@ Every view is read back before the checksums are written, and
 
 The clock-to-output is measured with an ideal edge at ``clk`` and the east
 load of 25 fF. The timer adds the capacitance that the model gives the pin
-itself, which at the slow corner is 85.9 fF at ``cov_tvalid`` in A0 and B0,
-11.0 fF in C0 and 8.5 fF in D0.
+itself, which at the slow corner is 104.0 fF at ``cov_tvalid`` in A0 and B0,
+5.3 fF in C0 and 13.5 fF in D0.
 
 .. list-table::
    :header-rows: 1
@@ -187,44 +187,44 @@ itself, which at the slow corner is 85.9 fF at ``cov_tvalid`` in A0 and B0,
      - typ
      - fast
    * - ``clk`` to ``cov_tvalid``, A0 (ns)
-     - 2.865
-     - 1.781
-     - 1.165
+     - 2.831
+     - 1.747
+     - 1.132
    * - ``clk`` to ``cov_tvalid``, B0 (ns)
-     - 2.870
-     - 1.786
-     - 1.168
+     - 2.831
+     - 1.747
+     - 1.132
    * - ``clk`` to ``cov_tvalid``, C0 (ns)
-     - 2.296
-     - 1.451
-     - 0.975
+     - 2.348
+     - 1.484
+     - 1.001
    * - ``clk`` to ``cov_tvalid``, D0 (ns)
-     - 2.482
-     - 1.555
-     - 1.040
+     - 2.417
+     - 1.571
+     - 1.085
    * - SPEF total capacitance, A0 (pF)
-     - 667.7
-     - 596.2
-     - 524.6
+     - 657.7
+     - 587.2
+     - 516.8
    * - SPEF total capacitance, B0 (pF)
-     - 672.6
-     - 600.5
-     - 528.5
+     - 662.6
+     - 591.6
+     - 520.6
    * - SPEF total capacitance, C0 (pF)
-     - 699.0
-     - 624.1
-     - 549.2
+     - 728.6
+     - 650.6
+     - 572.5
    * - SPEF total capacitance, D0 (pF)
-     - 639.9
-     - 571.3
-     - 502.7
+     - 661.3
+     - 590.5
+     - 519.6
    * - Ports with arcs, of 204 (every stepping)
      - 200
      - 200
      - 200
 
 These figures are those of the views that ``make release`` wrote from the
-layouts of run record 25 into ``build/release``, in the working copy and not
+layouts of run record 26 into ``build/release``, in the working copy and not
 in a fresh clone, and read back with every check passing. The abstracts of
 C0 and D0 compared equal to A0's, in size and in all 204 pins with their
 246 shapes.
@@ -233,7 +233,7 @@ C0 and D0 compared equal to A0's, in size and in all 204 pins with their
 ``make handoff-negative`` for A0, ``make b0-handoff-negative``, ``make
 c0-handoff-negative`` and ``make d0-handoff-negative`` require each check
 to fail on a damaged copy of a good view, for the fault put into it. On the
-views of the layouts of run record 25 each target exited 0, and every copy
+views of the layouts of run record 26 each target exited 0, and every copy
 failed for its own fault:
 
 .. list-table::
@@ -247,19 +247,19 @@ failed for its own fault:
    * - ``make handoff-negative``
      - A0
      - 25
-     - 69
+     - 77
    * - ``make b0-handoff-negative``
      - B0
      - 29
-     - 196
+     - 188
    * - ``make c0-handoff-negative``
      - C0
      - 26
-     - 76
+     - 77
    * - ``make d0-handoff-negative``
      - D0
      - 26
-     - 72
+     - 69
 
 The damaged copies are listed below. B0's run also damages its spare-cell
 map and layer XOR, and the runs of C0 and D0 also move a pin of the
@@ -369,7 +369,7 @@ and the paint stage sits across a channel from the east edge.
 Every pin with its direction, side, layer and centre is listed below. The
 table (``doc/pins.csv``) is written by ``scripts/pin_table.py`` from the
 summary that ``make release`` leaves. It is the same for all four
-steppings, and the summary of the views of run record 25 gives every pin
+steppings, and the summary of the views of run record 26 gives every pin
 as listed.
 
 .. csv-table::
@@ -392,8 +392,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 3% of static drop on each rail of the block. The
-whole sign-off of run record 25 measured the block's own drop at the power
-of its workload (81.1 mW at the typical corner, 1.20 V, about 68 mA), with
+whole sign-off of run record 26 measured the block's own drop at the power
+of its workload (81.5 mW at the typical corner, 1.20 V, about 68 mA), with
 the supplies held ideal at the TopMetal1 pins. The workload never opens the
 left-cover row gates (2,304 flip-flops), so this and every power figure
 below are for scenes with no edge left of a tile; such edges load those
@@ -408,24 +408,24 @@ registers on top:
      - Share of 1.20 V
      - Where
    * - ``VDD``
-     - 1.49 mV
-     - 0.124%
-     - x 987.3, y 301.9 um
+     - 1.50 mV
+     - 0.125%
+     - x 981.8, y 22.2 um
    * - ``VSS``
-     - 1.39 mV
-     - 0.115%
-     - x 1,127.9, y 298.9 um
+     - 1.46 mV
+     - 0.121%
+     - x 981.1, y 979.3 um
 
-The block thus takes 0.12 of the 3% that the specification allows each
+The block thus takes 0.13 of the 3% that the specification allows each
 rail, and the chip's own drop, from its bumps to the block's TopMetal1
-pins, adds to these figures. B0 reads the same, 0.124% on ``VDD`` and
-0.115% on ``VSS``.
+pins, adds to these figures. B0 reads 0.125% on ``VDD``, as A0 does, and
+0.127% on ``VSS``.
 
 Clock
 -----
 
 ``clk`` is the only clock port, and it drives two trees inside the block.
-The register tree reaches 8,704 flip-flops, those of gated registers through
+The register tree reaches 8,729 flip-flops, those of gated registers through
 24 clock gates, through eight to ten buffers. The SRAM branch reaches the 36
 clock pins of the ten macros through exactly three buffers of its own, the
 first 20 um north of the pin, and arrives ahead of the registers so that the
@@ -446,38 +446,38 @@ registers that exchange data with the block, at each corner:
      - typ
      - fast
    * - Mean register clock arrival, the latency to use at the chip
-     - 1.821
-     - 1.159
-     - 0.774
+     - 1.826
+     - 1.151
+     - 0.762
    * - Macro clock pins, late mean arrival
-     - 0.730
+     - 0.681
      -
-     - 0.329
+     - 0.311
    * - Register skew (ps)
-     - 190
+     - 228
      -
      -
    * - Skew of the port registers from the mean (ps)
      - 69
-     - 38
-     - 35
+     - 50
+     - 47
    * - Clock pin slew, largest (ps)
      -
      - 67
      -
 
-The register figures come from the whole sign-off of run record 25, with
+The register figures come from the whole sign-off of run record 26, with
 ``clk`` driven by an ``sg13g2_buf_2`` and the 5% derates of the
-constraints. B0's differ by 3 ps at most. The macro arrivals come from
+constraints. B0's differ by 6 ps at most. The macro arrivals come from
 ``make clock-report CLOCK_STAGE=6_final`` on the same layout. In the shift
-mode the port registers of the scan chains lie within 51 ps of the mean at
+mode the port registers of the scan chains lie within 59 ps of the mean at
 the slow corner.
 
 In the timing models the clock tree arcs of ``clk`` span both trees. Their
 minimum is the SRAM branch and their maximum the register tree. At zero
 input transition the models that ``make release`` wrote from A0's layout of
-run record 25 give 0.518 and 1.723 ns slow, 0.338 and 1.091 ns typ, 0.235
-and 0.738 ns fast, and B0's are at most 11 ps later. The port budgets count
+run record 26 give 0.514 and 1.784 ns slow, 0.336 and 1.154 ns typ, 0.235
+and 0.794 ns fast, and B0's are at most 6 ps later. The port budgets count
 from the registers, so the chip balances its own registers against the
 sign-off's mean arrival above.
 
@@ -591,23 +591,23 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0
      - 7.518 ns
      - 6.25 ns
    * - Mean register clock arrival, slow / typ / fast
-     - 1.821 / 1.159 / 0.774 ns
-     - 1.771 / 1.133 / 0.767 ns
+     - 1.826 / 1.151 / 0.762 ns
+     - 1.806 / 1.165 / 0.795 ns
    * - Skew of the port registers from the mean, slow / typ / fast
-     - 69 / 38 / 35 ps
-     - 74 / 53 / 51 ps
+     - 69 / 50 / 47 ps
+     - 62 / 42 / 34 ps
    * - Macro clock pins, late mean arrival, slow / fast
-     - 0.730 / 0.329 ns
-     - 0.715 / 0.318 ns
+     - 0.681 / 0.311 ns
+     - 0.713 / 0.325 ns
    * - Power at the workload (typical corner), no left-cover row gate open
-     - 81.1 mW at 133 MHz
-     - 101.2 mW at 160 MHz
+     - 81.5 mW at 133 MHz
+     - 101.7 mW at 160 MHz
    * - Static IR drop, VDD / VSS
-     - 0.124% / 0.115%
-     - 0.096% / 0.101%
+     - 0.125% / 0.121%
+     - 0.120% / 0.153%
    * - Registers, scan chains
-     - 8,704, eight of 1,088
-     - 9,057, eight of 1,132 or 1,133
+     - 8,729, eight of 1,091 or 1,092
+     - 9,082, eight of 1,135 or 1,136
    * - Status bit 8, west ready latency
      - A0: reserved, one cycle; B0: saturation, three cycles
      - as B0
@@ -615,16 +615,16 @@ and shapes must be equal. What the chip sees of C0, against A0 and B0
      - 208 groups; B0 uses 33 cells
      - 208 groups, all cells free
 
-C0's registers see the clock 0.05 ns before A0's at the slow corner, so
+C0's registers see the clock 0.02 ns before A0's at the slow corner, so
 the chip's clock tree may reach ``clk`` that much later than for A0. The
-timing models that ``make release`` wrote from C0's layout of run record 25
-give the clock tree arcs of ``clk`` as 0.489 and 1.651 ns slow, 0.317 and
-1.061 ns typ, 0.221 and 0.739 ns fast (minimum the SRAM branch, maximum the
-register tree, at zero input transition). The block takes 0.10 of the 3% of static drop that the
+timing models that ``make release`` wrote from C0's layout of run record 26
+give the clock tree arcs of ``clk`` as 0.521 and 1.721 ns slow, 0.342 and
+1.115 ns typ, 0.242 and 0.776 ns fast (minimum the SRAM branch, maximum the
+register tree, at zero input transition). The block takes 0.15 of the 3% of static drop that the
 specification allows each rail, at its workload at 160 MHz. C0's
 ``cov_raster_func.sdc`` and timing models carry 6.25 ns, and its shift
 constraints are A0's. The layout figures come from C0's whole sign-off and
-own checks of run record 25.
+own checks of run record 26.
 
 D0 stepping
 ~~~~~~~~~~~
@@ -650,50 +650,50 @@ C0:
      - 6.25 ns
      - the same
    * - Mean register clock arrival, slow / typ / fast
-     - 1.771 / 1.133 / 0.767 ns
-     - 1.908 / 1.201 / 0.797 ns
+     - 1.806 / 1.165 / 0.795 ns
+     - 1.850 / 1.191 / 0.808 ns
    * - Skew of the port registers from the mean, slow
-     - 74 ps
-     - 200 ps (``u_bist.men_b_q[5]``)
+     - 62 ps
+     - 123 ps (``u_bist.bist_rdata[28]``)
    * - Macro clock pins, late mean arrival, slow / fast
-     - 0.715 / 0.318 ns
-     - 0.955 / 0.427 ns
+     - 0.713 / 0.325 ns
+     - 1.033 / 0.458 ns
    * - Power at the workload (typical corner, 160 MHz), no left-cover row gate open
-     - 101.2 mW
-     - 64.2 mW (about 53.5 mA at 1.20 V, 0.79 of A0's 67.6 mA)
+     - 101.7 mW
+     - 64.0 mW (about 53.3 mA at 1.20 V, 0.79 of A0's 67.9 mA)
    * - Static IR drop, VDD / VSS
-     - 0.096% / 0.101%
-     - 0.082% / 0.080%
+     - 0.120% / 0.153%
+     - 0.113% / 0.120%
    * - Registers, clock gates, scan chains
-     - 9,057, 24 gates, eight of 1,132 or 1,133
-     - 9,068, 159 gates, eight of 1,133 or 1,134
+     - 9,082, 24 gates, eight of 1,135 or 1,136
+     - 9,093, 160 gates, eight of 1,136 or 1,137
    * - Spare cells
      - 208 groups, all cells free
      - 208 groups, all cells free, placed off the channel mouths
 
-The chip's clock tree must reach ``clk`` about 0.14 ns earlier at the slow
-corner than for C0, because D0's gated register tree is deeper. The SRAM
-branch leads the registers by 0.938 ns at the slow corner and 0.382 ns at
-the fast, inside C0's window (clocking description). D0 draws 64.2 mW at
-160 MHz against A0's 81.1 mW at 133 MHz, so it fits the supply, IR-drop
-and current budgets that the chip gives A0. The BIST return register is
+D0's registers see the clock about 0.04 ns after C0's at the slow corner,
+so the chip's clock tree must reach ``clk`` that much earlier than for C0.
+The SRAM branch leads the registers by 0.784 ns at the slow corner and
+0.343 ns at the fast, inside C0's window (clocking description). D0 draws
+64.0 mW at 160 MHz against A0's 81.5 mW at 133 MHz, so it fits the supply,
+IR-drop and current budgets that the chip gives A0. The BIST return register is
 fenced in the middle of the south-west counter channel, and its clock
-arrives 0.04 to 0.07 ns after the registers' mean at the slow corner. The
-port register that the clock reaches last is the BIST port-B enable of
-macro 5 (``u_bist.men_b_q[5]``), 0.200 ns after the mean, inside the port
+arrives 0.11 to 0.12 ns after the registers' mean at the slow corner. The
+port register that the clock reaches last is bit 28 of that register
+(``u_bist.bist_rdata[28]``), 0.123 ns after the mean, inside the port
 budgets of the constraints and the clocks check's 0.5 ns. The timing
-models that ``make release`` wrote from D0's layout of run record 25 give
-the clock tree arcs of ``clk`` as 0.787 and 2.026 ns slow, 0.506 and
-1.302 ns typ, 0.352 and 0.909 ns fast. D0's shift constraints are A0's, and every gate's test enable is
+models that ``make release`` wrote from D0's layout of run record 26 give
+the clock tree arcs of ``clk`` as 0.790 and 1.759 ns slow, 0.510 and
+1.150 ns typ, 0.355 and 0.811 ns fast. D0's shift constraints are A0's, and every gate's test enable is
 ``scan_en``, so every gated flip-flop shifts. The layout figures come from
-D0's whole sign-off and own checks of run record 25.
+D0's whole sign-off and own checks of run record 26.
 
 Spare cells after B0
 ~~~~~~~~~~~~~~~~~~~~
 
 A0 holds 208 spare groups of nine cells each, every cell within 75 um of a
 group (the floorplan description gives their placement). B0 uses 33 cells
-in 22 groups, so 186 groups are untouched and 1,839 of the 1,872 cells are
+in 21 groups, so 187 groups are untouched and 1,839 of the 1,872 cells are
 free for a later metal change. ``spare_map.csv`` lists every cell with its
 group, instance, master, place and state, and for the cells that B0 uses
 their function, inputs and loads.
@@ -799,12 +799,12 @@ period is not covered by the sign-off.
 Scan
 ----
 
-The block holds eight chains of 1,088 scan flops each, 8,704 in all, the
-208 spare flops included. Chain k runs from ``scan_in[k]`` to
+The block holds eight chains of 1,091 or 1,092 scan flops, 8,729 in all,
+the 208 spare flops included. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The macros are on no chain and are tested through the BIST
 port. ``make scan-sim`` on the final netlist traced all eight chains at
-their full length, shifted through them and compared 2,177 bits at each
-chain's output with no mismatch. The chains are stitched by placement, and
+their full length, shifted through them and compared 2,185 or 2,186 bits
+at each chain's output with no mismatch. The chains are stitched by placement, and
 their order is given in the flow's ``scan_chains.rpt``.
 
 During shift ``scan_mode`` and ``scan_en`` are held high. ``scan_en`` opens
@@ -813,10 +813,10 @@ the reset synchronizer, and every functional SRAM enable is held low so that
 shifting writes nothing into the macros. The mask table is undefined after a
 shift and must be loaded again before functional use.
 
-The worst hold of the shift mode from a scan input is +0.142 ns, at the
-fast corner from ``scan_in[5]`` to the first flop of its chain, and the
-worst between two flops of a chain +0.118 ns (whole sign-off of run record
-25). The scan inputs are held to the budget's minimum input delay of
+The worst hold of the shift mode from a scan input is +0.170 ns, at the
+fast corner from ``scan_in[2]`` to the first flop of its chain, and the
+worst between two flops of a chain +0.116 ns (whole sign-off of run record
+26). The scan inputs are held to the budget's minimum input delay of
 0.0 ns, so the chip must not let ``scan_in`` change before the mean
 register clock arrival.
 
@@ -858,8 +858,8 @@ Not covered
   own and leaves it to the chip, whose fill covers the block's area too, so
   the kit's density check was not run on the block.
 - The timing models hold no on-chip-variation derate and no power data. The
-  block's power at its workload is the 81.1 mW given above (C0 101.2 mW,
-  D0 64.2 mW), with no left-cover row gate open.
+  block's power at its workload is the 81.5 mW given above (C0 101.7 mW,
+  D0 64.0 mW), with no left-cover row gate open.
 - The timing models cover the functional mode only. Shift timing of the
   scan ports is available from ``cov_raster_shift.sdc`` with the netlist
   and the SPEF.

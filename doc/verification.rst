@@ -1811,17 +1811,15 @@ simulator and the sign-off's models loaded it. ``make sim`` therefore reads
 ``tb/models/sg13g2_sdfrbpq_1.v``, a functional model of the cell, ahead of
 the kit's. A0 uses no output of these flip-flops.
 
-B0's sign-off of run record 25 catches 29 of its 30 mutants, with one more
+B0's sign-off of run record 26 catches 30 of its 30 mutants, with one more
 proved equivalent, and 18 of its 20 control mutants. B0's mutant draw
-differs from A0's because the patched RTL differs. The survivor of the
-whole draw is mutant 12, the clock of ``u_spare[195]`` (the channel
-register of buffer 1, half 1) inverted. No proof covers it, and it stands
-open. Mutants 97 and 105 survive B0's sign-off as in A0 (see `Surviving
-mutants`_), and ``make b0-mutant-proofs`` proves both again on the B0 copy
-of the sources. B0 leaves ``cov_sequencer``, ``cov_resolve`` and
-``cov_left_cover`` unchanged, so the miter of mutant 105 runs there as it
-is. B0's egress has the saturation flag as an extra input, which the rest
-of the top drives.
+differs from A0's because the patched RTL differs. Mutants 97 and 105
+survive B0's sign-off as in A0 (see `Surviving mutants`_), and ``make
+b0-mutant-proofs`` proves both again on the B0 copy of the sources. B0
+leaves ``cov_sequencer``, ``cov_resolve`` and ``cov_left_cover``
+unchanged, so the miter of mutant 105 runs there as it is. B0's egress
+has the saturation flag as an extra input, which the rest of the top
+drives.
 The B0 run of mutant 97 adds it to A0's miter at run time as one free input
 shared by both egress copies, checks that the edit took, and compares the
 egress outputs as in A0. The first part of its free-clock proof, the miter
@@ -2023,15 +2021,16 @@ changed for C0; C0's configuration adds one bench of its own (below).
   reset in the four-state simulation.
 - The sign-off's equivalence check proves C0's routed netlist equal to
   C0's synthesized one, and its register comparison with C0's RTL passes,
-  with four walker compare points (bits of ``w_runs``) on random cycles,
-  against three in A0. CI proves C0's placed netlist equal to C0's RTL.
+  with five walker compare points (bits of ``w_runs``) on random cycles,
+  against three in A0 (run record 26). CI proves C0's placed netlist equal
+  to C0's RTL.
 - The locked bench sends its records back to back, so C0's walker never
   moved its head in the cycle in which the setup stage wrote the entry
   after it (99.6% of lines). The extra bench's ``+gaps`` runs send short
   edges, closes, status reads and mask writes with idle gaps of 0 to 49
   cycles drawn from the seed, and reach that branch several times a run;
-  C0's coverage is then 100% of lines (902 of 902) and branches (335 of
-  335). ``make c0-bypass-negative`` shows a copy that takes the new head from the queue
+  C0's coverage is then 100% of lines (908 of 908) and branches (337 of
+  337) in run record 26. ``make c0-bypass-negative`` shows a copy that takes the new head from the queue
   there passing the locked bench and failing ``+gaps +seed=2`` at beat 969.
 
 Surviving mutants of C0
@@ -2077,7 +2076,7 @@ alone and is caught by C0's extra bench.
   sequencer, and equivalent for the reason given for A0 (see `Surviving
   mutants`_).
 
-C0's sign-off of run record 25 catches 18 of its 20 control mutants, 17
+C0's sign-off of run record 26 catches 18 of its 20 control mutants, 17
 with the locked bench alone, and all 30 mutants of its whole draw, with one
 more proved equivalent.
 
